@@ -1,0 +1,216 @@
+========================
+Catmint-L2 design review
+========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked cases through it and reported the
+faults they could show. A second review worked single upsets and synthesis
+through the fault-tolerance design. The plan in ``doc/plan.rst`` carries
+every fix below. Runs are named by their testbench argument, and models by
+``make model``.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A store to clean X waits in an entry; a miss to Y in the same set
+       picks X as victim without a writeback, so the store is lost or lands
+       in Y
+     - high
+     - fill entry reserves its victim slot; lookups of a reserved slot
+       replay; a victim with a pending store is dirty
+     - ``+test=stores``, pipeline model
+   * - O2
+     - Two outstanding misses to one set both pick way 0; the second fill
+       overwrites a dirty line
+     - high
+     - one fill in flight per set; later misses replay until its tag is
+       written
+     - ``+test=miss_evict``, both models
+   * - O3
+     - Counters on ``pclk`` miss the second of two upsets seen 12 ns apart
+     - medium
+     - every register on ``clk``, reached through one handshake
+     - ``+test=apb_counters``
+   * - O4
+     - Speculative reads of unwritten lines count power-up contents
+     - medium
+     - count only lookups that hit and scrubs of valid lines; tags swept
+       after reset
+     - ``+test=apb_counters`` (zero without upsets), ``+test=random`` on
+       the netlist from random macro contents
+   * - O5
+     - A 64-bit INCR4 at 0x1000 puts two beats in another slice, which sees
+       a SEQ first
+     - medium
+     - every beat accepted by its own address; streaming within a line
+     - ``+test=workload`` (INCR, INCR4, WRAP4 from either beat)
+   * - L1
+     - Four stores to one set before any fill returns pick one victim;
+       choosing at install time deadlocks a full line buffer
+     - high
+     - one fill per set; fill and eviction entries taken together or not
+       at all
+     - ``+test=lb_full``, message model
+   * - L2
+     - A store to X merges after X's writeback left, or a read of X passes
+       the writeback on AXI
+     - high
+     - lookups of a line held by an eviction replay until its write
+       response; evictions wait for store entries
+     - ``+test=collide`` (reads returned ahead of writes), message model
+   * - L3
+     - Power-up tags vote valid and dirty, and the first misses write back
+       garbage
+     - high
+     - 256-cycle tag sweep after ``rst_n``; ``rst_n`` discards the cache
+     - ``+test=reset_clk``, ``+test=random`` from random contents
+   * - L4
+     - SLVERR on a writeback or fill has no outcome, and a failed fill
+       would install undefined data as dirty
+     - high
+     - failed fill never installed, waiting read gets ERROR; merged bytes
+       written back under WSTRB; sticky first error raises ``apb_irq``
+     - ``+test=axi_error``
+   * - L5
+     - A store to beat 0 every 8 cycles cancels every rewrite of an upset
+       in beat 1
+     - medium
+     - a store cancels the rewrite only for its bytes
+     - ``+test=scrub``
+   * - O-a
+     - A fill of the scrubbed slot with another line is missed by a watch
+       on the line alone
+     - medium
+     - the interlock watches the slot and the line
+     - ``+test=scrub``
+   * - O-b
+     - ``presetn`` resets settings held on ``pclk``
+     - low
+     - every register on ``clk``, reset by ``rst_n`` only
+     - ``+test=reset_apb``
+   * - L-a
+     - An address phase in the reset synchroniser's tail has no outcome
+     - medium
+     - held while ``hreadyout`` is low, accepted in the first cycle after
+       the sweep
+     - ``+test=reset_clk``
+   * - L-b
+     - AXI responses outstanding across ``rst_n`` alone reach freed
+       entries
+     - medium
+     - responses with no waiting entry are accepted and dropped; ID reuse
+       is an integration note
+     - ``+test=reset_clk``
+   * - L-c
+     - One upset in the S2 address sends an access to the wrong word of
+       all three copies
+     - medium
+     - none: a voter in S2 does not fit its margin; listed as a weakness
+     - none
+   * - B1
+     - Clock insertion 3.6 to 3.9 ns with the line buffer 2.9 to 3.4 mm
+       from the pin
+     - high
+     - logic in an L along the west and north edges, line buffer within
+       about 1.3 mm
+     - clock tree run record in ``runs/``, clock tree skew script
+   * - B2
+     - The flight ECO cannot repair every net between 1.0 and 1.5 ns
+       within 4% of instances
+     - high
+     - base flow repairs transitions to 1.0 ns and hold to a correlated
+       margin; whitespace at register clusters
+     - flight ECO run record in ``runs/`` (changed and moved cells), its
+       sign-off
+   * - B3
+     - 0.7 ns of skew between tag and data macro clocks fails S2 by up to
+       0.35 ns
+     - medium
+     - twelve macro clock pins on one subtree, within 0.15 ns
+     - clock tree skew script (macro figure), S2 paths in sign-off timing
+   * - B4
+     - 3.0 x 2.0 mm gives 44.3%, not 46%
+     - medium
+     - core 2.95 x 1.96 mm, sized again from the first synthesis
+     - utilization script in CI
+   * - B5
+     - same as O3
+     - medium
+     - as O3
+     - as O3
+   * - B-a
+     - Data macro control and address pins lie on the side face, not the
+       pin edge
+     - low
+     - side faces within 185 um of the pin edge; set bits through the
+       gaps between columns
+     - floorplan run record in ``runs/``
+   * - B-b
+     - 210 to 350 nets at the data channel's mouth against about 470
+       tracks
+     - medium
+     - only the voted beat crosses the mouth; channel density at most 60%
+     - global routing overflow in the routing run record in ``runs/``
+
+Fault-tolerance review
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A store to clean X sits in a store entry (or S2, S3) when a miss
+       picks X as victim; X is dropped clean
+     - high
+     - a victim with a pending store is dirty; its eviction waits for the
+       store entries
+     - ``+test=stores``, pipeline model
+   * - F2
+     - A fill writes the victim slot before the eviction has read both
+       beats; Y's data is written back to X
+     - high
+     - the fill writes its slot only after the eviction holds both old
+       beats
+     - ``+test=miss_evict``, pipeline model
+   * - F3
+     - Another port's store splits a locked read-modify-write; stopping
+       every requester would stall a locked miss
+     - high
+     - a lock stops only the other ports; fills, evictions, store writes
+       and scrub go on
+     - ``+test=lock``, pipeline model
+   * - F4
+     - One upset in a single store or eviction data register reaches all
+       three copies or the bus
+     - high
+     - port write data, S3 beat into the line buffer and AXI write data
+       triplicated; AXI data voted after its registers
+     - ``+test=stores`` with a copy register flipped by the bench (RTL)
+   * - F5
+     - Synthesis merges registers with equal inputs and removes the
+       redundancy
+     - high
+     - copies are kept module instances
+     - copy count script on the synthesized netlist
+   * - F6
+     - An upset in an invalid entry's tag is never repaired; a partial
+       sweep leaves power-up tag bits
+     - medium
+     - the scrub reads every tag word; the sweep writes whole words
+     - ``+test=scrub``, ``+test=random``

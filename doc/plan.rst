@@ -1,0 +1,1002 @@
+========================
+Catmint-L2 specification
+========================
+
+Catmint-L2 is one slice of the shared L2 cache of a radiation-tolerant
+quad-core processor. The chip carries four slices, interleaved by line
+address, so a slice only sees lines whose address bits 5:4 select it. A
+slice is a two-way set-associative cache of 128 sets of 16-byte lines
+(4 KB), and it holds every tag and data bit three times, in nine SRAM
+macros. Every read returns the bitwise majority of the three copies, and a
+scrub sweeper rewrites outvoted copies in idle macro cycles.
+
+Four cores reach the slice through four 64-bit AHB-Lite slave ports. Misses
+and writebacks go to the memory controller through one 64-bit AXI4 master,
+and an APB slave on its own asynchronous clock holds the scrub control and
+the correction counters. The slice is built in sky130hd at 83.3 MHz
+(``clk``, 12.0 ns) with about 34,000 standard cells, as one flat level
+named ``catmint_l2``.
+
+The ports, the registers and every outcome that a testbench can observe
+are specified in ``doc/interface.rst``. Notes for chip integration are in
+``doc/integration.rst``, and the review of this plan is kept in
+``doc/design_review.rst``.
+
+
+Function
+========
+
+Organisation
+------------
+
+A byte address is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - use
+   * - 3:0
+     - offset
+     - byte in the line; bit 3 selects the beat (64-bit word)
+   * - 5:4
+     - slice
+     - selects one of the four slices; stored in the tag word
+   * - 12:6
+     - set
+     - one of 128 sets
+   * - 31:13
+     - tag
+     - compared with the stored tag
+
+A tag word is 32 bits, one for each set and way. It stores the slice bits
+as well as the tag. A writeback rebuilds the full line address from it,
+without a strap input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 18:0
+     - ``haddr[31:13]`` of the line
+   * - 20:19
+     - ``haddr[5:4]`` of the line
+   * - 21
+     - valid
+   * - 22
+     - dirty
+   * - 23
+     - replacement bit
+   * - 31:24
+     - zero
+
+A lookup reads both ways' tag words of its set, votes each, and compares
+the voted tag and slice bits of each valid way with the request. A line is
+never held in both ways of a set.
+
+Replacement is round robin per set with one bit per entry. The victim is
+the first invalid way (way 0 first) and, when both ways are valid, the way
+given by the XOR of the two ways' replacement bits. Only a fill writes a
+replacement bit. A fill into way ``v`` writes its own bit as the other
+way's bit XOR NOT ``v``, so that the XOR then names the other way. Hits
+never write a tag macro.
+
+The cache is write-back and write-allocate. A store that misses allocates
+the line, and the first store to a clean line sets its dirty bit.
+
+Voting
+------
+
+Each copy of the cache is a complete set of macros (one tag macro and a low
+and a high data macro), and the three copies are always written together,
+except by a scrub rewrite. Every macro read goes through ``l2_voter``,
+which gives the bitwise majority of the three copies and a flag for each
+copy that differs from it. A single upset in one copy is therefore masked
+and reported, and the scrub later rewrites the voted value into that copy.
+Two upsets in the same bit of two copies of one word are not corrected,
+because the vote then takes the wrong value. The scrub interval bounds how
+long a first upset can wait for a second.
+
+This is triple modular redundancy applied to storage. As "A Fault Tolerant
+Microarchitecture for Safety-Related Automotive Control" explains in
+section 2.4.4 (hardware fault tolerance, static redundancy), the voter and
+the inputs shared by the three modules remain single points of failure.
+In the slice the voters are small and sit next to the registers they feed,
+and the shared inputs are listed under `Known weaknesses`_.
+
+Dirty data is never held in a single copy. The line buffer keeps each bit
+three times behind voters, and every register that carries store or
+eviction data is triplicated (rule 4 below).
+
+Line buffer
+-----------
+
+The line buffer has ``LB_ENTRIES`` entries (12 planned, 8 to 16 allowed
+after trial synthesis). An entry is one of three kinds:
+
+fill
+   holds a line being read from memory, with any store bytes merged into
+   it while the read is in flight, and records its victim slot (set and
+   way);
+eviction
+   holds a dirty victim line until its writeback response returns;
+store
+   holds the bytes of one or more stores to one line that hit, until they
+   are written to the macros.
+
+Every entry copy holds the line address (bits 31:4), the way, the kind and
+state, two 64-bit beats and a 16-bit byte-valid mask. Each entry copy is a
+kept module instance with its own clock gate, and every read of an entry
+votes its three copies. The entry index is the AXI ID of the entry's
+transaction, and the number of entries bounds the outstanding misses and
+writebacks. It does not change the hit rate.
+
+Every lookup compares its line with every valid entry. A store entry that
+holds newer bytes of the line supplies them, and the bytes from the macros
+fill the rest (forwarding in S3).
+
+Stores
+------
+
+A store completes on the AHB port once its bytes are merged into a line
+buffer entry. A store that hits merges into the store entry of its line,
+or allocates one. A store that misses starts a fill and merges into the
+fill entry. A line has at most one store entry that accepts merges. A
+store entry closes to merges after 7 cycles without one, or at once when
+an eviction waits for it or fewer than three entries are free, and only a
+closed entry is given write slots. A store to a line whose store entry has
+closed waits until that entry is free. A fill entry closes to merges when
+both beats have arrived and its eviction, if any, holds the old line.
+
+A store entry writes the changed bytes of each beat to all three data
+copies under the byte mask (one slot per beat that has changed bytes) and,
+if the line was clean, writes the tag word with the dirty bit set (one
+more slot). It stays visible to forwarding until a lookup can see its last
+write in the macros. No read can then miss the new bytes in both places.
+
+Misses and writebacks
+---------------------
+
+A lookup that misses chooses its victim way from the voted tag words. If
+the victim is valid and dirty, or a store to the victim line is pending
+(rule 1), the miss needs an eviction entry as well as a fill entry. It
+takes both in the same cycle or neither, and replays when it cannot. A
+full line buffer therefore cannot deadlock, because every allocated entry
+waits only on memory responses and macro slots.
+
+The fill entry sends one AXI read of the line. The eviction entry first
+waits until every store entry on the victim line has written the macros,
+then reads both beats of the victim in two slots and sends one AXI write
+of the line. It is freed when its write response returns.
+
+When both read beats have arrived and the eviction entry has captured
+both old beats (rule 2), the fill writes beat 0 and beat 1 into all three
+copies of its victim slot and then writes the tag word (valid, dirty if
+store bytes were merged, and the new replacement bit). The fill entry is
+freed after the tag write. A read of the line is served from the fill
+entry as soon as its beat has arrived, and from the macros after the
+install. AXI read beats enter the line buffer through three fill
+registers, one for each entry copy.
+
+Memory errors
+-------------
+
+An AXI response of SLVERR or DECERR is an error. A fill with an error on
+either beat is never installed. Every read that waits on it gets the
+two-cycle AHB ERROR response, and the victim slot is released unchanged
+(a dirty victim stays dirty, although its writeback has gone out).
+If store bytes were merged into the failed fill, the entry turns into a
+writeback of those bytes alone (write strobes only on the stored bytes)
+and is freed on its write response. Lookups of that line wait until
+then, and a later read fetches the stored bytes from memory. A failed fill
+without store bytes is freed at its last beat. A writeback that fails
+loses its data. Every entry is freed on its last response, errors
+included.
+
+The first error is kept in a sticky register with its address, response
+and direction, and raises ``apb_irq`` until it is cleared over APB. Later
+errors are not recorded while it is set. A fill reports its first failing
+beat, and a fill error wins over a writeback error in the same cycle.
+
+Scrub
+-----
+
+When enabled, the sweeper steps through all 256 tag entries in the order
+of the tag macro address ``{set, way}``. A step starts
+``SCRUB_INTERVAL`` + 1 cycles after the previous one has ended. It reads
+the entry's tag word, valid or not (rule 6), and, if the voted word is
+valid, both data beats of the line. Each outvoted copy is counted. Later
+slots rewrite the voted value into the outvoted copies only (tag word
+whole, data under the byte mask).
+A pass ends after entry 255, and the pass counter steps.
+
+The scrub request has the lowest priority in S1 and takes the macro cycles
+that nothing else wants. A request that has waited a further
+``SCRUB_INTERVAL`` + 1 cycles joins the port round robin as a fifth
+member, so that a saturating load slows the scrub but cannot stop it.
+
+Interlock
+---------
+
+A scrub rewrite must never restore stale data. From the grant of a scrub
+step's tag read until its rewrite, ``l2_interlock`` watches the step's slot
+(set and way) and its line. A write granted after the read is therefore
+caught even when it lands before the read's vote.
+
+Slots granted in that time act on the pending rewrite as follows:
+
+* a fill or an eviction of the slot cancels the whole rewrite;
+* a tag write to the slot (a fill's tag or a store's dirty bit) cancels
+  the tag rewrite;
+* a store entry's write to the line removes the bytes it writes from the
+  rewrite's byte mask, and the rest of the rewrite goes ahead.
+
+A busy line is therefore still repaired, because a store cancels only the
+bytes it writes. Lookups and the scrub need no ordering, since a lookup
+votes the copies in any case.
+
+Ordering rules
+--------------
+
+The slice keeps these rules. The Murphi models of ``make model`` check
+them.
+
+1. A set has at most one fill in flight. A miss to a set whose fill has not
+   written its tag waits, and then sees the new replacement bits.
+2. A miss takes its fill entry and, for a dirty victim, its eviction entry
+   in the same cycle or not at all.
+3. A lookup that hits a reserved victim slot, or whose line is held by an
+   eviction entry or by a failed fill's writeback, waits until the fill
+   has installed or the write response has returned. A miss whose victim
+   line is held by an eviction entry waits for that write response too.
+   This happens after a failed fill, which leaves its victim in place,
+   valid and dirty, while the victim's writeback is still in flight. The
+   line is later written back a second time with the same data.
+4. An eviction reads its line only after every store entry on that line
+   has written the macros.
+5. A fill writes its data beats only after its eviction entry holds both
+   old beats, and its tag only after both data beats.
+6. At most one AXI transaction per line is outstanding. A read of a line
+   is sent only after the write response of any writeback of that line.
+7. An entry stays visible to lookups until its last macro write can be
+   seen by a lookup.
+8. A read returns, beat by beat, the bytes of every store whose merge
+   preceded the read's S3 cycle, and of none that followed.
+
+Fault-tolerance rules
+---------------------
+
+A second review of the plan worked single upsets and synthesis through the
+design and found six failing cases. Each is settled by one rule.
+
+1. **A victim with a pending store is dirty.** A store to clean line X is
+   merged into a store entry but its dirty bit is not yet written, and a
+   miss to Y in the same set picks X as victim. Without the rule X is
+   dropped and the store is lost. The victim is treated as dirty when any
+   store entry, or any store still in S2 or S3, targets its line. The miss
+   then takes an eviction entry, and the eviction waits for those store
+   entries to write the macros.
+2. **A fill waits for its eviction's read.** If Y's fill wrote the victim
+   slot before X's eviction entry had read both beats, the writeback would
+   carry Y's data to X's address. A fill writes its victim slot only after
+   its eviction entry has captured both old beats.
+3. **Locked transfers stop only the other ports.** After the arbiter
+   grants a locked transfer it records that port and admits no other
+   port until that port's lock ends (a transfer or IDLE without
+   ``hmastlock``). Another port's lock has no effect until that port is
+   granted, so two ports that start locked sequences together run one
+   after the other. Fills, evictions,
+   store writes and the scrub keep being granted. A locked transfer that
+   misses therefore still completes.
+4. **Store and eviction data registers are triplicated.** One upset in a
+   single register that carries store data would put wrong dirty data into
+   all three copies. The port's write data and strobes, the S3 beat as it
+   enters the line buffer (one register per line buffer copy) and the AXI
+   write data are each held in three registers. The AXI read data enters
+   the line buffer through three fill registers in the same way. The AXI
+   write data is voted after its registers. Each line buffer copy is fed
+   from its own register, and the data written to the macros leaves the
+   line buffer voter through one write register for each macro copy. Each
+   write register loads the voted entry, so an upset entry copy is
+   corrected on its way to the macros, and one upset register corrupts at
+   most one copy.
+5. **Redundant copies are kept instances.** Synthesis merges registers
+   with equal inputs, which would silently remove the redundancy. Each
+   redundant register copy (``l2_copy_reg``) and each line buffer entry
+   copy with its clock gate is a module instance kept through synthesis
+   (``keep_hierarchy``), and synthesis reads the RTL with its hierarchy
+   kept so that the attribute holds. A script counts the ``l2_copy_reg``
+   and ``l2_lb_entry`` cells in the synthesized netlist and fails when any
+   copy is missing.
+6. **The scrub reads every tag word.** An upset in the valid bit of an
+   invalid entry was never repaired, and a second one in another copy
+   made a line of power-up data valid. The scrub reads the tag word of
+   every entry, valid or not, and the data beats only of valid lines. The
+   reset sweep writes the whole tag word (zero) in all three copies, so
+   no tag bit keeps its power-up value.
+
+Cases left to this specification
+---------------------------------
+
+**Address phase in the reset tail.** While ``rst_n`` is asserted and
+during its synchroniser's two-cycle tail the ports are in reset, hold
+``hreadyout`` low and accept nothing. During the tag sweep ``hreadyout``
+stays low. An address phase held on the bus in that time (``hready``
+low) is accepted in the first cycle after the sweep. An address phase that
+the bus completes during the sweep anyway is registered, and its request
+is passed on only after the sweep.
+
+**AXI transactions across** ``rst_n`` **alone.** A reset of the ``clk``
+domain forgets every line buffer entry. From the end of the reset the
+slice keeps ``axi_rready`` and ``axi_bready`` high and accepts and drops
+every response whose ID names no entry waiting for that response. The
+memory controller must not return a response for a transaction sent
+before the reset after the slice has sent a new one with that ID
+(see ``doc/integration.rst``).
+
+**Upset in a shared control register.** Some registers feed all three
+copies and are not triplicated (next section). The S2 address is the
+example. An upset in its set or beat bits sends one lookup or one macro
+write to the wrong word in all three copies. The vote cannot see it. A
+read then returns wrong data or a store, fill or scrub write lands in another
+line of all three copies. The register is loaded every cycle, so the fault
+lasts one access. We accept this weakness. Triplicating the S2 address
+alone would not remove it, because the slot's operation, the write
+enables, the way select and the arbiter state feed all copies in the same
+way, and the whole control path from S1 to every macro pin would have to
+be triplicated. "A Fault Tolerant Microarchitecture for Safety-Related
+Automotive Control", section 4.3.5, reports the same failure for cache
+address errors.
+
+Known weaknesses
+----------------
+
+These single registers feed every copy or the outside. An upset in one of
+them is not corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - register
+     - effect of one upset
+   * - S1 and S2 address and control
+     - one lookup or macro write at the wrong word of all copies
+   * - arbiter grant, replay and lock state
+     - one request served out of order, or replayed once more
+   * - S3 voted read beat, port output register
+     - one wrong read response
+   * - AXI address and control registers
+     - a fill from, or a writeback to, a wrong address
+   * - scrub and interlock state
+     - a skipped step, or a rewrite that should have been cancelled
+   * - APB registers and counters
+     - a wrong setting or count until rewritten
+
+Adjacent flip-flops of one group can also be upset by one particle, as
+section 4.1 of "A Fault Tolerant Microarchitecture for Safety-Related
+Automotive Control" notes. The macro copies stand in separate columns, but
+the placer may put the copies of one line buffer register side by side.
+
+
+Pipeline
+========
+
+Every stage is one ``clk`` cycle. Edge 0 is the rising edge that ends the
+AHB address phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - stage
+     - edge
+     - work
+   * - A
+     - 0
+     - the port registers the request
+   * - S1
+     - 1
+     - arbitration; the winner's address is captured by all six tag macro
+       ports
+   * - S2
+     - 2
+     - tag data after the falling edge, vote, compare, way select into the
+       data macros' address (captured by the data macros); hit, way, state,
+       line buffer match and outvoted flags registered
+   * - S3
+     - 3
+     - data after the falling edge, 3 x 64-bit vote, outvoted flags, line
+       buffer forwarding; voted beat registered beside the macros
+   * - S4
+     - 4
+     - the beat moves to the port's output register
+   * - data
+     - 5
+     - ``hreadyout`` high with the beat
+
+The hit latency is therefore five edges, against the specification's limit
+of eight. Tag vote, compare and way select stay in one cycle. Only the way
+bit of the data address waits for the compare, and it is the compare of
+way 1, whose tag port faces the data macros. The set and beat bits come
+straight from the S2 register, and every lookup reads the data macros
+speculatively.
+
+**Streaming.** A read with an incrementing burst (INCR, INCR4, INCR8 or
+INCR16), size 3, at beat 0 of a line also looks up beat 1 in the next
+cycle. The port keeps that beat and uses it only if the next address phase
+is a SEQ to ``haddr`` + 8, which then completes at edge 6. A burst that
+crosses into the next line moves to another slice, so streaming is
+promised within a line only. Beat 1 is ordered at its own lookup, before
+its address phase, so a store from another port that completes in
+between may or may not be seen by it. The port has no means to drop the
+staged beat, and the window is stated in ``doc/interface.rst``.
+
+**Stores.** The port captures the write data at edge 1. A store enters
+S1 at edge 2, merges into an entry in S3 at edge 4 and completes at edge 6.
+
+**Slots.** Each S1 grant is one slot, and every slot passes S1, S2 and S3.
+A slot is a lookup (tag read of both ways, speculative data read), a tag
+write on tag port 0, a data write, or a data read for an eviction. A tag
+write never shares its cycle with a lookup.
+
+**Arbitration.** While the reset sweep runs, S1 grants nothing else.
+Then it grants in this order: a streamed beat 1 (always in the slot after
+its beat 0), fill writes, eviction reads, store entry writes (each class
+in round robin over the entries), the four ports in round robin (with a
+waiting scrub step as fifth member), then the scrub. After a port is
+granted, the next port in the order 0, 1, 2, 3 comes first. The internal
+requesters cannot starve a port, because the line buffer bounds their work.
+
+**Waiting and replay.** Every outcome of a lookup is decided in S3
+against the line buffer as it is then. A request that must wait for an
+entry (a reserved victim slot, a line under eviction, a fill in its set, a
+store entry that is being written) is parked on that entry, and its port
+asks again when the entry moves on. A request that cannot be served for
+another reason (a full line buffer, or a lookup to the set in which the
+previous lookup has just allocated) asks again in the next cycle.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - module
+     - job
+   * - ``catmint_l2``
+     - top; wrappers and units only
+   * - ``l2_ahb_port`` (x4)
+     - AHB-Lite front-end, request and triplicated write data registers,
+       output register with beat staging, lock hold
+   * - ``l2_arbiter``
+     - S1 grant over ports and internal requesters
+   * - ``l2_lookup``
+     - S1 to S4 control, tag vote and compare, way select, hit, miss and
+       replay decisions, correction flags
+   * - ``l2_voter``
+     - bitwise three-way majority and outvoted flags, any width
+   * - ``l2_line_buffer``, ``l2_lb_entry``
+     - entries, each copy behind voters with its own clock gate
+   * - ``l2_miss_ctrl``
+     - fill and eviction sequencing, AXI4 channels, error capture
+   * - ``l2_scrub``
+     - sweeper over the 256 tag entries, reset sweep
+   * - ``l2_interlock``
+     - watch of the scrub step's slot and line
+   * - ``l2_apb_regs``
+     - APB handshake on ``pclk``; every register on ``clk``
+   * - ``l2_cdc_handshake``, ``l2_sync``, ``l2_reset_sync``,
+       ``l2_clock_gate``, ``l2_copy_reg``
+     - crossing, synchroniser, reset synchroniser, clock gate and kept
+       register copy wrappers
+   * - ``l2_tag_ram``, ``l2_data_ram``
+     - macro wrappers
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 10 40
+
+   * - memory
+     - kit macro (size)
+     - count
+     - use
+   * - tag
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.50 um)
+     - 3
+     - address ``{set, way}``; lookups read way 0 on port 0 and way 1 on
+       port 1; writes use port 0 in a cycle without a lookup
+   * - data
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 x 416.54 um)
+     - 6
+     - low and high word of each copy; address ``{set, way, beat}``;
+       port 0 only, byte mask from ``wmask0``; port 1 deselected
+       (``csb1`` high, clock and address tied low)
+
+The wrapper ``l2_tag_ram`` (instance ``u_tag``) holds the tag macros as
+``u_copy0`` to ``u_copy2``, and ``l2_data_ram`` (instance ``u_data``) holds
+``u_copy0_lo`` to ``u_copy2_hi``. Floorplan scripts find the macros by
+master and instance name. Inputs are captured at the rising edge, and a
+write lands and read data appears after the falling edge of the same
+cycle. The macros' Liberty is typical only, and each macro timing figure
+below is an estimate with a 10% derate. Their pins obstruct met1 to met4
+over the whole macro, so no signal may cross a macro.
+
+The tag macros' port 1 read data, clock, select and address bit 0 lie on
+the port 1 edge, but its other address bits lie on the port 0 edge and the
+adjacent side face. The data macros' data and mask pins and address bits
+1:0 lie on the port 0 edge, and the other address bits, select, write
+enable and clock on the adjacent side face within 185 um of that edge.
+
+
+Clocks, resets and test modes
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 12.0 ns
+     - everything except the APB side below
+   * - ``pclk``
+     - 40.0 ns
+     - APB handshake source side, ``apb_irq`` synchroniser, scan chain 8
+
+Every clock gate is the kit's integrated clock gate
+(``sky130_fd_sc_hd__sdlclkp_1``) behind ``l2_clock_gate``, with
+``scan_mode`` on its test enable.
+
+The clocks are asynchronous. An APB access crosses into ``clk`` as one
+request and acknowledge toggle handshake (``l2_cdc_handshake``), and
+``apb_irq`` crosses back through a two-stage synchroniser. No other
+signal crosses.
+
+Each domain has its own reset, asserted asynchronously and released by a
+two-stage synchroniser (``l2_reset_sync``). After ``rst_n`` a sweep writes
+zero to all 256 tag words of every copy in 256 cycles. While ``rst_n``, its
+synchroniser tail or the sweep is active, no AHB port completes a
+transfer, the AXI master drives no valid, and an APB access completes
+with ``apb_pslverr`` once the ``clk`` side is out of reset. While
+``presetn`` or its tail is active, the APB port accepts nothing, and the
+cache runs on with its settings. ``presetn`` changes no setting, because
+every register lives on ``clk`` and is reset by ``rst_n`` only. A reset of
+``clk`` therefore discards the cache, dirty lines included.
+
+The modes are ``func`` and ``shift`` (scan shift, both clocks at 50 ns).
+``scan_mode`` holds every clock gate open through the gate's test enable
+and bypasses both reset synchronisers, and ``scan_en`` selects the shift
+path. There are nine chains. Chains 0 to 7 are on ``clk`` and chain 8 on
+``pclk``, so no chain crosses a clock domain and no lockup latch is
+needed. The macros are not in the chains. The flow inserts and stitches
+the scan flops after synthesis, and the RTL ties ``scan_out`` low.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - data macros, 6 x 683.10 x 416.54 um
+     - 1.707 mm\ :sup:`2`
+   * - tag macros, 3 x 479.78 x 397.50 um
+     - 0.572 mm\ :sup:`2`
+   * - standard cells, about 34,000 at 11.2 um\ :sup:`2` mean
+     - 0.38 mm\ :sup:`2`
+   * - total
+     - 2.66 mm\ :sup:`2`
+   * - core at 46% utilization
+     - 5.78 mm\ :sup:`2`
+   * - core at 3:2
+     - 2950 x 1960 um
+   * - die, 10 um margin for pins
+     - 2970 x 1980 um
+
+Utilization is cells plus macros over the core, as the floorplan tool and
+sign-off count it. Tap and tie cells add about one point. The core is sized
+again from the first synthesis. Coordinates below are in the core, from its
+southwest corner, and the scripts snap them to the site grid.
+
+Macro placement
+---------------
+
+The clock pin is at the southwest corner, so the logic takes an L along the
+west and north edges and the macro field sits in the southeast. The line
+buffer, which holds about three quarters of the flip-flops, then lies
+within about 1.3 mm of the clock pin. Each row of macros faces a
+horizontal channel with its pin edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 22 22
+
+   * - instances
+     - orient
+     - row (y)
+     - x of copies 0, 1, 2
+     - faces
+   * - ``u_data.u_copyK_lo``
+     - MX
+     - 20.0
+     - 760.7, 1503.8, 2246.9
+     - data channel (north)
+   * - ``u_data.u_copyK_hi``
+     - R0
+     - 636.5
+     - 760.7, 1503.8, 2246.9
+     - data channel (south)
+   * - ``u_tag.u_copyK``
+     - R180
+     - 1203.1
+     - 760.7, 1300.5, 1840.3
+     - port 1 to tag channel, port 0 to north strip
+
+Macros stand 60 um apart sideways. Copy ``K`` of every memory is in one
+column, and one particle track cannot reach two copies. Tag macros are
+turned R180 so that port 1 (way 1, the way-select compare) faces the tag
+channel.
+
+.. code-block:: text
+
+   north edge: AHB ports 0..3 over x = 0 .. 1970
+   +------------------------------------------------+-------------+
+   | port front-ends, arbiter, S1, way 0 tag vote   |             |
+   |-------------+----------------------------------+ AXI         |  y 1600
+   | APB, CDC    | [T0 R180]  [T1 R180]  [T2 R180]  | front-end   |  east edge:
+   | lookup      |  tag channel: tag votes, compare |             |  AXI4
+   | scrub,      |----------------------------------+-------------|  y 1053
+   | interlock   | [D0H R0]     [D1H R0]     [D2H R0]             |
+   | line buffer |  data channel: data votes, write registers     |
+   | miss control| [D0L MX]     [D1L MX]     [D2L MX]             |
+   +-------------+------------------------------------------------+
+   clk (southwest corner), rst_n, APB and scan on the west edge
+
+
+Channels and keep-outs
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 17 55
+
+   * - region
+     - size
+     - holds
+   * - west column
+     - 760 x 1600 um
+     - line buffer and miss control (south), scrub, interlock, lookup
+       control, APB and CDC (north)
+   * - north strip
+     - 2320 x 359 um
+     - AHB front-ends below their pins, arbiter, S1 address drivers,
+       way 0 tag vote and compare (tag port 0 faces north)
+   * - AXI region
+     - 630 x 907 um
+     - AXI front-end registers west of their pins, in the southern part
+       to keep the clock route short
+   * - tag channel
+     - 150 um tall
+     - tag votes, compares, way select
+   * - data channel
+     - 200 um tall
+     - data votes, S3 beat register, three write registers
+   * - gaps between columns
+     - 60 um wide
+     - data macros' clock and control pins, set address bits
+   * - south and east edges
+     - 20 um
+     - tap rows and the port 1 tie-offs on the macros' far faces
+
+Every macro has a 10 um placement halo. The channels hold a placement
+density of at most 60% to leave routing tracks. The data channel's mouth
+at the west column carries the 216 write register inputs, the 64-bit voted
+read beat and about 40 address and control nets, about 320 nets against
+about 470 usable met1 and met3 tracks. The three registers that load the
+line buffer copies from the S3 beat therefore sit at the line buffer, so
+that only the voted beat crosses the mouth. The data macros' set address
+bits reach their side faces through the gaps between the columns.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 56
+
+   * - edge
+     - pins
+     - layer
+     - placement
+   * - north
+     - 712
+     - met2
+     - AHB port ``N`` over x = 490N .. 490N + 480, 178 pins at about
+       2.7 um pitch, above its front-end
+   * - east
+     - 274
+     - met3
+     - AXI4 over y = 1060 .. 1700, about 2.3 um pitch, grouped by
+       channel
+   * - west
+     - 105
+     - met3
+     - ``rst_n`` beside the corner, then scan (20), then APB with
+       ``pclk`` (84) over the APB block
+   * - southwest
+     - 1
+     - met2
+     - ``clk`` on the south edge within 20 um of the corner, beside the
+       chip's clock root
+
+AHB front-ends sit under their pins, and AXI front-end registers sit west
+of theirs, because the port budgets leave 5.7 ns and 7.2 ns for wire and
+logic.
+
+
+Clock tree
+==========
+
+The tree starts at ``clk`` in the southwest corner. The specification
+allows 3.5 ns of insertion delay and 0.7 ns of skew at every corner, macro
+clock pins included. At ss a clkbuf_16 trunk costs about 0.53 ns per mm,
+and a gated leaf adds about 0.9 ns. Route lengths are Manhattan, because
+the trunk cannot cross a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - sinks
+     - route
+     - insertion (est.)
+     - note
+   * - line buffer, miss control
+     - 0.5 - 1.3 mm
+     - 2.8 ns
+     - about three quarters of the flops, behind entry clock gates
+   * - lookup, scrub, APB and CDC
+     - 1.0 - 2.3 mm
+     - 2.8 ns
+     - west column
+   * - AHB front-ends
+     - 1.8 - 3.9 mm
+     - 3.0 ns
+     - north strip, trunk along the strip
+   * - AXI front-end
+     - 3.4 - 4.5 mm
+     - 3.2 ns
+     - the farthest group; its flops are ungated
+   * - 12 macro clock pins
+     - 1.2 - 3.9 mm
+     - 2.6 - 2.8 ns
+     - one subtree, balanced within 0.15 ns
+
+All twelve macro clock pins (six data ``clk0``, three tag ``clk0`` and
+three tag ``clk1``) hang on one subtree balanced among themselves. The S2
+path runs from the tag macros' falling-edge data to the data macros'
+address setup. Any skew between the two groups comes straight out of
+its margin. The subtree is also balanced to arrive no later than the
+channel registers that drive the macros' inputs, to keep fast-corner hold
+at the macro pins. The ``pclk`` tree is local to the APB block in the
+west column.
+
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - layer
+     - shape
+     - role
+   * - met1
+     - rails, 0.48 um
+     - standard cell rows (2.72 um pitch)
+   * - met4
+     - vertical straps, 1.6 um at 153.6 um pitch
+     - outside the macros; feed the rails, carry the grid north and south
+   * - met5
+     - horizontal straps, 3.2 um at 153.6 um pitch
+     - across the whole core, over the macros, where they reach each
+       macro's met4 supply ring at its west and east faces
+
+The macros' supply pins are met4 rings on their west and east faces, and
+met3 rings along the other two. A met5 strap that crosses a macro
+therefore connects to it twice. The supply pins of the slice are the met5 strap
+ends on the west and east edges. Signals use met1 to met4.
+
+The specification allows a static IR drop under 3% per rail. We plan to
+the lowest supply, 3% of 1.60 V or 48 mV, with 36 mV for the met5 and met4
+mesh and 12 mV for vias and rails. The load is nine macros at 6 mW each
+(54 mW) and an estimated 60 mW of cells, about 64 mA at 1.8 V. With 13
+met5 straps of 26 ohm (2.95 mm of 3.2 um met5 at 0.0285 ohm per square)
+fed from both ends, each carries about 5 mA and drops about 16 mV at its
+middle. The cell figure is replaced by the workload's activity when it
+exists, and the sign-off IR check gives the measured drop.
+
+
+Sizes and margins
+=================
+
+Core and utilization
+--------------------
+
+0.38 mm\ :sup:`2` of cells and 2.28 mm\ :sup:`2` of macros give
+2.66 mm\ :sup:`2`. At 46% the core is 5.78 mm\ :sup:`2`, and at 3:2 it is
+2950 x 1960 um (46.0%). The macro field takes 2170 x 1580 um, which leaves
+a 760 um west column, a 359 um north strip and a 630 um wide region
+east of the tag macros for the logic.
+
+S2 timing budget
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item (ss, 100 C, 1.60 V)
+     - ns
+   * - tag macro data valid after the falling edge (6.0 + 0.48 x 1.1)
+     - 6.5 (est.)
+   * - data macro address setup
+     - 0.1
+   * - setup uncertainty
+     - 0.3
+   * - skew allowed between tag and data macro clocks
+     - 0.15
+   * - available for vote, compare, way select and wire
+     - 4.95
+   * - used: vote 0.3, 21-bit compare 1.0, way select 0.4, 1.6 mm
+       buffered net to six address pins 2.0 to 2.5
+     - 3.7 - 4.2
+   * - margin
+     - 0.75 - 1.25
+
+With the full 0.7 ns of skew and OCV on the unshared clock path the S2 path
+would fail by up to 0.35 ns, which is why the macro pins share one
+subtree. S3 has the same 4.95 ns from the data macros' output and uses
+about 1.5 ns (vote, forwarding mux and a short wire to its register).
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - interface
+     - outside
+     - inside
+     - use
+   * - AHB
+     - 6.0 ns
+     - 5.7 ns
+     - input wire and the streaming compare (``haddr`` to the
+       ``hreadyout`` register, 32-bit equality); outputs straight from
+       registers
+   * - AXI4
+     - 4.5 ns
+     - 7.2 ns
+     - handshake logic; outputs from registers, write data through its
+       voter
+   * - APB
+     - 16 ns
+     - 23.7 ns
+     - on ``pclk``; outputs from registers
+
+Inside is the period less the outside delay and the 0.3 ns setup
+uncertainty, counted from the mean clock arrival at the port registers.
+With the minimum outside delay of 0 ns, a port register whose clock
+arrives later than the mean needs the difference as data delay to meet
+hold, which is why skew at the port registers is kept small.
+
+Line buffer and cells
+---------------------
+
+An entry copy holds 128 data bits, 16 byte-valid bits and 50 bits of
+control (line address, way, kind and state). Twelve entries of three
+copies hold about 7,000 flip-flops, about three quarters of the slice's.
+At 8 entries the slice has about 26,000 cells and at 16 about 42,000,
+against the specification's count of 34,000.
+
+ECO budget
+----------
+
+The flight-model ECO may add or resize 4% of about 34,000 instances,
+about 1,360, and add hold buffers up to 8% of 0.38 mm\ :sup:`2`, about
+30,000 um\ :sup:`2`. It must tighten hold uncertainty from 40 ps to 60 ps
+and the transition limit from 1.5 ns to 1.0 ns. A sky130 flip-flop output
+reaches 1.0 ns at about 330 um of load and 1.5 ns at about 510 um, so every
+long net left between the two would need a change, far more than 1,360.
+The base flow therefore repairs transitions to 1.0 ns and hold to a margin
+taken from its correlation with sign-off, while sign-off judges the base at
+its own targets. The base layout keeps whitespace beside its register
+clusters, so that the ECO can place hold buffers within 10 um of where
+they are needed.
+
+
+Verification
+============
+
+The ordering rules are model-checked with two Murphi models, run by
+``make model``: a message model of line buffer entries and AXI
+transactions, and a cycle model of the lookup pipeline with its tables and
+only the stalls and replays stated here. Each counterexample that the
+models gave led to the rule named below and has a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - counterexample
+     - rule
+     - testbench case
+   * - a failed fill leaves its dirty victim in place, and a second miss
+       to the set opens a second eviction of the same line
+     - a miss whose victim line is held by an eviction entry waits for
+       its write response (ordering rule 3)
+     - ``+test=axi_error``: second miss at once after a failed fill; one
+       AW per line in flight
+   * - a store's dirty-bit write lands between a scrub read and its tag
+       rewrite, which restores the clean word
+     - any tag write to the slot cancels the tag rewrite (interlock)
+     - ``+test=scrub``: store between scrub read and rewrite; all tag
+       copies dirty afterwards
+   * - two ports send locked reads in the same cycle, and a lock keyed to
+       every port's hold grants neither
+     - only the granted locking port holds the others off
+       (fault-tolerance rule 3)
+     - ``+test=lock``: two locked read-modify-writes started together
+   * - a store merges into its entry at the edge its write slot is
+       granted, and the bytes are freed unwritten
+     - only a closed store entry gets write slots; a store to a closed
+       entry waits
+     - ``+test=stores``: back-to-back stores to both beats of one line
+
+The models also confirmed, without a counterexample, that a read of the
+victim line never sees the new line's data between the fill's data and tag
+writes (``+test=collide``), that no read of a line passes its writeback on
+AXI (``+test=collide``, with reads answered before writes), and that a full
+line buffer does not deadlock (``+test=lb_full``).
+
+To finish within five minutes each, the models are cut down. Both have one
+set (so every line collides), three lines, two ports, three line buffer
+entries, lines of two one-bit beats (a beat stands for a byte lane), stores
+that always write 1, and a fixed budget of requests per run (4 in the
+message model, 3 in the pipeline model). They leave out the counters, the
+reset sweep, APB and streaming, and they do not check livelock (endless
+replays). The message model treats a lookup as one atomic event and has no
+scrub. The pipeline model allows one upset per run, in a valid slot,
+scrubs only that slot, and lets only fills fail. It commits a lookup at
+the end of S2, one edge before the RTL, which decides in S3 and replays a
+lookup to the set in which the previous lookup has just allocated. That
+replay is not modelled.
+
+The self-checking testbench is written from ``doc/interface.rst`` against
+a reference model of the slice's function. Its own SRAM models flip chosen
+bits on request and can start at random contents. Voting, counting and
+scrubbing are checked against injected upsets. The workload run prints
+``FIGURE hit_latency_cycles`` and ``FIGURE beat_interval_cycles``. The
+runs and the cases each covers are listed in ``doc/design_review.rst``.
