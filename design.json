@@ -23,25 +23,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "catmint_l2_tb",
-    "files": ["tb/l2_sram_sim_pkg.sv", "tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "model/l2_ref_pkg.sv", "tb/catmint_l2_tb.sv"],
+    "files": [
+      "tb/l2_sram_sim_pkg.sv",
+      "tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+      "model/l2_ref_pkg.sv",
+      "tb/l2_axi_memory.sv",
+      "tb/l2_ahb_master.sv",
+      "tb/catmint_l2_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=miss_evict", "+test=stores", "+test=collide", "+test=lb_full", "+test=axi_error",
-                 "+test=apb_counters", "+test=scrub", "+test=reset_clk", "+test=reset_apb", "+test=lock", "+test=random"]
+    "plusargs": [
+      "+test=workload",
+      "+test=miss_evict",
+      "+test=stores",
+      "+test=collide",
+      "+test=lb_full",
+      "+test=axi_error",
+      "+test=apb_counters",
+      "+test=scrub",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=lock",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/l2_ref_pkg.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hit_latency_cycles", "claimed": 5},
-  "lineage": {"kind": "own", "documents": ["A Fault-Tolerant Microarchitecture for Safety-Related Automotive Control"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_latency_cycles",
+    "claimed": 5
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Fault-Tolerant Microarchitecture for Safety-Related Automotive Control"
+    ]
+  }
 }

@@ -1,0 +1,588 @@
+// Line buffer for fills, evictions and merging stores. Every entry is held in three kept
+// copies behind voters, and every update is computed once from the voted state and written to
+// all three, so an upset in one copy is outvoted and overwritten at the next change. Store
+// bytes enter each copy from that copy's port register, fill and eviction beats from that
+// copy's beat register, and beats written to the macros leave the voters through one write
+// register per macro copy. Each entry also schedules its own macro slots (installs, drains and
+// eviction reads) and presents one of them at a time to the arbiter.
+
+module l2_line_buffer
+  import l2_pkg::*;
+#(
+  parameter int ENTRIES = 12
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_en,
+
+  // voted view of the entries
+  output lb_ctrl_t [ENTRIES-1:0]      entry_ctrl,
+  output logic [ENTRIES-1:0][127:0]   entry_data,
+  output logic [ENTRIES-1:0][15:0]    entry_mask,
+  output logic [ENTRIES-1:0]          wake,
+  output logic [ENTRIES-1:0]          wake_error,
+
+  // slot request
+  output logic                        lb_req,
+  output slot_t                       lb_slot,
+  output logic [31:0]                 lb_tag_word,
+  output logic [7:0]                  lb_wmask,
+  input  logic                        lb_grant,
+
+  // lookup decisions, applied at the end of S3
+  input  logic                        alloc_a_valid,
+  input  logic [3:0]                  alloc_a_entry,
+  input  lb_ctrl_t                    alloc_a_ctrl,
+  input  logic                        alloc_b_valid,
+  input  logic [3:0]                  alloc_b_entry,
+  input  lb_ctrl_t                    alloc_b_ctrl,
+  input  logic                        merge_valid,
+  input  logic [3:0]                  merge_entry,
+  input  logic                        merge_beat,
+  input  logic [191:0]                merge_data,
+  input  logic [23:0]                 merge_strb,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  slot_t                       s2_slot,
+  input  slot_t                       s3_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [63:0]                 s3_beat,
+
+  // macro write data
+  input  logic                        scrub_write,
+  input  logic [63:0]                 scrub_beat,
+  output logic [191:0]                data_wdata,
+
+  // AXI events
+  input  logic                        ar_issue,
+  input  logic [3:0]                  ar_entry,
+  input  logic                        aw_issue,
+  input  logic [3:0]                  aw_entry,
+  input  logic                        r_fire,
+  input  logic [3:0]                  r_entry,
+  input  logic                        r_error,
+  input  logic                        r_last,
+  input  logic [63:0]                 r_data,
+  input  logic                        b_fire,
+  input  logic [3:0]                  b_entry
+);
+
+  localparam int CTRL_BITS = $bits(lb_ctrl_t);
+
+  // beat registers
+  logic        fill_valid;
+  logic [3:0]  fill_entry;
+  logic        fill_beat;
+  logic        fill_error;
+  logic [63:0] fill_copy [3];
+  logic        evict_capture;
+  logic        evict_valid;
+  logic        evict_write;
+  logic [3:0]  evict_entry;
+  logic        evict_beat;
+  logic [63:0] evict_copy [3];
+  logic        evict_busy;
+  logic        line_beat;
+
+  // next state
+  lb_ctrl_t [ENTRIES-1:0] ctrl_next;
+  logic [ENTRIES-1:0] ctrl_we;
+  logic [ENTRIES-1:0] mask_clear;
+  logic [ENTRIES-1:0] store_we;
+  logic [ENTRIES-1:0] line_we;
+  logic [ENTRIES-1:0][7:0] line_keep;
+  logic [ENTRIES-1:0] free_now;
+  logic [ENTRIES-1:0] fill_done;
+  logic [ENTRIES-1:0] fill_failed;
+  logic [ENTRIES-1:0] evict_waits_on;
+  logic [ENTRIES-1:0] force_drain;
+  logic [ENTRIES-1:0] r_accept;
+  logic [ENTRIES-1:0] evict_accept;
+  logic [ENTRIES-1:0] any_error;
+  logic [4:0] free_count;
+  logic       low_free;
+
+  // slot scheduling
+  logic [ENTRIES-1:0] stored_low;
+  logic [ENTRIES-1:0] stored_high;
+  logic [7:0]  mask_low [ENTRIES];
+  logic [7:0]  mask_high [ENTRIES];
+  logic [ENTRIES-1:0] pending;
+  op_t                pending_op [ENTRIES];
+  logic [ENTRIES-1:0] pending_beat;
+  logic [ENTRIES-1:0] pending_last;
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] class_fill;
+  logic [ENTRIES-1:0] class_evict;
+  logic [ENTRIES-1:0] class_store;
+  logic [ENTRIES-1:0] chosen;
+  logic [ENTRIES-1:0] upper;
+  logic [ENTRIES-1:0] at_or_above;
+  logic [3:0]  pointer;
+  logic        pick_valid;
+  logic [3:0]  pick;
+  logic        slot_data_write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  lb_ctrl_t    slot_ctrl;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] slot_mask;
+  logic [127:0] slot_data;
+  logic        write_load;
+  logic [63:0] write_d;
+  logic [63:0] write_copy [3];
+
+  // entries, three copies each
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    lb_ctrl_t     copy_ctrl [3];
+    logic [127:0] copy_data [3];
+    logic [15:0]  copy_mask [3];
+
+    for (genvar k = 0; k < 3; k++) begin : g_copy
+      (* keep_hierarchy *)
+      l2_lb_entry u_copy (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_en    (test_en),
+        .ctrl_we    (ctrl_we[e]),
+        .ctrl_d     (ctrl_next[e]),
+        .mask_clear (mask_clear[e]),
+        .store_we   (store_we[e]),
+        .store_beat (merge_beat),
+        .store_strb (merge_strb[8*k +: 8]),
+        .store_data (merge_data[64*k +: 64]),
+        .line_we    (line_we[e]),
+        .line_beat  (line_beat),
+        .line_keep  (line_keep[e]),
+        .line_data  (fill_valid ? fill_copy[k] : evict_copy[k]),
+        .ctrl_q     (copy_ctrl[k]),
+        .data_q     (copy_data[k]),
+        .mask_q     (copy_mask[k])
+      );
+    end
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    l2_voter #(.WIDTH(CTRL_BITS)) u_vote_ctrl (
+      .a      (copy_ctrl[0]),
+      .b      (copy_ctrl[1]),
+      .c      (copy_ctrl[2]),
+      .y      (entry_ctrl[e]),
+      .flag_a (),
+      .flag_b (),
+      .flag_c ()
+    );
+
+    l2_voter #(.WIDTH(128)) u_vote_data (
+      .a      (copy_data[0]),
+      .b      (copy_data[1]),
+      .c      (copy_data[2]),
+      .y      (entry_data[e]),
+      .flag_a (),
+      .flag_b (),
+      .flag_c ()
+    );
+
+    l2_voter #(.WIDTH(16)) u_vote_mask (
+      .a      (copy_mask[0]),
+      .b      (copy_mask[1]),
+      .c      (copy_mask[2]),
+      .y      (entry_mask[e]),
+      .flag_a (),
+      .flag_b (),
+      .flag_c ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // fill beat register
+  // AXI read data is taken every cycle, so it owns the entries' line port whenever it holds a beat.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      fill_entry <= '0;
+      fill_beat <= 1'b0;
+      fill_error <= 1'b0;
+    end else begin
+      fill_valid <= r_fire;
+      fill_entry <= r_entry;
+      fill_beat <= r_last;
+      fill_error <= r_error;
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_fill_copy
+    (* keep_hierarchy *)
+    l2_copy_reg #(.WIDTH(64)) u_fill (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (r_fire),
+      .d     (r_data),
+      .q     (fill_copy[k])
+    );
+  end
+
+  // eviction beat register
+  // An eviction read lands here at the end of its S3 and waits for a cycle without a fill beat.
+  // Only one eviction read is in flight at a time, so the register is always free for it.
+  assign evict_capture = (s3_slot.op == OP_EVICT_READ);
+  assign evict_write = evict_valid && !fill_valid;
+  assign line_beat = fill_valid ? fill_beat : evict_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_valid <= 1'b0;
+      evict_entry <= '0;
+      evict_beat <= 1'b0;
+    end else if (evict_capture) begin
+      evict_valid <= 1'b1;
+      evict_entry <= s3_slot.entry;
+      evict_beat <= s3_slot.beat;
+    end else if (evict_write) begin
+      evict_valid <= 1'b0;
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_evict_copy
+    (* keep_hierarchy *)
+    l2_copy_reg #(.WIDTH(64)) u_evict (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (evict_capture),
+      .d     (s3_beat),
+      .q     (evict_copy[k])
+    );
+  end
+
+  assign evict_busy = evict_valid || (s2_slot.op == OP_EVICT_READ) || (s3_slot.op == OP_EVICT_READ) || (lb_grant && lb_slot.op == OP_EVICT_READ);
+
+  // byte masks by beat
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_mask_half
+    assign mask_low[e] = entry_mask[e][7:0];
+    assign mask_high[e] = entry_mask[e][15:8];
+    assign stored_low[e] = |entry_mask[e][7:0];
+    assign stored_high[e] = |entry_mask[e][15:8];
+  end
+
+  // drain pressure
+  always_comb begin
+    free_count = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_count = free_count + {4'd0, !entry_ctrl[e].valid};
+    end
+  end
+
+  assign low_free = (free_count < 5'd3);
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      evict_waits_on[e] = 1'b0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (entry_ctrl[j].valid && entry_ctrl[j].kind == KIND_EVICT && entry_ctrl[j].waiting && entry_ctrl[j].partner == e[3:0]) begin
+          evict_waits_on[e] = 1'b1;
+        end
+      end
+      force_drain[e] = evict_waits_on[e] || low_free;
+    end
+  end
+
+  // events that end an entry
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      r_accept[e] = fill_valid && (fill_entry == e[3:0]) && entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].issued && !entry_ctrl[e].closed && (entry_ctrl[e].arrived != 2'b11);
+      evict_accept[e] = evict_write && (evict_entry == e[3:0]) && entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_EVICT;
+      any_error[e] = r_accept[e] && fill_beat && (fill_error || entry_ctrl[e].error);
+      fill_done[e] = r_accept[e] && fill_beat && !any_error[e];
+      fill_failed[e] = any_error[e];
+      free_now[e] = 1'b0;
+      if (entry_ctrl[e].valid && s3_slot.last && s3_slot.entry == e[3:0]) begin
+        if (s3_slot.op == OP_FILL_TAG || s3_slot.op == OP_DRAIN_DATA || s3_slot.op == OP_DRAIN_TAG) begin
+          free_now[e] = 1'b1;
+        end
+      end
+      if (b_fire && b_entry == e[3:0] && entry_ctrl[e].valid && entry_ctrl[e].issued) begin
+        if (entry_ctrl[e].kind == KIND_EVICT || (entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].error)) begin
+          free_now[e] = 1'b1;
+        end
+      end
+      if (fill_failed[e] && entry_mask[e] == 16'd0) begin
+        free_now[e] = 1'b1;
+      end
+    end
+  end
+
+  // next state of every entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_next
+    localparam logic [3:0] E = 4'(e);
+    lb_ctrl_t   next;
+    logic       next_we;
+    logic       next_clear;
+    logic       next_store;
+    logic       next_line;
+    logic [7:0] next_keep;
+
+    always_comb begin
+      next = entry_ctrl[e];
+      next_we = 1'b0;
+      next_clear = 1'b0;
+      next_store = merge_valid && (merge_entry == E);
+      next_line = r_accept[e] || evict_accept[e];
+      next_keep = evict_accept[e] ? 8'h00 : (line_beat ? mask_high[e] : mask_low[e]);
+
+      // slot granted
+      if (lb_grant && lb_slot.entry == E) begin
+        next_we = 1'b1;
+        if (lb_slot.op == OP_FILL_TAG || lb_slot.op == OP_DRAIN_TAG) begin
+          next.tag_done = 1'b1;
+        end else if (lb_slot.beat) begin
+          next.written[1] = 1'b1;
+        end else begin
+          next.written[0] = 1'b1;
+        end
+      end
+
+      // AXI requests sent
+      if ((ar_issue && ar_entry == E) || (aw_issue && aw_entry == E)) begin
+        next_we = 1'b1;
+        next.issued = 1'b1;
+      end
+
+      // beats received
+      if (r_accept[e]) begin
+        next_we = 1'b1;
+        if (fill_beat) begin
+          next.arrived[1] = 1'b1;
+        end else begin
+          next.arrived[0] = 1'b1;
+        end
+        if (fill_error) begin
+          next.error = 1'b1;
+        end
+      end
+
+      // A failed fill is never installed. Store bytes merged into it go back under WSTRB.
+      if (fill_failed[e]) begin
+        next.error = 1'b1;
+        next.issued = 1'b0;
+        next.closed = 1'b1;
+        next.waiting = 1'b0;
+      end
+
+      if (evict_accept[e]) begin
+        next_we = 1'b1;
+        if (evict_beat) begin
+          next.arrived[1] = 1'b1;
+        end else begin
+          next.arrived[0] = 1'b1;
+        end
+      end
+
+      // partner events
+      if (entry_ctrl[e].valid && entry_ctrl[e].waiting) begin
+        if (entry_ctrl[e].kind == KIND_FILL && evict_write && evict_beat && evict_entry == entry_ctrl[e].partner) begin
+          next_we = 1'b1;
+          next.waiting = 1'b0;
+        end
+        if (entry_ctrl[e].kind == KIND_EVICT && free_now[entry_ctrl[e].partner]) begin
+          next_we = 1'b1;
+          next.waiting = 1'b0;
+        end
+      end
+
+      // closing
+      // A fill closes to stores once it may install, and a store entry once it has lingered
+      // or is needed, and then the slots are scheduled from the final contents.
+      if (entry_ctrl[e].valid && !entry_ctrl[e].closed) begin
+        if (entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].arrived == 2'b11 && !entry_ctrl[e].waiting && !entry_ctrl[e].error) begin
+          next_we = 1'b1;
+          next.closed = 1'b1;
+        end
+        if (entry_ctrl[e].kind == KIND_STORE) begin
+          next_we = 1'b1;
+          if (next_store) begin
+            next.linger = '1;
+          end else if (entry_ctrl[e].linger == 3'd0 || force_drain[e]) begin
+            next.closed = 1'b1;
+          end else begin
+            next.linger = entry_ctrl[e].linger - 3'd1;
+          end
+        end
+      end
+
+      if (free_now[e]) begin
+        next_we = 1'b1;
+        next.valid = 1'b0;
+      end
+
+      // allocation
+      if (alloc_a_valid && alloc_a_entry == E) begin
+        next_we = 1'b1;
+        next_clear = 1'b1;
+        next = alloc_a_ctrl;
+      end
+      if (alloc_b_valid && alloc_b_entry == E) begin
+        next_we = 1'b1;
+        next_clear = 1'b1;
+        next = alloc_b_ctrl;
+      end
+    end
+
+    assign ctrl_next[e] = next;
+    assign ctrl_we[e] = next_we;
+    assign mask_clear[e] = next_clear;
+    assign store_we[e] = next_store;
+    assign line_we[e] = next_line;
+    assign line_keep[e] = next_keep;
+  end
+
+  // wake parked ports
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wake <= '0;
+      wake_error <= '0;
+    end else begin
+      wake <= free_now | fill_done | fill_failed;
+      wake_error <= fill_failed;
+    end
+  end
+
+  // next slot of every entry
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      pending[e] = 1'b0;
+      pending_op[e] = OP_NONE;
+      pending_beat[e] = 1'b0;
+      pending_last[e] = 1'b0;
+      if (entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].closed && !entry_ctrl[e].error && !entry_ctrl[e].waiting) begin
+        if (!entry_ctrl[e].written[0]) begin
+          pending[e] = 1'b1;
+          pending_op[e] = OP_FILL_DATA;
+        end else if (!entry_ctrl[e].written[1]) begin
+          pending[e] = 1'b1;
+          pending_op[e] = OP_FILL_DATA;
+          pending_beat[e] = 1'b1;
+        end else if (!entry_ctrl[e].tag_done) begin
+          pending[e] = 1'b1;
+          pending_op[e] = OP_FILL_TAG;
+          pending_last[e] = 1'b1;
+        end
+      end
+      if (entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_EVICT && !entry_ctrl[e].waiting) begin
+        if (!entry_ctrl[e].written[0]) begin
+          pending[e] = 1'b1;
+          pending_op[e] = OP_EVICT_READ;
+        end else if (!entry_ctrl[e].written[1]) begin
+          pending[e] = 1'b1;
+          pending_op[e] = OP_EVICT_READ;
+          pending_beat[e] = 1'b1;
+        end
+      end
+      if (entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_STORE && entry_ctrl[e].closed) begin
+        if (stored_low[e] && !entry_ctrl[e].written[0]) begin
+          pending[e] = 1'b1;
+          pending_op[e] = OP_DRAIN_DATA;
+          pending_last[e] = !stored_high[e] && !entry_ctrl[e].need_tag;
+        end else if (stored_high[e] && !entry_ctrl[e].written[1]) begin
+          pending[e] = 1'b1;
+          pending_op[e] = OP_DRAIN_DATA;
+          pending_beat[e] = 1'b1;
+          pending_last[e] = !entry_ctrl[e].need_tag;
+        end else if (entry_ctrl[e].need_tag && !entry_ctrl[e].tag_done) begin
+          pending[e] = 1'b1;
+          pending_op[e] = OP_DRAIN_TAG;
+          pending_last[e] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Fill writes go first, then eviction reads, then store writes, each class in round robin
+  // from the entry after the last grant. The entry just granted is left out for one cycle
+  // because its state only moves at the coming edge.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidate[e] = pending[e] && !(lb_grant && lb_slot.entry == e[3:0]);
+      class_fill[e] = candidate[e] && (pending_op[e] == OP_FILL_DATA || pending_op[e] == OP_FILL_TAG);
+      class_evict[e] = candidate[e] && (pending_op[e] == OP_EVICT_READ) && !evict_busy;
+      class_store[e] = candidate[e] && (pending_op[e] == OP_DRAIN_DATA || pending_op[e] == OP_DRAIN_TAG);
+      at_or_above[e] = (e[3:0] >= pointer);
+    end
+  end
+
+  always_comb begin
+    if (|class_fill) begin
+      chosen = class_fill;
+    end else if (|class_evict) begin
+      chosen = class_evict;
+    end else begin
+      chosen = class_store;
+    end
+  end
+
+  assign upper = chosen & at_or_above;
+
+  always_comb begin
+    pick_valid = |chosen;
+    pick = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (chosen[e]) begin
+        pick = e[3:0];
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (upper[e]) begin
+        pick = e[3:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      lb_req <= 1'b0;
+      lb_slot <= '0;
+    end else begin
+      if (lb_grant) begin
+        pointer <= (lb_slot.entry == 4'(ENTRIES - 1)) ? 4'd0 : lb_slot.entry + 4'd1;
+      end
+      lb_req <= pick_valid;
+      if (pick_valid) begin
+        lb_slot.op <= pending_op[pick];
+      end else begin
+        lb_slot.op <= OP_NONE;
+      end
+      lb_slot.port <= '0;
+      lb_slot.write <= 1'b0;
+      lb_slot.stream <= 1'b0;
+      lb_slot.line <= entry_ctrl[pick].line;
+      lb_slot.beat <= pending_beat[pick];
+      lb_slot.way <= entry_ctrl[pick].way;
+      lb_slot.entry <= pick;
+      lb_slot.last <= pending_last[pick];
+    end
+  end
+
+  // tag word and byte mask of the presented slot, from the voted entry
+  assign slot_ctrl = entry_ctrl[lb_slot.entry];
+  assign slot_mask = entry_mask[lb_slot.entry];
+  assign slot_data = entry_data[lb_slot.entry];
+  assign lb_tag_word = tag_word(slot_ctrl.line, (slot_ctrl.kind == KIND_STORE) || (|slot_mask), slot_ctrl.repl);
+  assign lb_wmask = (lb_slot.op == OP_FILL_DATA) ? 8'hFF : slot_mask[8*lb_slot.beat +: 8];
+
+  // write registers, one per macro copy
+  assign slot_data_write = (lb_slot.op == OP_FILL_DATA) || (lb_slot.op == OP_DRAIN_DATA);
+  assign write_load = (lb_grant && slot_data_write) || scrub_write;
+  assign write_d = lb_grant ? slot_data[64*lb_slot.beat +: 64] : scrub_beat;
+
+  for (genvar k = 0; k < 3; k++) begin : g_write_copy
+    (* keep_hierarchy *)
+    l2_copy_reg #(.WIDTH(64)) u_write (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (write_load),
+      .d     (write_d),
+      .q     (write_copy[k])
+    );
+  end
+
+  assign data_wdata = {write_copy[2], write_copy[1], write_copy[0]};
+
+endmodule

@@ -1,0 +1,700 @@
+// Lookup pipeline. S1 drives the granted slot's address to the tag macros, S2 votes both ways'
+// tag words, compares them and puts the way-1 compare straight into the data macros' address,
+// and S3 votes the data beat, forwards newer bytes from the line buffer and decides the outcome:
+// serve, merge a store, park the port on a line buffer entry, allocate a miss, or replay. All
+// decisions are made in S3 against the current line buffer state, so each lookup sees every
+// decision of the lookups ahead of it; the one allocation made at the previous edge is handled
+// by replaying a lookup to the same set.
+
+module l2_lookup
+  import l2_pkg::*;
+#(
+  parameter int ENTRIES = 12
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // port requests
+  input  logic [3:0][31:0]          req_addr,
+  input  logic [3:0]                req_write,
+  input  logic [3:0]                req_stream,
+  input  logic [3:0][191:0]         req_wdata,
+  input  logic [3:0][23:0]          req_wstrb,
+
+  // grants
+  input  logic [3:0]                port_grant,
+  input  logic                      lb_grant,
+  input  logic                      scrub_grant,
+  input  logic                      stream_grant,
+  output logic                      stream_req,
+
+  // line buffer
+  input  slot_t                     lb_slot,
+  input  logic [31:0]               lb_tag_word,
+  input  logic [7:0]                lb_wmask,
+  input  lb_ctrl_t [ENTRIES-1:0]    entry_ctrl,
+  input  logic [ENTRIES-1:0][127:0] entry_data,
+  input  logic [ENTRIES-1:0][15:0]  entry_mask,
+  input  logic [ENTRIES-1:0]        wake,
+  input  logic [ENTRIES-1:0]        wake_error,
+  output logic                      alloc_a_valid,
+  output logic [3:0]                alloc_a_entry,
+  output lb_ctrl_t                  alloc_a_ctrl,
+  output logic                      alloc_b_valid,
+  output logic [3:0]                alloc_b_entry,
+  output lb_ctrl_t                  alloc_b_ctrl,
+  output logic                      merge_valid,
+  output logic [3:0]                merge_entry,
+  output logic                      merge_beat,
+  output logic [191:0]              merge_data,
+  output logic [23:0]               merge_strb,
+  output slot_t                     s2_slot_out,
+  output logic [7:0]                s2_wmask_out,
+  output slot_t                     s3_slot_out,
+  output logic [63:0]               s3_beat,
+
+  // scrub and sweep
+  input  slot_t                     scrub_slot,
+  input  logic [31:0]               scrub_tag_word,
+  input  logic [2:0]                scrub_tag_flags,
+  input  logic [11:0]               scrub_data_flags,
+  input  logic                      sweep_active,
+  input  logic [7:0]                sweep_index,
+  output logic                      tag_result_valid,
+  output logic [31:0]               tag_result_word,
+  output logic [2:0]                tag_result_flags,
+  output logic                      data_result_valid,
+  output logic                      data_result_beat,
+  output logic [5:0]                data_result_flags,
+
+  // interlock
+  input  logic                      tag_cancel_now,
+  input  logic [15:0]               data_cancel,
+
+  // tag macros
+  output logic                      tag_en0,
+  output logic [2:0]                tag_we0,
+  output logic [7:0]                tag_addr0,
+  output logic [95:0]               tag_wdata0,
+  input  logic [95:0]               tag_rdata0,
+  output logic                      tag_en1,
+  output logic [7:0]                tag_addr1,
+  input  logic [95:0]               tag_rdata1,
+
+  // data macros
+  output logic                      data_en,
+  output logic [2:0]                data_we,
+  output logic [8:0]                data_addr,
+  output logic [23:0]               data_wmask,
+  input  logic [191:0]              data_rdata,
+
+  // port responses
+  output logic [3:0]                resp_valid,
+  output logic [3:0]                resp_beat,
+  output logic [3:0]                resp_error,
+  output logic [3:0]                resp_retry,
+  output logic [63:0]               resp_data,
+
+  output logic [8:0]                corr_inc
+);
+
+  // S1
+  logic [27:0] port_line [4];
+  logic        port_beat [4];
+  slot_t       s1;
+  logic        s1_lookup;
+  logic        s1_tag_write;
+
+  // S2
+  slot_t       s2;
+  logic [7:0]  s2_wmask;
+  logic        s2_lookup;
+  logic [31:0] tag0;
+  logic [31:0] tag1;
+  logic [2:0]  tag0_flags;
+  logic [2:0]  tag1_flags;
+  logic [20:0] key;
+  logic        hit0;
+  logic        hit1;
+  logic [5:0]  fix_flags;
+  logic [7:0]  fix_cancel;
+  logic [ENTRIES-1:0] set_eq;
+  logic [ENTRIES-1:0] line_eq;
+
+  // S3
+  slot_t       s3;
+  logic        s3_hit0;
+  logic        s3_hit1;
+  logic [31:0] s3_tag0;
+  logic [31:0] s3_tag1;
+  logic [2:0]  s3_tag0_flags;
+  logic [2:0]  s3_tag1_flags;
+  logic [ENTRIES-1:0] s3_set_eq;
+  logic [ENTRIES-1:0] s3_line_eq;
+  logic        s3_same_set_prev;
+  logic [31:0] beat_lo;
+  logic [31:0] beat_hi;
+  logic [5:0]  data_flags;
+  logic        s3_lookup;
+  logic        s3_read;
+  logic        hit;
+  logic        hit_way;
+  logic [31:0] hit_tag;
+  logic        conflict;
+
+  logic [ENTRIES-1:0] valid_now;
+  logic [ENTRIES-1:0] line_match;
+  logic [ENTRIES-1:0] set_match;
+  logic [ENTRIES-1:0] is_fill;
+  logic [ENTRIES-1:0] is_writeback;
+  logic [ENTRIES-1:0] is_store;
+  logic [ENTRIES-1:0] open;
+  logic [ENTRIES-1:0] beat_here;
+  logic [ENTRIES-1:0] m_writeback;
+  logic [ENTRIES-1:0] m_fill;
+  logic [ENTRIES-1:0] m_store;
+  logic [ENTRIES-1:0] m_reserved;
+  logic [ENTRIES-1:0] m_fill_set;
+  logic [ENTRIES-1:0] m_victim_store;
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] first_free;
+  logic [ENTRIES-1:0] second_free;
+  logic [3:0]  first_index;
+  logic [3:0]  second_index;
+
+  logic        victim;
+  logic [31:0] victim_tag;
+  logic        victim_dirty;
+  logic        victim_stored;
+  logic [3:0]  victim_store_index;
+
+  logic        serve;
+  logic        merge;
+  logic        park;
+  logic        retry;
+  logic        alloc_fill;
+  logic        alloc_evict;
+  logic        alloc_store;
+  logic [ENTRIES-1:0] park_select;
+  logic        park_own;
+  logic [ENTRIES-1:0] merge_select;
+  logic [3:0]  park_index;
+  logic [3:0]  merge_index;
+
+  logic [63:0] entry_beat [ENTRIES];
+  logic [7:0]  entry_beat_mask [ENTRIES];
+  logic [63:0] forward_data;
+  logic [7:0]  forward_bytes;
+  logic [63:0] serve_data;
+
+  // S4 and parked ports
+  logic [3:0]  resp_valid_q;
+  logic [3:0]  resp_retry_q;
+  logic [3:0]  resp_beat_q;
+  logic        prev_alloc;
+  logic [ENTRIES-1:0] prev_alloc_select;
+  logic        prev_served;
+  logic [1:0]  prev_served_port;
+  logic [3:0]  park_valid;
+  logic [3:0][3:0] park_entry;
+  logic [3:0]  park_read;
+  logic [3:0]  woken;
+  logic [3:0]  woken_error;
+
+  // S1
+
+  for (genvar p = 0; p < 4; p++) begin : g_port_addr
+    assign port_line[p] = req_addr[p][31:4];
+    assign port_beat[p] = req_addr[p][3];
+  end
+
+  always_comb begin
+    s1 = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (port_grant[p]) begin
+        s1.op = OP_LOOKUP;
+        s1.port = p[1:0];
+        s1.write = req_write[p];
+        s1.stream = req_stream[p] && !req_write[p];
+        s1.line = port_line[p];
+        s1.beat = port_beat[p];
+      end
+    end
+    if (stream_grant) begin
+      s1.op = OP_STREAM;
+      s1.port = s2.port;
+      s1.line = s2.line;
+      s1.beat = 1'b1;
+    end
+    if (lb_grant) begin
+      s1 = lb_slot;
+    end
+    if (scrub_grant) begin
+      s1 = scrub_slot;
+    end
+  end
+
+  assign s1_lookup = (s1.op == OP_LOOKUP) || (s1.op == OP_STREAM);
+  assign s1_tag_write = (s1.op == OP_FILL_TAG) || (s1.op == OP_DRAIN_TAG);
+
+  // tag macros: way 0 on port 0, way 1 on port 1, writes on port 0
+  always_comb begin
+    tag_en0 = sweep_active || s1_lookup || s1_tag_write || (s1.op == OP_SCRUB_TAG) || (s1.op == OP_FIX_TAG);
+    tag_en1 = s1_lookup;
+    tag_addr1 = {line_set(s1.line), 1'b1};
+    if (sweep_active) begin
+      tag_we0 = 3'b111;
+      tag_addr0 = sweep_index;
+      tag_wdata0 = '0;
+    end else if (s1.op == OP_FIX_TAG) begin
+      tag_we0 = scrub_tag_flags & {3{!tag_cancel_now}};
+      tag_addr0 = {line_set(s1.line), s1.way};
+      tag_wdata0 = {3{scrub_tag_word}};
+    end else begin
+      tag_we0 = {3{s1_tag_write}};
+      tag_addr0 = {line_set(s1.line), s1.way && !s1_lookup};
+      tag_wdata0 = {3{lb_tag_word}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2 <= '0;
+      s2_wmask <= '0;
+    end else begin
+      s2 <= s1;
+      s2_wmask <= lb_wmask;
+    end
+  end
+
+  assign stream_req = (s2.op == OP_LOOKUP) && s2.stream;
+  assign s2_slot_out = s2;
+  assign s2_wmask_out = s2_wmask;
+
+  // S2
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  l2_voter #(.WIDTH(32)) u_vote_way0 (
+    .a      (tag_rdata0[31:0]),
+    .b      (tag_rdata0[63:32]),
+    .c      (tag_rdata0[95:64]),
+    .y      (tag0),
+    .flag_a (tag0_flags[0]),
+    .flag_b (tag0_flags[1]),
+    .flag_c (tag0_flags[2])
+  );
+
+  l2_voter #(.WIDTH(32)) u_vote_way1 (
+    .a      (tag_rdata1[31:0]),
+    .b      (tag_rdata1[63:32]),
+    .c      (tag_rdata1[95:64]),
+    .y      (tag1),
+    .flag_a (tag1_flags[0]),
+    .flag_b (tag1_flags[1]),
+    .flag_c (tag1_flags[2])
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign s2_lookup = (s2.op == OP_LOOKUP) || (s2.op == OP_STREAM);
+  assign key = {s2.line[1:0], s2.line[27:9]};
+  assign hit0 = tag0[TAG_VALID] && (tag0[20:0] == key);
+  assign hit1 = tag1[TAG_VALID] && (tag1[20:0] == key);
+
+  // Only the way bit waits for the compare. It is the way-1 compare, whose tag port faces the
+  // data macros, so a way-0 hit and a miss both read way 0.
+  assign data_addr = {line_set(s2.line), s2_lookup ? hit1 : s2.way, s2.beat};
+
+  assign fix_flags = s2.beat ? scrub_data_flags[11:6] : scrub_data_flags[5:0];
+  assign fix_cancel = s2.beat ? data_cancel[15:8] : data_cancel[7:0];
+
+  always_comb begin
+    data_en = 1'b0;
+    data_we = 3'b000;
+    data_wmask = '0;
+    case (s2.op)
+      OP_LOOKUP, OP_STREAM, OP_EVICT_READ, OP_SCRUB_DATA: begin
+        data_en = 1'b1;
+      end
+      OP_FILL_DATA, OP_DRAIN_DATA: begin
+        data_en = 1'b1;
+        data_we = 3'b111;
+        data_wmask = {3{s2_wmask}};
+      end
+      OP_FIX_DATA: begin
+        data_en = 1'b1;
+        for (int k = 0; k < 3; k++) begin
+          data_we[k] = fix_flags[2*k] || fix_flags[2*k+1];
+          data_wmask[8*k +: 8] = {{4{fix_flags[2*k+1]}}, {4{fix_flags[2*k]}}} & ~fix_cancel;
+        end
+      end
+      default: begin
+        data_en = 1'b0;
+      end
+    endcase
+  end
+
+  // line buffer compare, against the entries as they stand in S2
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      set_eq[e] = (line_set(entry_ctrl[e].line) == line_set(s2.line));
+      line_eq[e] = set_eq[e] && (entry_ctrl[e].line[27:9] == s2.line[27:9]) && (entry_ctrl[e].line[1:0] == s2.line[1:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3 <= '0;
+      s3_hit0 <= 1'b0;
+      s3_hit1 <= 1'b0;
+      s3_tag0 <= '0;
+      s3_tag1 <= '0;
+      s3_tag0_flags <= '0;
+      s3_tag1_flags <= '0;
+      s3_set_eq <= '0;
+      s3_line_eq <= '0;
+      s3_same_set_prev <= 1'b0;
+    end else begin
+      s3 <= s2;
+      s3_hit0 <= hit0 && s2_lookup;
+      s3_hit1 <= hit1 && s2_lookup;
+      s3_tag0 <= tag0;
+      s3_tag1 <= tag1;
+      s3_tag0_flags <= tag0_flags;
+      s3_tag1_flags <= tag1_flags;
+      s3_set_eq <= set_eq;
+      s3_line_eq <= line_eq;
+      s3_same_set_prev <= (line_set(s2.line) == line_set(s3.line));
+    end
+  end
+
+  assign s3_slot_out = s3;
+
+  // S3
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  l2_voter #(.WIDTH(32)) u_vote_low (
+    .a      (data_rdata[31:0]),
+    .b      (data_rdata[95:64]),
+    .c      (data_rdata[159:128]),
+    .y      (beat_lo),
+    .flag_a (data_flags[0]),
+    .flag_b (data_flags[2]),
+    .flag_c (data_flags[4])
+  );
+
+  l2_voter #(.WIDTH(32)) u_vote_high (
+    .a      (data_rdata[63:32]),
+    .b      (data_rdata[127:96]),
+    .c      (data_rdata[191:160]),
+    .y      (beat_hi),
+    .flag_a (data_flags[1]),
+    .flag_b (data_flags[3]),
+    .flag_c (data_flags[5])
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign s3_beat = {beat_hi, beat_lo};
+
+  assign s3_lookup = (s3.op == OP_LOOKUP) || (s3.op == OP_STREAM);
+  assign s3_read = !s3.write;
+  assign hit = s3_hit0 || s3_hit1;
+  assign hit_way = s3_hit1;
+  assign hit_tag = s3_hit1 ? s3_tag1 : s3_tag0;
+
+  // An entry allocated at the previous edge was not in the S2 compare, so a lookup to the same
+  // set replays instead.
+  assign conflict = s3_same_set_prev && prev_alloc;
+
+  // entries matching the line, the set and the slots
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      valid_now[e] = entry_ctrl[e].valid && !prev_alloc_select[e];
+      line_match[e] = s3_line_eq[e] && valid_now[e];
+      set_match[e] = s3_set_eq[e] && valid_now[e];
+      is_fill[e] = (entry_ctrl[e].kind == KIND_FILL) && !entry_ctrl[e].error;
+      is_writeback[e] = (entry_ctrl[e].kind == KIND_EVICT) || ((entry_ctrl[e].kind == KIND_FILL) && entry_ctrl[e].error);
+      is_store[e] = (entry_ctrl[e].kind == KIND_STORE);
+      open[e] = !entry_ctrl[e].closed;
+      beat_here[e] = s3.beat ? entry_ctrl[e].arrived[1] : entry_ctrl[e].arrived[0];
+      m_writeback[e] = line_match[e] && is_writeback[e];
+      m_fill[e] = line_match[e] && is_fill[e];
+      m_store[e] = line_match[e] && is_store[e];
+      m_reserved[e] = set_match[e] && is_fill[e] && (entry_ctrl[e].way == hit_way);
+      m_fill_set[e] = set_match[e] && is_fill[e];
+      m_victim_store[e] = set_match[e] && is_store[e] && (entry_ctrl[e].way == victim);
+      free[e] = !entry_ctrl[e].valid;
+    end
+  end
+
+  // free entries
+  always_comb begin
+    first_free = '0;
+    second_free = '0;
+    first_index = '0;
+    second_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (free[e]) begin
+        first_free = '0;
+        first_free[e] = 1'b1;
+        first_index = e[3:0];
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (free[e] && !first_free[e]) begin
+        second_free = '0;
+        second_free[e] = 1'b1;
+        second_index = e[3:0];
+      end
+    end
+  end
+
+  // victim: first invalid way, else the XOR of the replacement bits
+  always_comb begin
+    if (!s3_tag0[TAG_VALID]) begin
+      victim = 1'b0;
+    end else if (!s3_tag1[TAG_VALID]) begin
+      victim = 1'b1;
+    end else begin
+      victim = s3_tag0[TAG_REPL] ^ s3_tag1[TAG_REPL];
+    end
+  end
+
+  assign victim_tag = victim ? s3_tag1 : s3_tag0;
+  assign victim_stored = |m_victim_store;
+  assign victim_dirty = victim_tag[TAG_VALID] && (victim_tag[TAG_DIRTY] || victim_stored);
+
+  always_comb begin
+    victim_store_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (m_victim_store[e]) begin
+        victim_store_index = e[3:0];
+      end
+    end
+  end
+
+  // outcome of a lookup
+  always_comb begin
+    serve = 1'b0;
+    merge = 1'b0;
+    park = 1'b0;
+    retry = 1'b0;
+    alloc_fill = 1'b0;
+    alloc_evict = 1'b0;
+    alloc_store = 1'b0;
+    park_select = '0;
+    park_own = 1'b0;
+    merge_select = '0;
+    if (s3_lookup) begin
+      if (conflict) begin
+        retry = 1'b1;
+      end else if (|m_writeback) begin
+        park = 1'b1;
+        park_select = m_writeback;
+      end else if (hit && |m_reserved) begin
+        park = 1'b1;
+        park_select = m_reserved;
+      end else if (|m_fill) begin
+        if (s3_read && |(m_fill & beat_here)) begin
+          serve = 1'b1;
+        end else if (!s3_read && |(m_fill & open)) begin
+          merge = 1'b1;
+          merge_select = m_fill;
+        end else begin
+          park = 1'b1;
+          park_own = 1'b1;
+          park_select = m_fill;
+        end
+      end else if (hit) begin
+        if (s3_read) begin
+          serve = 1'b1;
+        end else if (|(m_store & open)) begin
+          merge = 1'b1;
+          merge_select = m_store;
+        end else if (|m_store) begin
+          park = 1'b1;
+          park_select = m_store;
+        end else if (|free) begin
+          alloc_store = 1'b1;
+          merge = 1'b1;
+          merge_select = first_free;
+        end else begin
+          retry = 1'b1;
+        end
+      end else if (|m_fill_set) begin
+        park = 1'b1;
+        park_select = m_fill_set;
+      end else if (victim_dirty ? |second_free : |first_free) begin
+        alloc_fill = 1'b1;
+        alloc_evict = victim_dirty;
+        if (s3_read) begin
+          park = 1'b1;
+          park_own = 1'b1;
+          park_select = first_free;
+        end else begin
+          merge = 1'b1;
+          merge_select = first_free;
+        end
+      end else begin
+        retry = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    park_index = '0;
+    merge_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (park_select[e]) begin
+        park_index = e[3:0];
+      end
+      if (merge_select[e]) begin
+        merge_index = e[3:0];
+      end
+    end
+  end
+
+  // newer bytes from the line buffer
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_beat
+    assign entry_beat[e] = s3.beat ? entry_data[e][127:64] : entry_data[e][63:0];
+    assign entry_beat_mask[e] = s3.beat ? entry_mask[e][15:8] : entry_mask[e][7:0];
+  end
+
+  always_comb begin
+    forward_data = '0;
+    forward_bytes = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (m_fill[e] || m_store[e]) begin
+        forward_data = forward_data | entry_beat[e];
+        forward_bytes = forward_bytes | (m_fill[e] ? 8'hFF : entry_beat_mask[e]);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      serve_data[8*i +: 8] = forward_bytes[i] ? forward_data[8*i +: 8] : s3_beat[8*i +: 8];
+    end
+  end
+
+  // line buffer commands
+  always_comb begin
+    alloc_a_valid = 1'b0;
+    alloc_a_entry = first_index;
+    alloc_a_ctrl = '0;
+    alloc_a_ctrl.valid = 1'b1;
+    alloc_a_ctrl.line = s3.line;
+    if (s3.op == OP_LOOKUP) begin
+      if (alloc_fill) begin
+        alloc_a_valid = 1'b1;
+        alloc_a_ctrl.kind = KIND_FILL;
+        alloc_a_ctrl.way = victim;
+        alloc_a_ctrl.waiting = victim_dirty;
+        alloc_a_ctrl.partner = second_index;
+        alloc_a_ctrl.repl = victim ? s3_tag0[TAG_REPL] : !s3_tag1[TAG_REPL];
+      end else if (alloc_store) begin
+        alloc_a_valid = 1'b1;
+        alloc_a_ctrl.kind = KIND_STORE;
+        alloc_a_ctrl.way = hit_way;
+        alloc_a_ctrl.need_tag = !hit_tag[TAG_DIRTY];
+        alloc_a_ctrl.repl = hit_tag[TAG_REPL];
+        alloc_a_ctrl.linger = '1;
+      end
+    end
+  end
+
+  always_comb begin
+    alloc_b_valid = (s3.op == OP_LOOKUP) && alloc_evict;
+    alloc_b_entry = second_index;
+    alloc_b_ctrl = '0;
+    alloc_b_ctrl.valid = 1'b1;
+    alloc_b_ctrl.kind = KIND_EVICT;
+    alloc_b_ctrl.line = {victim_tag[18:0], line_set(s3.line), victim_tag[20:19]};
+    alloc_b_ctrl.way = victim;
+    alloc_b_ctrl.waiting = victim_stored;
+    alloc_b_ctrl.partner = victim_store_index;
+  end
+
+  assign merge_valid = (s3.op == OP_LOOKUP) && merge;
+  assign merge_entry = merge_index;
+  assign merge_beat = s3.beat;
+  assign merge_data = req_wdata[s3.port];
+  assign merge_strb = req_wstrb[s3.port];
+
+  // scrub results
+  assign tag_result_valid = (s3.op == OP_SCRUB_TAG);
+  assign tag_result_word = s3_tag0;
+  assign tag_result_flags = s3_tag0_flags;
+  assign data_result_valid = (s3.op == OP_SCRUB_DATA);
+  assign data_result_beat = s3.beat;
+  assign data_result_flags = data_flags;
+
+  // S4
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_valid_q <= '0;
+      resp_retry_q <= '0;
+      resp_beat_q <= '0;
+      resp_data <= '0;
+      prev_alloc <= 1'b0;
+      prev_alloc_select <= '0;
+      prev_served <= 1'b0;
+      prev_served_port <= '0;
+      corr_inc <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        resp_valid_q[p] <= (s3.port == p[1:0]) && ((s3.op == OP_LOOKUP && (serve || merge || retry)) || (s3.op == OP_STREAM && serve && prev_served && prev_served_port == p[1:0]));
+        resp_retry_q[p] <= (s3.port == p[1:0]) && (s3.op == OP_LOOKUP) && retry;
+        resp_beat_q[p] <= (s3.port == p[1:0]) && (s3.op == OP_STREAM) && serve && prev_served && prev_served_port == p[1:0];
+      end
+      resp_data <= serve_data;
+      prev_alloc <= alloc_a_valid || alloc_b_valid;
+      prev_alloc_select <= (alloc_a_valid ? first_free : '0) | (alloc_b_valid ? second_free : '0);
+      prev_served <= (s3.op == OP_LOOKUP) && serve;
+      prev_served_port <= s3.port;
+
+      // correction counters: the hit way of a lookup, every scrub read
+      corr_inc <= '0;
+      if (s3_lookup && hit) begin
+        corr_inc <= {data_flags, s3_hit1 ? s3_tag1_flags : s3_tag0_flags};
+      end
+      if (s3.op == OP_SCRUB_TAG) begin
+        corr_inc <= {6'd0, s3_tag0_flags};
+      end
+      if (s3.op == OP_SCRUB_DATA) begin
+        corr_inc <= {data_flags, 3'd0};
+      end
+    end
+  end
+
+  // parked ports
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      woken[p] = park_valid[p] && wake[park_entry[p]];
+      woken_error[p] = woken[p] && wake_error[park_entry[p]] && park_read[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+      park_entry <= '0;
+      park_read <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (s3.op == OP_LOOKUP && park && s3.port == p[1:0]) begin
+          park_valid[p] <= 1'b1;
+          park_entry[p] <= park_index;
+          park_read[p] <= s3_read && park_own;
+        end else if (woken[p]) begin
+          park_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A woken port is told to replay, or gets ERROR when it is a read waiting for its own line's
+  // fill and that fill failed. Requests parked on another line's entry always replay.
+  assign resp_valid = resp_valid_q | woken;
+  assign resp_retry = resp_retry_q | (woken & ~woken_error);
+  assign resp_error = woken_error;
+  assign resp_beat = resp_beat_q;
+
+endmodule
