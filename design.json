@@ -53,6 +53,7 @@
       "tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
       "tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
       "model/l2_ref_pkg.sv",
+      "tb/l2_bench_pkg.sv",
       "tb/l2_axi_memory.sv",
       "tb/l2_ahb_master.sv",
       "tb/catmint_l2_tb.sv"

@@ -6,7 +6,7 @@ package l2_sram_sim_pkg;
   localparam int WORDS = 512;
 
   logic [31:0] contents [MACROS][WORDS];
-  int unsigned collisions;
+  int unsigned collisions = 0;
 
   function automatic int macro_index(string path, bit is_data);
     int copy;
