@@ -165,17 +165,17 @@ module catmint_l2
   slot_t       lb_slot;
   logic [31:0] lb_tag_word;
   logic [7:0]  lb_wmask;
-  logic        alloc_a_valid;
-  logic [3:0]  alloc_a_entry;
+  logic [ENTRIES-1:0]          fill_failing;
+  logic [ENTRIES-1:0]          alloc_a_select;
   lb_ctrl_t    alloc_a_ctrl;
-  logic        alloc_b_valid;
-  logic [3:0]  alloc_b_entry;
+  logic [ENTRIES-1:0]          alloc_b_select;
   lb_ctrl_t    alloc_b_ctrl;
   logic        merge_valid;
-  logic [3:0]  merge_entry;
+  logic [ENTRIES-1:0]          merge_select;
   logic        merge_beat;
   logic [191:0] merge_data;
   logic [23:0] merge_strb;
+  logic [ENTRIES-1:0]          hold_open;
   slot_t       s2_slot;
   logic [7:0]  s2_wmask;
   slot_t       s3_slot;
@@ -437,17 +437,17 @@ module catmint_l2
     .entry_mask        (entry_mask),
     .wake              (wake),
     .wake_error        (wake_error),
-    .alloc_a_valid     (alloc_a_valid),
-    .alloc_a_entry     (alloc_a_entry),
+    .fill_failing      (fill_failing),
+    .alloc_a_select    (alloc_a_select),
     .alloc_a_ctrl      (alloc_a_ctrl),
-    .alloc_b_valid     (alloc_b_valid),
-    .alloc_b_entry     (alloc_b_entry),
+    .alloc_b_select    (alloc_b_select),
     .alloc_b_ctrl      (alloc_b_ctrl),
     .merge_valid       (merge_valid),
-    .merge_entry       (merge_entry),
+    .merge_select      (merge_select),
     .merge_beat        (merge_beat),
     .merge_data        (merge_data),
     .merge_strb        (merge_strb),
+    .hold_open         (hold_open),
     .s2_slot_out       (s2_slot),
     .s2_wmask_out      (s2_wmask),
     .s3_slot_out       (s3_slot),
@@ -497,22 +497,22 @@ module catmint_l2
     .entry_mask    (entry_mask),
     .wake          (wake),
     .wake_error    (wake_error),
+    .fill_failing  (fill_failing),
     .lb_req        (lb_req),
     .lb_slot       (lb_slot),
     .lb_tag_word   (lb_tag_word),
     .lb_wmask      (lb_wmask),
     .lb_grant      (lb_grant),
-    .alloc_a_valid (alloc_a_valid),
-    .alloc_a_entry (alloc_a_entry),
+    .alloc_a_select (alloc_a_select),
     .alloc_a_ctrl  (alloc_a_ctrl),
-    .alloc_b_valid (alloc_b_valid),
-    .alloc_b_entry (alloc_b_entry),
+    .alloc_b_select (alloc_b_select),
     .alloc_b_ctrl  (alloc_b_ctrl),
     .merge_valid   (merge_valid),
-    .merge_entry   (merge_entry),
+    .merge_select  (merge_select),
     .merge_beat    (merge_beat),
     .merge_data    (merge_data),
     .merge_strb    (merge_strb),
+    .hold_open     (hold_open),
     .s2_slot       (s2_slot),
     .s3_slot       (s3_slot),
     .s3_beat       (s3_beat),

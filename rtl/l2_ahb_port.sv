@@ -87,19 +87,24 @@ module l2_ahb_port (
   // of this port is open because hready is low then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_addr <= '0;
       req_write <= 1'b0;
       req_size <= '0;
       req_stream <= 1'b0;
       req_lock <= 1'b0;
       req_prot <= '0;
     end else if (hready) begin
-      req_addr <= haddr;
       req_write <= hwrite;
       req_size <= hsize;
       req_stream <= !hwrite && hburst[0] && (hsize == 3'd3) && !haddr[3];
       req_lock <= hmastlock;
       req_prot <= hprot;
+    end
+  end
+
+  // The address is used only with a request or a stream flag, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (hready) begin
+      req_addr <= haddr;
     end
   end
 
@@ -144,7 +149,6 @@ module l2_ahb_port (
 
   l2_copy_reg #(.WIDTH(72)) u_wdata_copy0 (
     .clk   (clk),
-    .rst_n (rst_n),
     .en    (capture_wdata),
     .d     ({strobe, hwdata}),
     .q     (copy0)
@@ -152,7 +156,6 @@ module l2_ahb_port (
 
   l2_copy_reg #(.WIDTH(72)) u_wdata_copy1 (
     .clk   (clk),
-    .rst_n (rst_n),
     .en    (capture_wdata),
     .d     ({strobe, hwdata}),
     .q     (copy1)
@@ -160,7 +163,6 @@ module l2_ahb_port (
 
   l2_copy_reg #(.WIDTH(72)) u_wdata_copy2 (
     .clk   (clk),
-    .rst_n (rst_n),
     .en    (capture_wdata),
     .d     ({strobe, hwdata}),
     .q     (copy2)

@@ -73,7 +73,9 @@ module l2_apb_regs (
 
   // pclk side
   // An access starts in its setup phase, or in its access phase if presetn was released
-  // during it. The completion cycle itself never starts a new one.
+  // during it. The completion cycle itself never starts a new one. A selected slave is in the
+  // access phase in the cycle after any cycle with psel, so pready, registered only while psel
+  // is high, rises only in an access phase.
   assign start = apb_psel && !busy && !apb_pready;
 
   always_ff @(posedge pclk or negedge presetn_sync_n) begin
@@ -81,7 +83,7 @@ module l2_apb_regs (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
-    end else if (done) begin
+    end else if (done && apb_psel) begin
       apb_pready <= 1'b1;
       apb_pslverr <= response[32];
       apb_prdata <= response[31:0];

@@ -19,10 +19,9 @@ module l2_lb_entry
   input  logic [7:0]   store_strb,
   input  logic [63:0]  store_data,
 
-  // whole beat from this copy's beat register, except the bytes in line_keep
+  // whole beat from this copy's beat register, into the bytes in line_byte
   input  logic         line_we,
-  input  logic         line_beat,
-  input  logic [7:0]   line_keep,
+  input  logic [15:0]  line_byte,
   input  logic [63:0]  line_data,
 
   output lb_ctrl_t     ctrl_q,
@@ -37,7 +36,6 @@ module l2_lb_entry
   logic        valid_q;
   logic [CTRL_BITS-2:0] state_q;
   logic [15:0] store_byte;
-  logic [15:0] line_byte;
 
   assign clock_enable = ctrl_we | mask_clear | store_we | line_we;
 
@@ -70,7 +68,6 @@ module l2_lb_entry
   for (genvar b = 0; b < 2; b++) begin : g_beat
     for (genvar i = 0; i < 8; i++) begin : g_byte
       assign store_byte[8*b+i] = store_we && (store_beat == b[0]) && store_strb[i];
-      assign line_byte[8*b+i] = line_we && (line_beat == b[0]) && !line_keep[i];
 
       always_ff @(posedge gclk) begin
         if (store_byte[8*b+i]) begin

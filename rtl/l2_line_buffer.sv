@@ -21,6 +21,7 @@ module l2_line_buffer
   output logic [ENTRIES-1:0][15:0]    entry_mask,
   output logic [ENTRIES-1:0]          wake,
   output logic [ENTRIES-1:0]          wake_error,
+  output logic [ENTRIES-1:0]          fill_failing,
 
   // slot request
   output logic                        lb_req,
@@ -29,18 +30,17 @@ module l2_line_buffer
   output logic [7:0]                  lb_wmask,
   input  logic                        lb_grant,
 
-  // lookup decisions, applied at the end of S3
-  input  logic                        alloc_a_valid,
-  input  logic [3:0]                  alloc_a_entry,
+  // lookup decisions, registered at the end of S3 and applied at the next edge
+  input  logic [ENTRIES-1:0]          alloc_a_select,
   input  lb_ctrl_t                    alloc_a_ctrl,
-  input  logic                        alloc_b_valid,
-  input  logic [3:0]                  alloc_b_entry,
+  input  logic [ENTRIES-1:0]          alloc_b_select,
   input  lb_ctrl_t                    alloc_b_ctrl,
   input  logic                        merge_valid,
-  input  logic [3:0]                  merge_entry,
+  input  logic [ENTRIES-1:0]          merge_select,
   input  logic                        merge_beat,
   input  logic [191:0]                merge_data,
   input  logic [23:0]                 merge_strb,
+  input  logic [ENTRIES-1:0]          hold_open,
   /* verilator lint_off UNUSEDSIGNAL */
   input  slot_t                       s2_slot,
   input  slot_t                       s3_slot,
@@ -89,8 +89,9 @@ module l2_line_buffer
   logic [ENTRIES-1:0] mask_clear;
   logic [ENTRIES-1:0] store_we;
   logic [ENTRIES-1:0] line_we;
-  logic [ENTRIES-1:0][7:0] line_keep;
+  logic [ENTRIES-1:0][15:0] line_byte;
   logic [ENTRIES-1:0] free_now;
+  logic [15:0]        free_wide;
   logic [ENTRIES-1:0] fill_done;
   logic [ENTRIES-1:0] fill_failed;
   logic [ENTRIES-1:0] evict_waits_on;
@@ -117,9 +118,13 @@ module l2_line_buffer
   logic [ENTRIES-1:0] chosen;
   logic [ENTRIES-1:0] upper;
   logic [ENTRIES-1:0] at_or_above;
-  logic [3:0]  pointer;
+  logic [ENTRIES-1:0] pick_select;
   logic        pick_valid;
   logic [3:0]  pick;
+  lb_ctrl_t    pick_ctrl;
+  logic [3:0]  pick_op;
+  logic        pick_beat;
+  logic        pick_last;
   logic        slot_data_write;
   /* verilator lint_off UNUSEDSIGNAL */
   lb_ctrl_t    slot_ctrl;
@@ -150,8 +155,7 @@ module l2_line_buffer
         .store_strb (merge_strb[8*k +: 8]),
         .store_data (merge_data[64*k +: 64]),
         .line_we    (line_we[e]),
-        .line_beat  (line_beat),
-        .line_keep  (line_keep[e]),
+        .line_byte  (line_byte[e]),
         .line_data  (fill_valid ? fill_copy[k] : evict_copy[k]),
         .ctrl_q     (copy_ctrl[k]),
         .data_q     (copy_data[k]),
@@ -212,7 +216,6 @@ module l2_line_buffer
     (* keep_hierarchy *)
     l2_copy_reg #(.WIDTH(64)) u_fill (
       .clk   (clk),
-      .rst_n (rst_n),
       .en    (r_fire),
       .d     (r_data),
       .q     (fill_copy[k])
@@ -244,7 +247,6 @@ module l2_line_buffer
     (* keep_hierarchy *)
     l2_copy_reg #(.WIDTH(64)) u_evict (
       .clk   (clk),
-      .rst_n (rst_n),
       .en    (evict_capture),
       .d     (s3_beat),
       .q     (evict_copy[k])
@@ -269,7 +271,14 @@ module l2_line_buffer
     end
   end
 
-  assign low_free = (free_count < 5'd3);
+  // Drain pressure acts one cycle late, which only delays a close.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_free <= 1'b0;
+    end else begin
+      low_free <= (free_count < 5'd3);
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -302,11 +311,15 @@ module l2_line_buffer
           free_now[e] = 1'b1;
         end
       end
-      if (fill_failed[e] && entry_mask[e] == 16'd0) begin
+      // A merge that lands with the failure keeps the entry for its writeback.
+      if (fill_failed[e] && entry_mask[e] == 16'd0 && !(merge_valid && merge_select[e])) begin
         free_now[e] = 1'b1;
       end
     end
   end
+
+  // indexed by a four-bit entry number
+  assign free_wide = 16'(free_now);
 
   // next state of every entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_next
@@ -322,7 +335,7 @@ module l2_line_buffer
       next = entry_ctrl[e];
       next_we = 1'b0;
       next_clear = 1'b0;
-      next_store = merge_valid && (merge_entry == E);
+      next_store = merge_valid && merge_select[e];
       next_line = r_accept[e] || evict_accept[e];
       next_keep = evict_accept[e] ? 8'h00 : (line_beat ? mask_high[e] : mask_low[e]);
 
@@ -380,7 +393,7 @@ module l2_line_buffer
           next_we = 1'b1;
           next.waiting = 1'b0;
         end
-        if (entry_ctrl[e].kind == KIND_EVICT && free_now[entry_ctrl[e].partner]) begin
+        if (entry_ctrl[e].kind == KIND_EVICT && free_wide[entry_ctrl[e].partner]) begin
           next_we = 1'b1;
           next.waiting = 1'b0;
         end
@@ -390,7 +403,7 @@ module l2_line_buffer
       // A fill closes to stores once it may install, and a store entry once it has lingered
       // or is needed, and then the slots are scheduled from the final contents.
       if (entry_ctrl[e].valid && !entry_ctrl[e].closed) begin
-        if (entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].arrived == 2'b11 && !entry_ctrl[e].waiting && !entry_ctrl[e].error) begin
+        if (entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].arrived == 2'b11 && !entry_ctrl[e].waiting && !entry_ctrl[e].error && !hold_open[e]) begin
           next_we = 1'b1;
           next.closed = 1'b1;
         end
@@ -398,6 +411,8 @@ module l2_line_buffer
           next_we = 1'b1;
           if (next_store) begin
             next.linger = '1;
+          end else if (hold_open[e]) begin
+            next.linger = entry_ctrl[e].linger;
           end else if (entry_ctrl[e].linger == 3'd0 || force_drain[e]) begin
             next.closed = 1'b1;
           end else begin
@@ -412,15 +427,18 @@ module l2_line_buffer
       end
 
       // allocation
-      if (alloc_a_valid && alloc_a_entry == E) begin
+      // An eviction's store partner can drain its last beat at the edge where the eviction
+      // lands, so that wake is taken here.
+      if (alloc_a_select[e]) begin
         next_we = 1'b1;
         next_clear = 1'b1;
         next = alloc_a_ctrl;
       end
-      if (alloc_b_valid && alloc_b_entry == E) begin
+      if (alloc_b_select[e]) begin
         next_we = 1'b1;
         next_clear = 1'b1;
         next = alloc_b_ctrl;
+        next.waiting = alloc_b_ctrl.waiting && !free_wide[alloc_b_ctrl.partner];
       end
     end
 
@@ -429,7 +447,11 @@ module l2_line_buffer
     assign mask_clear[e] = next_clear;
     assign store_we[e] = next_store;
     assign line_we[e] = next_line;
-    assign line_keep[e] = next_keep;
+    // byte lanes of a line write, shared by the three copies
+    for (genvar i = 0; i < 8; i++) begin : g_line_byte
+      assign line_byte[e][i] = next_line && !line_beat && !next_keep[i];
+      assign line_byte[e][8+i] = next_line && line_beat && !next_keep[i];
+    end
   end
 
   // wake parked ports
@@ -442,6 +464,8 @@ module l2_line_buffer
       wake_error <= fill_failed;
     end
   end
+
+  assign fill_failing = fill_failed;
 
   // next slot of every entry
 
@@ -503,7 +527,6 @@ module l2_line_buffer
       class_fill[e] = candidate[e] && (pending_op[e] == OP_FILL_DATA || pending_op[e] == OP_FILL_TAG);
       class_evict[e] = candidate[e] && (pending_op[e] == OP_EVICT_READ) && !evict_busy;
       class_store[e] = candidate[e] && (pending_op[e] == OP_DRAIN_DATA || pending_op[e] == OP_DRAIN_TAG);
-      at_or_above[e] = (e[3:0] >= pointer);
     end
   end
 
@@ -518,45 +541,45 @@ module l2_line_buffer
   end
 
   assign upper = chosen & at_or_above;
+  assign pick_valid = |chosen;
+  assign pick_select = (|upper) ? ENTRIES'(lowest_one(16'(upper))) : ENTRIES'(lowest_one(16'(chosen)));
+  assign pick = onehot_index(16'(pick_select));
 
   always_comb begin
-    pick_valid = |chosen;
-    pick = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (chosen[e]) begin
-        pick = e[3:0];
-      end
-    end
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (upper[e]) begin
-        pick = e[3:0];
-      end
+    pick_ctrl = '0;
+    pick_op = '0;
+    pick_beat = 1'b0;
+    pick_last = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pick_ctrl = pick_ctrl | (entry_ctrl[e] & {CTRL_BITS{pick_select[e]}});
+      pick_op = pick_op | (pending_op[e] & {4{pick_select[e]}});
+      pick_beat = pick_beat | (pending_beat[e] && pick_select[e]);
+      pick_last = pick_last | (pending_last[e] && pick_select[e]);
     end
   end
 
+  // The round robin pointer is kept as the mask of the entries above the last grant.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer <= '0;
+      at_or_above <= '1;
       lb_req <= 1'b0;
       lb_slot <= '0;
     end else begin
       if (lb_grant) begin
-        pointer <= (lb_slot.entry == 4'(ENTRIES - 1)) ? 4'd0 : lb_slot.entry + 4'd1;
+        for (int e = 0; e < ENTRIES; e++) begin
+          at_or_above[e] <= (e[3:0] > lb_slot.entry);
+        end
       end
       lb_req <= pick_valid;
-      if (pick_valid) begin
-        lb_slot.op <= pending_op[pick];
-      end else begin
-        lb_slot.op <= OP_NONE;
-      end
+      lb_slot.op <= op_t'(pick_op);
+      lb_slot.beat <= pick_beat;
+      lb_slot.last <= pick_last;
       lb_slot.port <= '0;
       lb_slot.write <= 1'b0;
       lb_slot.stream <= 1'b0;
-      lb_slot.line <= entry_ctrl[pick].line;
-      lb_slot.beat <= pending_beat[pick];
-      lb_slot.way <= entry_ctrl[pick].way;
+      lb_slot.line <= pick_ctrl.line;
+      lb_slot.way <= pick_ctrl.way;
       lb_slot.entry <= pick;
-      lb_slot.last <= pending_last[pick];
     end
   end
 
@@ -576,7 +599,6 @@ module l2_line_buffer
     (* keep_hierarchy *)
     l2_copy_reg #(.WIDTH(64)) u_write (
       .clk   (clk),
-      .rst_n (rst_n),
       .en    (write_load),
       .d     (write_d),
       .q     (write_copy[k])

@@ -1,10 +1,9 @@
 // Lookup pipeline. S1 drives the granted slot's address to the tag macros, S2 votes both ways'
 // tag words, compares them and puts the way-1 compare straight into the data macros' address,
 // and S3 votes the data beat, forwards newer bytes from the line buffer and decides the outcome:
-// serve, merge a store, park the port on a line buffer entry, allocate a miss, or replay. All
-// decisions are made in S3 against the current line buffer state, so each lookup sees every
-// decision of the lookups ahead of it; the one allocation made at the previous edge is handled
-// by replaying a lookup to the same set.
+// serve, merge a store, park the port on a line buffer entry, allocate a miss, or replay. The
+// line buffer part of a decision (allocation, merge) is registered at the end of S3 and lands in
+// the entries one edge later, so the next lookup replays when it is in the same set.
 
 module l2_lookup
   import l2_pkg::*;
@@ -37,17 +36,17 @@ module l2_lookup
   input  logic [ENTRIES-1:0][15:0]  entry_mask,
   input  logic [ENTRIES-1:0]        wake,
   input  logic [ENTRIES-1:0]        wake_error,
-  output logic                      alloc_a_valid,
-  output logic [3:0]                alloc_a_entry,
+  input  logic [ENTRIES-1:0]        fill_failing,
+  output logic [ENTRIES-1:0]        alloc_a_select,
   output lb_ctrl_t                  alloc_a_ctrl,
-  output logic                      alloc_b_valid,
-  output logic [3:0]                alloc_b_entry,
+  output logic [ENTRIES-1:0]        alloc_b_select,
   output lb_ctrl_t                  alloc_b_ctrl,
   output logic                      merge_valid,
-  output logic [3:0]                merge_entry,
+  output logic [ENTRIES-1:0]        merge_select,
   output logic                      merge_beat,
   output logic [191:0]              merge_data,
   output logic [23:0]               merge_strb,
+  output logic [ENTRIES-1:0]        hold_open,
   output slot_t                     s2_slot_out,
   output logic [7:0]                s2_wmask_out,
   output slot_t                     s3_slot_out,
@@ -120,6 +119,10 @@ module l2_lookup
   logic [7:0]  fix_cancel;
   logic [ENTRIES-1:0] set_eq;
   logic [ENTRIES-1:0] line_eq;
+  logic        alloc_a_set_eq;
+  logic        alloc_a_line_eq;
+  logic        alloc_b_set_eq;
+  logic        alloc_b_line_eq;
 
   // S3
   slot_t       s3;
@@ -156,10 +159,12 @@ module l2_lookup
   logic [ENTRIES-1:0] m_reserved;
   logic [ENTRIES-1:0] m_fill_set;
   logic [ENTRIES-1:0] m_victim_store;
+  logic [ENTRIES-1:0] m_victim_evict;
+  logic [ENTRIES-1:0] pending_alloc;
   logic [ENTRIES-1:0] free;
   logic [ENTRIES-1:0] first_free;
+  logic [ENTRIES-1:0] free_rest;
   logic [ENTRIES-1:0] second_free;
-  logic [3:0]  first_index;
   logic [3:0]  second_index;
 
   logic        victim;
@@ -177,9 +182,17 @@ module l2_lookup
   logic        alloc_store;
   logic [ENTRIES-1:0] park_select;
   logic        park_own;
-  logic [ENTRIES-1:0] merge_select;
+  logic [ENTRIES-1:0] merge_target;
   logic [3:0]  park_index;
-  logic [3:0]  merge_index;
+
+  // line buffer command, registered at the end of S3 and applied one cycle later
+  logic        alloc_a_valid;
+  logic        command_alloc_a;
+  lb_ctrl_t    command_ctrl_a;
+  logic        command_alloc_b;
+  lb_ctrl_t    command_ctrl_b;
+  logic        command_merge;
+  logic [1:0]  merge_port;
 
   logic [63:0] entry_beat [ENTRIES];
   logic [7:0]  entry_beat_mask [ENTRIES];
@@ -191,8 +204,6 @@ module l2_lookup
   logic [3:0]  resp_valid_q;
   logic [3:0]  resp_retry_q;
   logic [3:0]  resp_beat_q;
-  logic        prev_alloc;
-  logic [ENTRIES-1:0] prev_alloc_select;
   logic        prev_served;
   logic [1:0]  prev_served_port;
   logic [3:0]  park_valid;
@@ -200,6 +211,8 @@ module l2_lookup
   logic [3:0]  park_read;
   logic [3:0]  woken;
   logic [3:0]  woken_error;
+  logic [15:0] wake_wide;
+  logic [15:0] wake_error_wide;
 
   // S1
 
@@ -333,11 +346,26 @@ module l2_lookup
     endcase
   end
 
-  // line buffer compare, against the entries as they stand in S2
+  // line buffer compare
+  // The entries are compared as they will stand in S3, so an entry that the pending command
+  // allocates is compared with its new line.
+  assign alloc_a_set_eq = (line_set(alloc_a_ctrl.line) == line_set(s2.line));
+  assign alloc_a_line_eq = (alloc_a_ctrl.line == s2.line);
+  assign alloc_b_set_eq = (line_set(alloc_b_ctrl.line) == line_set(s2.line));
+  assign alloc_b_line_eq = (alloc_b_ctrl.line == s2.line);
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      set_eq[e] = (line_set(entry_ctrl[e].line) == line_set(s2.line));
-      line_eq[e] = set_eq[e] && (entry_ctrl[e].line[27:9] == s2.line[27:9]) && (entry_ctrl[e].line[1:0] == s2.line[1:0]);
+      if (alloc_a_select[e]) begin
+        set_eq[e] = alloc_a_set_eq;
+        line_eq[e] = alloc_a_line_eq;
+      end else if (alloc_b_select[e]) begin
+        set_eq[e] = alloc_b_set_eq;
+        line_eq[e] = alloc_b_line_eq;
+      end else begin
+        set_eq[e] = (line_set(entry_ctrl[e].line) == line_set(s2.line));
+        line_eq[e] = set_eq[e] && (entry_ctrl[e].line[27:9] == s2.line[27:9]) && (entry_ctrl[e].line[1:0] == s2.line[1:0]);
+      end
     end
   end
 
@@ -346,8 +374,6 @@ module l2_lookup
       s3 <= '0;
       s3_hit0 <= 1'b0;
       s3_hit1 <= 1'b0;
-      s3_tag0 <= '0;
-      s3_tag1 <= '0;
       s3_tag0_flags <= '0;
       s3_tag1_flags <= '0;
       s3_set_eq <= '0;
@@ -357,8 +383,6 @@ module l2_lookup
       s3 <= s2;
       s3_hit0 <= hit0 && s2_lookup;
       s3_hit1 <= hit1 && s2_lookup;
-      s3_tag0 <= tag0;
-      s3_tag1 <= tag1;
       s3_tag0_flags <= tag0_flags;
       s3_tag1_flags <= tag1_flags;
       s3_set_eq <= set_eq;
@@ -401,20 +425,20 @@ module l2_lookup
   assign hit_way = s3_hit1;
   assign hit_tag = s3_hit1 ? s3_tag1 : s3_tag0;
 
-  // An entry allocated at the previous edge was not in the S2 compare, so a lookup to the same
-  // set replays instead.
-  assign conflict = s3_same_set_prev && prev_alloc;
+  // The command of the lookup ahead lands only at the coming edge, so a lookup to the same set
+  // replays instead of deciding against entries that are about to change.
+  assign conflict = s3_same_set_prev && (alloc_a_valid || merge_valid);
 
   // entries matching the line, the set and the slots
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      valid_now[e] = entry_ctrl[e].valid && !prev_alloc_select[e];
+      valid_now[e] = entry_ctrl[e].valid;
       line_match[e] = s3_line_eq[e] && valid_now[e];
       set_match[e] = s3_set_eq[e] && valid_now[e];
       is_fill[e] = (entry_ctrl[e].kind == KIND_FILL) && !entry_ctrl[e].error;
       is_writeback[e] = (entry_ctrl[e].kind == KIND_EVICT) || ((entry_ctrl[e].kind == KIND_FILL) && entry_ctrl[e].error);
       is_store[e] = (entry_ctrl[e].kind == KIND_STORE);
-      open[e] = !entry_ctrl[e].closed;
+      open[e] = !entry_ctrl[e].closed && !fill_failing[e];
       beat_here[e] = s3.beat ? entry_ctrl[e].arrived[1] : entry_ctrl[e].arrived[0];
       m_writeback[e] = line_match[e] && is_writeback[e];
       m_fill[e] = line_match[e] && is_fill[e];
@@ -422,31 +446,17 @@ module l2_lookup
       m_reserved[e] = set_match[e] && is_fill[e] && (entry_ctrl[e].way == hit_way);
       m_fill_set[e] = set_match[e] && is_fill[e];
       m_victim_store[e] = set_match[e] && is_store[e] && (entry_ctrl[e].way == victim);
-      free[e] = !entry_ctrl[e].valid;
+      m_victim_evict[e] = set_match[e] && (entry_ctrl[e].kind == KIND_EVICT) && (entry_ctrl[e].way == victim);
+      free[e] = !entry_ctrl[e].valid && !pending_alloc[e];
     end
   end
 
-  // free entries
-  always_comb begin
-    first_free = '0;
-    second_free = '0;
-    first_index = '0;
-    second_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (free[e]) begin
-        first_free = '0;
-        first_free[e] = 1'b1;
-        first_index = e[3:0];
-      end
-    end
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (free[e] && !first_free[e]) begin
-        second_free = '0;
-        second_free[e] = 1'b1;
-        second_index = e[3:0];
-      end
-    end
-  end
+  // free entries, lowest index first
+  assign pending_alloc = alloc_a_select | alloc_b_select;
+  assign first_free = ENTRIES'(lowest_one(16'(free)));
+  assign free_rest = free & ~first_free;
+  assign second_free = ENTRIES'(lowest_one(16'(free_rest)));
+  assign second_index = onehot_index(16'(second_free));
 
   // victim: first invalid way, else the XOR of the replacement bits
   always_comb begin
@@ -463,14 +473,7 @@ module l2_lookup
   assign victim_stored = |m_victim_store;
   assign victim_dirty = victim_tag[TAG_VALID] && (victim_tag[TAG_DIRTY] || victim_stored);
 
-  always_comb begin
-    victim_store_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (m_victim_store[e]) begin
-        victim_store_index = e[3:0];
-      end
-    end
-  end
+  assign victim_store_index = onehot_index(lowest_one(16'(m_victim_store)));
 
   // outcome of a lookup
   always_comb begin
@@ -483,7 +486,7 @@ module l2_lookup
     alloc_store = 1'b0;
     park_select = '0;
     park_own = 1'b0;
-    merge_select = '0;
+    merge_target = '0;
     if (s3_lookup) begin
       if (conflict) begin
         retry = 1'b1;
@@ -498,7 +501,7 @@ module l2_lookup
           serve = 1'b1;
         end else if (!s3_read && |(m_fill & open)) begin
           merge = 1'b1;
-          merge_select = m_fill;
+          merge_target = m_fill;
         end else begin
           park = 1'b1;
           park_own = 1'b1;
@@ -509,20 +512,25 @@ module l2_lookup
           serve = 1'b1;
         end else if (|(m_store & open)) begin
           merge = 1'b1;
-          merge_select = m_store;
+          merge_target = m_store;
         end else if (|m_store) begin
           park = 1'b1;
           park_select = m_store;
         end else if (|free) begin
           alloc_store = 1'b1;
           merge = 1'b1;
-          merge_select = first_free;
+          merge_target = first_free;
         end else begin
           retry = 1'b1;
         end
       end else if (|m_fill_set) begin
         park = 1'b1;
         park_select = m_fill_set;
+      end else if (|m_victim_evict) begin
+        // After a failed fill the victim slot still holds its line, dirty, so a second eviction
+        // of that line waits for the first one's BRESP.
+        park = 1'b1;
+        park_select = m_victim_evict;
       end else if (victim_dirty ? |second_free : |first_free) begin
         alloc_fill = 1'b1;
         alloc_evict = victim_dirty;
@@ -532,7 +540,7 @@ module l2_lookup
           park_select = first_free;
         end else begin
           merge = 1'b1;
-          merge_select = first_free;
+          merge_target = first_free;
         end
       end else begin
         retry = 1'b1;
@@ -540,18 +548,7 @@ module l2_lookup
     end
   end
 
-  always_comb begin
-    park_index = '0;
-    merge_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (park_select[e]) begin
-        park_index = e[3:0];
-      end
-      if (merge_select[e]) begin
-        merge_index = e[3:0];
-      end
-    end
-  end
+  assign park_index = onehot_index(lowest_one(16'(park_select)));
 
   // newer bytes from the line buffer
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_beat
@@ -575,47 +572,75 @@ module l2_lookup
 
   // line buffer commands
   always_comb begin
-    alloc_a_valid = 1'b0;
-    alloc_a_entry = first_index;
-    alloc_a_ctrl = '0;
-    alloc_a_ctrl.valid = 1'b1;
-    alloc_a_ctrl.line = s3.line;
+    command_alloc_a = 1'b0;
+    command_ctrl_a = '0;
+    command_ctrl_a.valid = 1'b1;
+    command_ctrl_a.line = s3.line;
     if (s3.op == OP_LOOKUP) begin
       if (alloc_fill) begin
-        alloc_a_valid = 1'b1;
-        alloc_a_ctrl.kind = KIND_FILL;
-        alloc_a_ctrl.way = victim;
-        alloc_a_ctrl.waiting = victim_dirty;
-        alloc_a_ctrl.partner = second_index;
-        alloc_a_ctrl.repl = victim ? s3_tag0[TAG_REPL] : !s3_tag1[TAG_REPL];
+        command_alloc_a = 1'b1;
+        command_ctrl_a.kind = KIND_FILL;
+        command_ctrl_a.way = victim;
+        command_ctrl_a.waiting = victim_dirty;
+        command_ctrl_a.partner = second_index;
+        command_ctrl_a.repl = victim ? s3_tag0[TAG_REPL] : !s3_tag1[TAG_REPL];
       end else if (alloc_store) begin
-        alloc_a_valid = 1'b1;
-        alloc_a_ctrl.kind = KIND_STORE;
-        alloc_a_ctrl.way = hit_way;
-        alloc_a_ctrl.need_tag = !hit_tag[TAG_DIRTY];
-        alloc_a_ctrl.repl = hit_tag[TAG_REPL];
-        alloc_a_ctrl.linger = '1;
+        command_alloc_a = 1'b1;
+        command_ctrl_a.kind = KIND_STORE;
+        command_ctrl_a.way = hit_way;
+        command_ctrl_a.need_tag = !hit_tag[TAG_DIRTY];
+        command_ctrl_a.repl = hit_tag[TAG_REPL];
+        command_ctrl_a.linger = '1;
       end
     end
   end
 
   always_comb begin
-    alloc_b_valid = (s3.op == OP_LOOKUP) && alloc_evict;
-    alloc_b_entry = second_index;
-    alloc_b_ctrl = '0;
-    alloc_b_ctrl.valid = 1'b1;
-    alloc_b_ctrl.kind = KIND_EVICT;
-    alloc_b_ctrl.line = {victim_tag[18:0], line_set(s3.line), victim_tag[20:19]};
-    alloc_b_ctrl.way = victim;
-    alloc_b_ctrl.waiting = victim_stored;
-    alloc_b_ctrl.partner = victim_store_index;
+    command_alloc_b = (s3.op == OP_LOOKUP) && alloc_evict;
+    command_ctrl_b = '0;
+    command_ctrl_b.valid = 1'b1;
+    command_ctrl_b.kind = KIND_EVICT;
+    command_ctrl_b.line = {victim_tag[18:0], line_set(s3.line), victim_tag[20:19]};
+    command_ctrl_b.way = victim;
+    command_ctrl_b.waiting = victim_stored;
+    command_ctrl_b.partner = victim_store_index;
   end
 
-  assign merge_valid = (s3.op == OP_LOOKUP) && merge;
-  assign merge_entry = merge_index;
-  assign merge_beat = s3.beat;
-  assign merge_data = req_wdata[s3.port];
-  assign merge_strb = req_wstrb[s3.port];
+  assign command_merge = (s3.op == OP_LOOKUP) && merge;
+
+  // The decision is registered here so that it fans out into the entry copies from a flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_a_valid <= 1'b0;
+      alloc_a_select <= '0;
+      alloc_b_select <= '0;
+      merge_valid <= 1'b0;
+      merge_select <= '0;
+    end else begin
+      alloc_a_valid <= command_alloc_a;
+      alloc_a_select <= command_alloc_a ? first_free : '0;
+      alloc_b_select <= command_alloc_b ? second_free : '0;
+      merge_valid <= command_merge;
+      merge_select <= command_merge ? ENTRIES'(lowest_one(16'(merge_target))) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_a_ctrl <= command_ctrl_a;
+    alloc_b_ctrl <= command_ctrl_b;
+    merge_beat <= s3.beat;
+    merge_port <= s3.port;
+  end
+
+  // The port holds its store data until its next write data phase, which is later than this.
+  assign merge_data = req_wdata[merge_port];
+  assign merge_strb = req_wstrb[merge_port];
+
+  // A store in S3 keeps its line's entries open for one more edge, so that its merge still
+  // finds the entry open when it lands.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_hold_open
+    assign hold_open[e] = (s3.op == OP_LOOKUP) && s3.write && s3_line_eq[e];
+  end
 
   // scrub results
   assign tag_result_valid = (s3.op == OP_SCRUB_TAG);
@@ -632,9 +657,6 @@ module l2_lookup
       resp_valid_q <= '0;
       resp_retry_q <= '0;
       resp_beat_q <= '0;
-      resp_data <= '0;
-      prev_alloc <= 1'b0;
-      prev_alloc_select <= '0;
       prev_served <= 1'b0;
       prev_served_port <= '0;
       corr_inc <= '0;
@@ -644,9 +666,6 @@ module l2_lookup
         resp_retry_q[p] <= (s3.port == p[1:0]) && (s3.op == OP_LOOKUP) && retry;
         resp_beat_q[p] <= (s3.port == p[1:0]) && (s3.op == OP_STREAM) && serve && prev_served && prev_served_port == p[1:0];
       end
-      resp_data <= serve_data;
-      prev_alloc <= alloc_a_valid || alloc_b_valid;
-      prev_alloc_select <= (alloc_a_valid ? first_free : '0) | (alloc_b_valid ? second_free : '0);
       prev_served <= (s3.op == OP_LOOKUP) && serve;
       prev_served_port <= s3.port;
 
@@ -664,11 +683,21 @@ module l2_lookup
     end
   end
 
+  // data registers, no reset
+  always_ff @(posedge clk) begin
+    resp_data <= serve_data;
+    s3_tag0 <= tag0;
+    s3_tag1 <= tag1;
+  end
+
   // parked ports
+  assign wake_wide = 16'(wake);
+  assign wake_error_wide = 16'(wake_error);
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      woken[p] = park_valid[p] && wake[park_entry[p]];
-      woken_error[p] = woken[p] && wake_error[park_entry[p]] && park_read[p];
+      woken[p] = park_valid[p] && wake_wide[park_entry[p]];
+      woken_error[p] = woken[p] && wake_error_wide[park_entry[p]] && park_read[p];
     end
   end
 

@@ -92,11 +92,15 @@ module l2_miss_ctrl
   logic [ENTRIES-1:0] rid_live;
   logic [ENTRIES-1:0] bid_live;
   logic        r_fault;
+  logic        r_failed;
+  logic [3:0]  r_failed_entry;
+  logic [1:0]  r_failed_resp;
   logic        b_fault;
   logic        b_error;
   logic [1:0]  b_resp;
   logic [3:0]  fault_entry;
   logic [27:0] fault_line;
+  logic        responses_open;
 
   // fixed burst attributes
   assign axi_arlen = 8'd1;
@@ -142,13 +146,17 @@ module l2_miss_ctrl
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
       axi_arid <= '0;
-      axi_araddr <= '0;
     end else if (ar_issue) begin
       axi_arvalid <= 1'b1;
       axi_arid <= ar_pick;
-      axi_araddr <= {entry_ctrl[ar_pick].line, 4'h0};
     end else if (axi_arready) begin
       axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_issue) begin
+      axi_araddr <= {entry_ctrl[ar_pick].line, 4'h0};
     end
   end
 
@@ -161,13 +169,17 @@ module l2_miss_ctrl
     if (!rst_n) begin
       axi_awvalid <= 1'b0;
       axi_awid <= '0;
-      axi_awaddr <= '0;
     end else if (aw_issue) begin
       axi_awvalid <= 1'b1;
       axi_awid <= aw_pick;
-      axi_awaddr <= {entry_ctrl[aw_pick].line, 4'h0};
     end else if (axi_awready) begin
       axi_awvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_issue) begin
+      axi_awaddr <= {entry_ctrl[aw_pick].line, 4'h0};
     end
   end
 
@@ -205,7 +217,6 @@ module l2_miss_ctrl
     (* keep_hierarchy *)
     l2_copy_reg #(.WIDTH(72)) u_wdata (
       .clk   (clk),
-      .rst_n (rst_n),
       .en    (w_load),
       .d     (w_d),
       .q     (w_copy[k])
@@ -224,27 +235,44 @@ module l2_miss_ctrl
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Responses are taken in every cycle once the synchronised reset is released.
-  assign axi_rready = rst_n;
-  assign axi_bready = rst_n;
+  // Responses are taken in every cycle from the cycle after reset release. The ready outputs come
+  // from a flop so that the reset tree and its scan bypass stay off the output pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      responses_open <= 1'b0;
+    end else begin
+      responses_open <= 1'b1;
+    end
+  end
+
+  assign axi_rready = responses_open;
+  assign axi_bready = responses_open;
 
   assign r_fire = axi_rvalid && axi_rready;
   assign r_entry = axi_rid;
   assign r_error = axi_rresp[1];
   assign r_last = axi_rlast;
   assign r_data = axi_rdata;
-  // B is registered before it frees an entry, to keep the input pin off the entry state.
+  // B is registered before it frees an entry, to keep the input pin off the entry state. A
+  // failing R beat is registered for the error report in the same way, so the report sees
+  // the entry in the cycle where the line buffer takes that beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_fire <= 1'b0;
       b_entry <= '0;
       b_fault <= 1'b0;
       b_resp <= '0;
+      r_failed <= 1'b0;
+      r_failed_entry <= '0;
+      r_failed_resp <= '0;
     end else begin
       b_fire <= axi_bvalid && axi_bready;
       b_entry <= axi_bid;
       b_fault <= axi_bvalid && axi_bready && axi_bresp[1];
       b_resp <= axi_bresp;
+      r_failed <= r_fire && axi_rresp[1];
+      r_failed_entry <= axi_rid;
+      r_failed_resp <= axi_rresp;
     end
   end
 
@@ -253,14 +281,14 @@ module l2_miss_ctrl
   // a reset are dropped.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      rid_live[e] = (axi_rid == e[3:0]) && entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].issued && !entry_ctrl[e].closed;
+      rid_live[e] = (r_failed_entry == e[3:0]) && entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].issued && !entry_ctrl[e].closed;
       bid_live[e] = (b_entry == e[3:0]) && entry_ctrl[e].valid && entry_ctrl[e].issued && (entry_ctrl[e].kind == KIND_EVICT || entry_ctrl[e].error);
     end
   end
 
-  assign r_fault = r_fire && axi_rresp[1] && (|rid_live);
+  assign r_fault = r_failed && (|rid_live);
   assign b_error = b_fault && (|bid_live);
-  assign fault_entry = r_fault ? axi_rid : b_entry;
+  assign fault_entry = r_fault ? r_failed_entry : b_entry;
   assign fault_line = entry_ctrl[fault_entry].line;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -268,14 +296,18 @@ module l2_miss_ctrl
       err_set <= 1'b0;
       err_write <= 1'b0;
       err_resp <= '0;
-      err_addr <= '0;
     end else begin
       err_set <= r_fault || b_error;
       if (r_fault || b_error) begin
         err_write <= !r_fault;
-        err_resp <= r_fault ? axi_rresp : b_resp;
-        err_addr <= {fault_line, 4'h0};
+        err_resp <= r_fault ? r_failed_resp : b_resp;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_fault || b_error) begin
+      err_addr <= {fault_line, 4'h0};
     end
   end
 

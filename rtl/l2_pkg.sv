@@ -74,6 +74,28 @@ package l2_pkg;
   function automatic logic [31:0] tag_word(logic [27:0] line, logic dirty, logic repl);
     return {8'd0, repl, dirty, 1'b1, line[1:0], line[27:9]};
   endfunction
+
+  // Selection helpers for up to 16 entries. Each output bit is its own reduction, so they map to
+  // trees rather than to a ripple through the entries.
+  function automatic logic [15:0] lowest_one(logic [15:0] bits);
+    logic [15:0] result;
+    for (int e = 0; e < 16; e++) begin
+      result[e] = bits[e] && !(|(bits & ((16'd1 << e) - 16'd1)));
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] onehot_index(logic [15:0] onehot);
+    logic [3:0]  index;
+    logic [15:0] mask;
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < 16; e++) begin
+        mask[e] = ((e >> b) & 1) == 1;
+      end
+      index[b] = |(onehot & mask);
+    end
+    return index;
+  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

@@ -58,6 +58,8 @@ module l2_scrub
   state_t      state;
   logic [7:0]  index;
   logic [15:0] count;
+  logic [15:0] count_next;
+  logic        count_zero;
   logic [63:0] beat0;
   logic [63:0] beat1;
   logic        asking;
@@ -118,7 +120,7 @@ module l2_scrub
   end
 
   assign scrub_req = asking;
-  assign scrub_urgent = (count == 16'd0);
+  assign scrub_urgent = count_zero;
   assign scrub_write = scrub_grant && (ask_op == OP_FIX_DATA);
   assign scrub_beat = ask_beat ? beat1 : beat0;
 
@@ -130,14 +132,50 @@ module l2_scrub
     scrub_slot.beat = ask_beat;
   end
 
+  // interval count
+  // The zero flag is registered with the count so that urgency reaches the arbiter from a flop.
+  always_comb begin
+    count_next = count;
+    case (state)
+      S_IDLE: begin
+        if (!scrub_enable || sweep_active || count_zero) begin
+          count_next = scrub_interval;
+        end else begin
+          count_next = count - 16'd1;
+        end
+      end
+      S_TAG_WAIT, S_DATA_WAIT: begin
+        count_next = count;
+      end
+      S_DONE: begin
+        count_next = scrub_interval;
+      end
+      default: begin
+        if (scrub_grant || !asking) begin
+          count_next = scrub_interval;
+        end else if (!count_zero) begin
+          count_next = count - 16'd1;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      count_zero <= 1'b1;
+    end else begin
+      count <= count_next;
+      count_zero <= (count_next == 16'd0);
+    end
+  end
+
   // step sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
       index <= '0;
-      count <= '0;
       scrub_pass_done <= 1'b0;
-      scrub_tag_word <= '0;
       scrub_tag_flags <= '0;
       scrub_data_flags <= '0;
     end else begin
@@ -145,18 +183,13 @@ module l2_scrub
       case (state)
         S_IDLE: begin
           if (!scrub_enable || sweep_active) begin
-            count <= scrub_interval;
             index <= '0;
-          end else if (count == 16'd0) begin
-            count <= scrub_interval;
+          end else if (count_zero) begin
             state <= S_TAG;
-          end else begin
-            count <= count - 16'd1;
           end
         end
         S_TAG_WAIT: begin
           if (tag_result_valid) begin
-            scrub_tag_word <= tag_result_word;
             scrub_tag_flags <= tag_result_flags;
             scrub_data_flags <= '0;
             if (tag_result_word[TAG_VALID]) begin
@@ -174,13 +207,11 @@ module l2_scrub
         S_DONE: begin
           index <= index + 8'd1;
           scrub_pass_done <= (index == 8'hFF);
-          count <= scrub_interval;
           state <= S_IDLE;
         end
         default: begin
           // A request that waits a further interval becomes urgent and joins the port round robin.
           if (scrub_grant || !asking) begin
-            count <= scrub_interval;
             case (state)
               S_TAG:     state <= S_TAG_WAIT;
               S_DATA0:   state <= S_DATA1;
@@ -189,8 +220,6 @@ module l2_scrub
               S_FIX0:    state <= S_FIX1;
               default:   state <= S_DONE;
             endcase
-          end else if (count != 16'd0) begin
-            count <= count - 16'd1;
           end
         end
       endcase
@@ -205,8 +234,11 @@ module l2_scrub
     end
   end
 
-  // voted beats
+  // voted words
   always_ff @(posedge clk) begin
+    if (state == S_TAG_WAIT && tag_result_valid) begin
+      scrub_tag_word <= tag_result_word;
+    end
     if (data_result_valid && !data_result_beat) begin
       beat0 <= data_result_word;
     end
