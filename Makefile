@@ -1,0 +1,132 @@
+DESIGN ?= catmint_l2
+BUILD_DIR ?= build
+NUM_THREADS ?= 4
+LB_ENTRIES ?= 12
+CLOCK_PERIOD := 12.0
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+OUT_DIR := $(abspath $(BUILD_DIR))/$(DESIGN)
+VIEW_DIR := $(OUT_DIR)/views
+FLOW_SDC := $(abspath constraints/func.sdc)
+
+SRAM_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# The kit's probe cells carry metal on every layer, and the lpflow cells are
+# for power domains that this block doesn't have.
+DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+export DESIGN NUM_THREADS LB_ENTRIES CLOCK_PERIOD OUT_DIR VIEW_DIR FLOW_SDC SRAM_NAMES SLOW_LIB DONT_USE
+export FLOW_DIR := $(abspath flow)
+export SRAM_LIBS := $(foreach macro,$(SRAM_NAMES),$(SRAM_LIB_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+KIT_TCL := flow/kit.tcl
+
+.PHONY: all views synth floorplan pdn global_place place image ci-flow check-floorplan check-floorplan-bad clean
+.DELETE_ON_ERROR:
+
+all: place image
+
+# A stage runs again when the hash of its inputs changes, not their dates. Each
+# stamp holds the hash of the files and settings that the stage reads, and is
+# rewritten only when that hash differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# run-time macro views
+$(OUT_DIR)/stamps/views: FORCE
+	$(call stamp,flow/macro_views.tcl $(foreach macro,$(SRAM_NAMES),$(SRAM_LIB_DIR)/$(macro)_TT_1p8V_25C.lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(macro).lef),$(SRAM_NAMES))
+
+$(VIEW_DIR)/done: $(OUT_DIR)/stamps/views
+	$(foreach macro,$(SRAM_NAMES),tclsh flow/macro_views.tcl $(macro) $(VIEW_DIR) &&) true
+	touch $@
+
+views: $(VIEW_DIR)/done
+
+# synthesis
+$(OUT_DIR)/stamps/synth: FORCE
+	$(call stamp,flow/synth.tcl $(RTL_FILES) $(SLOW_LIB) $(SRAM_LIBS),$(RTL_FILES) $(LB_ENTRIES) $(CLOCK_PERIOD) $(DONT_USE))
+
+$(OUT_DIR)/synth.v: $(OUT_DIR)/stamps/synth
+	@mkdir -p $(OUT_DIR)/reports
+	RTL_FILES="$(abspath $(RTL_FILES))" yosys -q -l $(OUT_DIR)/synth.log -c flow/synth.tcl
+	@sed -n '/=== design hierarchy ===/,$$p' $(OUT_DIR)/reports/synth_stat.txt | grep -m1 ' cells$$'
+	@grep "Chip area for top module" $(OUT_DIR)/reports/synth_stat.txt
+
+synth: $(OUT_DIR)/synth.v
+
+# floorplan
+$(OUT_DIR)/stamps/floorplan: $(OUT_DIR)/synth.v $(VIEW_DIR)/done FORCE
+	$(call stamp,flow/floorplan.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/synth.v $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.lef,$(DONT_USE))
+
+$(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/stamps/floorplan $(OUT_DIR)/synth.v $(VIEW_DIR)/done
+	$(OPENROAD) -log $(OUT_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
+
+floorplan: $(OUT_DIR)/2_floorplan.odb
+
+# power grid
+$(OUT_DIR)/stamps/pdn: $(OUT_DIR)/2_floorplan.odb FORCE
+	$(call stamp,flow/pdn.tcl $(KIT_TCL) $(OUT_DIR)/2_floorplan.odb,)
+
+$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/stamps/pdn $(OUT_DIR)/2_floorplan.odb
+	$(OPENROAD) -log $(OUT_DIR)/pdn.log flow/pdn.tcl > /dev/null
+
+pdn: $(OUT_DIR)/3_pdn.odb
+
+# placement
+$(OUT_DIR)/stamps/global_place: $(OUT_DIR)/3_pdn.odb FORCE
+	$(call stamp,flow/global_place.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/3_pdn.odb,)
+
+$(OUT_DIR)/4_1_global_place.odb: $(OUT_DIR)/stamps/global_place $(OUT_DIR)/3_pdn.odb
+	$(OPENROAD) -log $(OUT_DIR)/global_place.log flow/global_place.tcl > /dev/null
+
+global_place: $(OUT_DIR)/4_1_global_place.odb
+
+$(OUT_DIR)/stamps/place: $(OUT_DIR)/4_1_global_place.odb FORCE
+	$(call stamp,flow/place.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/4_1_global_place.odb,)
+
+$(OUT_DIR)/4_place.odb: $(OUT_DIR)/stamps/place $(OUT_DIR)/4_1_global_place.odb
+	$(OPENROAD) -log $(OUT_DIR)/place.log flow/place.tcl > /dev/null
+	@grep -A12 "^tns\|^worst slack\|Design area" $(OUT_DIR)/place.log | grep -v "^--" || true
+
+place: $(OUT_DIR)/4_place.odb
+
+$(OUT_DIR)/reports/place.png: $(OUT_DIR)/4_place.odb flow/image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl > $(OUT_DIR)/image.log 2>&1
+	@test -s $@
+
+image: $(OUT_DIR)/reports/place.png
+
+# CI: the flow through global placement, held to its constraints, macros,
+# supplies and floorplan targets
+ci-flow: $(OUT_DIR)/4_1_global_place.odb
+	CHECK_DB=$< $(OPENROAD) -log $(OUT_DIR)/ci_checks.log flow/ci_checks.tcl > /dev/null || \
+	  { grep "CI FAIL" $(OUT_DIR)/ci_checks.log; exit 1; }
+	@grep "CI PASS" $(OUT_DIR)/ci_checks.log
+	$(MAKE) check-floorplan CHECK_DB=$<
+
+CHECK_DB ?= $(OUT_DIR)/4_place.odb
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a floorplan with a turned tag macro and a moved pin.
+check-floorplan-bad: $(OUT_DIR)/4_1_global_place.odb
+	CHECK_DB=$< BAD_DB=$(OUT_DIR)/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad.tcl > $(OUT_DIR)/floorplan_bad.log
+	if CHECK_DB=$(OUT_DIR)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT_DIR)/check_floorplan_bad.log; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep "^FAIL" $(OUT_DIR)/check_floorplan_bad.log
+
+clean:
+	rm -rf $(OUT_DIR)
+
+FORCE:
