@@ -10,8 +10,9 @@ module l2_data_ram (
   output logic [191:0] rdata
 );
 
-  // Port 1 of every data macro is unused. It is deselected with its clock and
-  // address tied low, and its read data is left open.
+  // Port 1 of every data macro is unused and held deselected. Its clock pin
+  // still takes clk, because a clock pin tied low leaves the port's input
+  // registers unclocked in timing analysis. csb1 stays high, so it never reads.
   /* verilator lint_off PINCONNECTEMPTY */
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_copy0_lo (
@@ -22,7 +23,7 @@ module l2_data_ram (
     .addr0  (addr),
     .din0   (wdata[31:0]),
     .dout0  (rdata[31:0]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()
@@ -36,7 +37,7 @@ module l2_data_ram (
     .addr0  (addr),
     .din0   (wdata[63:32]),
     .dout0  (rdata[63:32]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()
@@ -50,7 +51,7 @@ module l2_data_ram (
     .addr0  (addr),
     .din0   (wdata[95:64]),
     .dout0  (rdata[95:64]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()
@@ -64,7 +65,7 @@ module l2_data_ram (
     .addr0  (addr),
     .din0   (wdata[127:96]),
     .dout0  (rdata[127:96]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()
@@ -78,7 +79,7 @@ module l2_data_ram (
     .addr0  (addr),
     .din0   (wdata[159:128]),
     .dout0  (rdata[159:128]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()
@@ -92,7 +93,7 @@ module l2_data_ram (
     .addr0  (addr),
     .din0   (wdata[191:160]),
     .dout0  (rdata[191:160]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()
