@@ -91,8 +91,15 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[8]}]
 set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0.0 [get_ports presetn]
 # A bound of half a clk period replaces the setup check and keeps the wire to
-# the synchronisers (and to every flop through the scan bypass) short.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# the synchronisers short.
+if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
+  set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+} else {
+  # With scan_mode free the bypass mux joins the raw reset to every flop, a
+  # path that exists only in shift mode. One clk period keeps that tree short
+  # without asking the flow for a 6 ns tree that sign-off never times.
+  set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+}
 # Removal is checked on the synchronised reset, not on the raw input.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
