@@ -29,7 +29,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 KIT_TCL := flow/kit.tcl
 
-.PHONY: all views synth floorplan pdn global_place place image ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: all views synth floorplan pdn global_place place image ci-flow check-floorplan check-floorplan-bad check-copies check-copies-bad ci model clean
 .DELETE_ON_ERROR:
 
 all: place image
@@ -126,7 +126,24 @@ check-floorplan-bad: $(OUT_DIR)/4_1_global_place.odb
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep "^FAIL" $(OUT_DIR)/check_floorplan_bad.log
 
+# The three copies of every redundant register and line buffer entry must
+# survive synthesis as separate instances with their flops.
+check-copies: $(OUT_DIR)/synth.v
+	python3 scripts/count_copies.py $< $(LB_ENTRIES)
+
+check-copies-bad: $(OUT_DIR)/synth.v
+	sed -f tests/cases/merged_copies.sed $< > $(OUT_DIR)/synth_merged.v
+	if python3 scripts/count_copies.py $(OUT_DIR)/synth_merged.v $(LB_ENTRIES); then \
+	  echo "count_copies passed a netlist with a merged copy"; exit 1; fi
+
+# The landing checks, as CI runs them
+ci:
+	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
+
 clean:
 	rm -rf $(OUT_DIR)
 
 FORCE:
+
+# Murphi models, run outside CI
+include model/model.mk

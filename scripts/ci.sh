@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Landing checks: function, flow through global placement, floorplan and copy checks, early sign-off
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED"
+  fi
+}
+
+# A verdict of OPEN (every miss listed) exits 0, FAIL and ERROR do not
+signoff_step() {
+  signoff run signoff/catmint_l2.toml "$@" | tee build/ci_signoff.log
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' build/ci_signoff.log
+}
+
+mkdir -p build
+step "signoff function" signoff_step --only lock,design,bench,mutants --out build/signoff/ci_function -j "$threads"
+step "flow through global placement" make ci-flow NUM_THREADS="$threads"
+step "floorplan check fails on a bad floorplan" make check-floorplan-bad NUM_THREADS="$threads"
+step "redundant copies in the netlist" make check-copies
+step "copy count fails on merged copies" make check-copies-bad
+step "signoff early on the placed database" signoff_step --early build/catmint_l2/4_1_global_place.odb -j "$threads"
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
