@@ -104,6 +104,7 @@ place: $(OUT_DIR)/4_place.odb
 $(OUT_DIR)/reports/place.png: $(OUT_DIR)/4_place.odb flow/image.tcl
 	IMAGE_DB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl > $(OUT_DIR)/image.log 2>&1
 	@test -s $@
+	convert $@ -resize 640x -colors 32 -strip $(OUT_DIR)/reports/place_small.png
 
 image: $(OUT_DIR)/reports/place.png
 

@@ -32,3 +32,80 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ports that the specification gives no budget: clocks, resets and test controls
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "pclk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "presetn"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 2.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_mode"
+input_ns = [0.0, 2.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+# scan chains: at the functional clock in func mode, 20 ns of tester time in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 10
+
+# functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = "ahb*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10

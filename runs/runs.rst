@@ -1,0 +1,57 @@
+=================
+Catmint-L2 runs
+=================
+
+One row per flow run that decided something. WNS and TNS are setup figures at
+ss_100C_1v60 with estimated parasitics and ideal clocks, as the placement
+report gives them, so they are estimates until the tree and extraction exist.
+Hold, routing DRC and IR drop need a clock tree and routing, which no run has
+reached yet. Cell area counts standard cells after placement, taps included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells (synthesis)
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (mm\ :sup:`2`)
+     - record
+   * - 01
+     - 1dcd430
+     - detailed placement
+     - 63,918
+     - -4.76
+     - -43,949
+     - not reached
+     - not recorded
+     - not reached
+     - 0.76
+     - `01_first_placement.rst <01_first_placement.rst>`_
+   * - 02
+     - ad574bf
+     - detailed placement
+     - 63,489
+     - -3.50
+     - -17,999
+     - not reached
+     - 254,477
+     - not reached
+     - 0.76
+     - `02_mapping.rst <02_mapping.rst>`_
+   * - 03
+     - 6b4fbc7
+     - detailed placement
+     - 36,190
+     - -3.62
+     - -736
+     - not reached
+     - 168,966
+     - not reached
+     - 0.67
+     - `03_density.rst <03_density.rst>`_
