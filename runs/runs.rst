@@ -55,3 +55,14 @@ reached yet. Cell area counts standard cells after placement, taps included.
      - not reached
      - 0.67
      - `03_density.rst <03_density.rst>`_
+   * - 04
+     - 6e9d5a8
+     - detailed placement
+     - 36,190
+     - -4.71
+     - -949
+     - not reached
+     - 250,198
+     - not reached
+     - 0.70
+     - `04_spread.rst <04_spread.rst>`_
