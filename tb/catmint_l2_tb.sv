@@ -793,6 +793,32 @@ module catmint_l2_tb;
         gather_locked_reads(reads);
       end
       INTERLEAVE: u_memory.interleave = c.b[0];
+      STRAYS: u_memory.strays = c.b[0];
+      SLOW_LINE: u_memory.slow_lines[c.address] = c.b;
+      AFTER_BRESP: begin
+        longint finish;
+        longint start;
+        bit answered;
+        case (c.b)
+          0: finish = port[0].u_master.last_finish_edge;
+          1: finish = port[1].u_master.last_finish_edge;
+          2: finish = port[2].u_master.last_finish_edge;
+          default: finish = port[3].u_master.last_finish_edge;
+        endcase
+        start = finish - port_latency(c.b);
+        answered = 1'b0;
+        if (u_memory.b_edges.exists(c.address)) begin
+          foreach (u_memory.b_edges[c.address][i]) begin
+            if (u_memory.b_edges[c.address][i] > start && u_memory.b_edges[c.address][i] < finish) begin
+              answered = 1'b1;
+            end
+          end
+        end
+        if (!answered) begin
+          l2_ref_pkg::fail($sformatf("%s: port %0d accepted at edge %0d completed at edge %0d, with no BRESP of line 0x%08x in between",
+                                     c.text, c.b, start, finish, c.address));
+        end
+      end
       TWO_READERS: begin
         int first;
         int second;
@@ -959,6 +985,19 @@ module catmint_l2_tb;
         DO_PRESETN: begin
           #(pclk_period * c.b / 100.0);
           presetn = c.a[0];
+        end
+        DO_WAIT_TAG_READ: begin
+          int unsigned seen;
+          int waited;
+          seen = l2_sram_sim_pkg::tag_reads[c.a];
+          waited = 0;
+          while (l2_sram_sim_pkg::tag_reads[c.a] == seen && waited < 40000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (waited >= 40000) begin
+            l2_ref_pkg::fail($sformatf("bench: tag word %0d is never read", c.a));
+          end
         end
         DO_WAIT_READY: begin
           longint begun;

@@ -74,6 +74,7 @@ module l2_ahb_master #(
   int          worst_write_latency;
   int          measured;
   int          last_latency;
+  longint      last_finish_edge;
   logic [63:0] rmw_reads [$];
   longint      edges;
 
@@ -310,6 +311,7 @@ module l2_ahb_master #(
       return;
     end
     last_latency = int'(edges - accept_edge);
+    last_finish_edge = edges;
     if (data_phase.size > 3 && resp && last_latency != 2 && rst_n) begin
       l2_ref_pkg::fail($sformatf("port %0d transfer of size %0d completes with ERROR at edge %0d, expected 2", PORT,
                                  data_phase.size, last_latency));
@@ -340,6 +342,15 @@ module l2_ahb_master #(
     end
     if (data_phase.measure > 0 && data_phase.write && int'(edges - accept_edge) > worst_write_latency) begin
       worst_write_latency = int'(edges - accept_edge);
+    end
+
+    // measure 3 must meet the uncontended latency exactly
+    if (data_phase.measure == 3 && data_phase.beat == 0) begin
+      if (data_phase.write ? last_latency != 6 : last_latency != 5) begin
+        l2_ref_pkg::fail($sformatf("port %0d %s hit 0x%08x with no other port busy completes at edge %0d, expected %0d",
+                                   PORT, data_phase.write ? "store" : "read", data_phase.address, last_latency,
+                                   data_phase.write ? 6 : 5));
+      end
     end
 
     // measure 1 takes the first beat's latency, 2 also the beat interval

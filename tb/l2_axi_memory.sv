@@ -50,10 +50,17 @@ module l2_axi_memory (
   // Write data lands only when BRESP is given, while reads are answered at
   // their own latency, so a read can overtake an earlier write.
   bit writes_late = 1'b0;
+  // Every AR also draws a BRESP with its ID, and every AW an R burst with its
+  // ID, both failing. The slice must drop them.
+  bit strays = 1'b0;
+  // lines read at their own latency, to hold line buffer entries
+  int slow_lines [logic [31:0]];
+  logic [31:0] stray_line = 32'hfff0_7f00;
 
   // results
   int unsigned reads_done = 0;
   int unsigned writes_done = 0;
+  longint b_edges [logic [31:0]][$];
   int peak_outstanding = 0;
   logic [15:0] last_strobes [logic [31:0]];
   int unsigned reads_of_line [logic [31:0]];
@@ -175,6 +182,11 @@ module l2_axi_memory (
     end
   endfunction
 
+  // Strays go out first, before their IDs can be reused for the channel.
+  function automatic bit is_stray_read(int index);
+    return read_queue[index].stale && read_queue[index].address == stray_line;
+  endfunction
+
   function automatic void land(int index);
     logic [31:0] line;
     line = l2_ref_pkg::line_of(b_queue[index].address);
@@ -285,11 +297,21 @@ module l2_axi_memory (
         end
         r.id = arid;
         r.address = araddr;
-        r.due = now + random_between(read_latency_min, read_latency_max);
+        r.due = now + (slow_lines.exists(line) ? slow_lines[line] : random_between(read_latency_min, read_latency_max));
         r.beat = 0;
         r.stale = 1'b0;
         r.failed = 1'b0;
         read_queue.push_back(r);
+        if ($test$plusargs("axi_trace")) $display("TRACE %0d AR id %0d 0x%08x", now, arid, araddr);
+        if (strays) begin
+          write_t stray;
+          stray.id = arid;
+          stray.address = stray_line;
+          stray.due = now + 1;
+          stray.landed = 1'b1;
+          stray.stale = 1'b1;
+          b_queue.push_back(stray);
+        end
       end
 
       // write address
@@ -315,6 +337,17 @@ module l2_axi_memory (
         a.id = awid;
         a.address = awaddr;
         aw_queue.push_back(a);
+        if ($test$plusargs("axi_trace")) $display("TRACE %0d AW id %0d 0x%08x", now, awid, awaddr);
+        if (strays) begin
+          read_t stray;
+          stray.id = awid;
+          stray.address = stray_line;
+          stray.due = now + 1;
+          stray.beat = 0;
+          stray.stale = 1'b1;
+          stray.failed = 1'b0;
+          read_queue.push_back(stray);
+        end
       end
 
       // write data
@@ -385,6 +418,10 @@ module l2_axi_memory (
         logic [31:0] line;
         line = l2_ref_pkg::line_of(b_queue[write_current].address);
         land(write_current);
+        if (!b_queue[write_current].stale) begin
+          b_edges[line].push_back(now);
+        end
+        if ($test$plusargs("axi_trace")) $display("TRACE %0d B id %0d 0x%08x", now, bid, b_queue[write_current].address);
         if (l2_ref_pkg::write_error.exists(line) && !b_queue[write_current].stale) begin
           logic [7:0] bytes [16];
           for (int i = 0; i < 16; i++) begin
@@ -413,6 +450,11 @@ module l2_axi_memory (
         end
         if (choices.size() > 0) begin
           read_current = out_of_order ? choices[$urandom % choices.size()] : choices[0];
+        end
+        foreach (choices[i]) begin
+          if (is_stray_read(choices[i])) begin
+            read_current = choices[i];
+          end
         end
       end
       if (read_current >= 0) begin
@@ -452,6 +494,11 @@ module l2_axi_memory (
         end
         if (choices.size() > 0) begin
           write_current = out_of_order ? choices[$urandom % choices.size()] : choices[0];
+        end
+        foreach (choices[i]) begin
+          if (b_queue[choices[i]].stale && b_queue[choices[i]].address == stray_line) begin
+            write_current = choices[i];
+          end
         end
       end
       if (write_current >= 0) begin

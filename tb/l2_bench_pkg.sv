@@ -61,13 +61,16 @@ package l2_bench_pkg;
   localparam int PLUS_WORD = 33;
   localparam int RESET_MEASURES = 34;
   localparam int TWO_READERS = 35;
+  localparam int STRAYS = 36;
+  localparam int AFTER_BRESP = 37;
+  localparam int SLOW_LINE = 38;
 
   logic [63:0] racing_values [4];
 
   typedef enum int {
     DO_READ, DO_WRITE, DO_IDLE, DO_RMW, DO_RANDOM, DO_LOOP, DO_STOP, DO_WAIT_PORTS, DO_CYCLES, DO_PCLK,
     DO_WAIT_APB, DO_QUIET, DO_POWER_ON, DO_RELEASE_RESETS, DO_PULSE_RST_N, DO_PRESETN, DO_WAIT_PASSES,
-    DO_WAIT_READY, DO_IRQ, DO_CALL
+    DO_WAIT_READY, DO_IRQ, DO_CALL, DO_WAIT_TAG_READ
   } action_t;
 
   typedef struct {
@@ -226,6 +229,14 @@ package l2_bench_pkg;
       command_t c;
       c = blank(DO_PCLK);
       c.a = n;
+      emit(c);
+    endfunction
+
+    // waits for the next read of one tag word on copy 0
+    static function void wait_tag_read(int set, int way);
+      command_t c;
+      c = blank(DO_WAIT_TAG_READ);
+      c.a = 2 * set + way;
       emit(c);
     endfunction
 
@@ -481,6 +492,22 @@ package l2_bench_pkg;
       measure_hits();
       call(FIGURES);
 
+      // The scrub only takes slots that no port wants until a request has
+      // waited a whole interval, so a lone port's hits keep their latency.
+      scrub_on(15);
+      for (int p = 0; p < 4; p++) begin
+        logic [31:0] line;
+        line = line_address(19'h3a000 + p, 100 + 4 * p);
+        for (int k = 0; k < 24; k++) begin
+          idle(p, k % 8);
+          read(p, line + 32'(16 + 8 * (k % 2)), 3, SINGLE, 1, 3);
+        end
+        write(p, line + 32'(16 + 8 * (p % 2)), 3, SINGLE, 1, 'x, 3);
+        idle(p, 30);
+        wait_ports(1 << p);
+      end
+      apb_write(CTRL, 32'd0);
+
       // no upset was injected, so every counter stays at zero
       check_counters("workload without upsets");
       flush_and_check();
@@ -634,6 +661,29 @@ package l2_bench_pkg;
         end
       end
       wait_ports();
+
+      // Partial stores held in each line buffer entry in turn. Slow store
+      // misses on port 1 take the lower entries, so the store hit of port 0
+      // lands in entry n, and the read behind it takes only the stored
+      // bytes from the entry and the rest from the macros. Going down from
+      // entry 11 leaves fill data, not this line's, in the bytes not stored.
+      read(0, line_address(30, 8, 0), 3, INCR, 2);
+      wait_ports(1);
+      memory(150, 190, 4, 16, 85, 1'b0, 1'b0);
+      for (int n = 11, filler = 0; n >= 0; n--) begin
+        logic [31:0] hit_line;
+        hit_line = line_address(30, 8, 0);
+        for (int f = 0; f < n; f++, filler++) begin
+          write(1, line_address(60 + filler / 96, 32 + filler % 96), 3);
+        end
+        wait_ports(2);
+        write(0, hit_line + 32'(1 + n % 7), 0);
+        write(0, hit_line + 32'(13 - n % 5), 0);
+        read(0, hit_line, 3, INCR, 2);
+        wait_ports(1);
+        quiet();
+      end
+      memory(4, 16, 4, 16, 85, 1'b1, 1'b0);
       flush_and_check();
     endfunction
 
@@ -789,7 +839,11 @@ package l2_bench_pkg;
       wait_ports();
 
       // store misses with dirty victims back to back, four misses to one set,
-      // and hits that go on while the line buffer is full
+      // and hits that go on while the line buffer is full; every fill also
+      // draws a failing BRESP and every writeback failing R beats, all dropped
+      l2_ref_pkg::fill_error[32'hfff0_7f00] = SLVERR;
+      l2_ref_pkg::write_error[32'hfff0_7f00] = SLVERR;
+      call(STRAYS, "", '0, 1);
       for (int p = 0; p < 4; p++) begin
         for (int set = 12 * p; set < 12 * p + 12; set++) begin
           write(p, line_address(122, set) + 32'(8 * (set % 2)), 3);
@@ -800,6 +854,9 @@ package l2_bench_pkg;
       end
       wait_ports();
       call(PEAK_OUTSTANDING);
+      call(STRAYS, "", '0, 0);
+      quiet();
+      check_error_registers("lb_full with responses that name no waiting entry");
 
       // everything reads back
       for (int p = 0; p < 4; p++) begin
@@ -941,6 +998,85 @@ package l2_bench_pkg;
       quiet();
       clear_error();
 
+      // A failed fill with a store in each entry in turn, the entries below
+      // held by slow fills. Its store is written back with a slow BRESP, and
+      // a read and a store of the line meanwhile wait for that BRESP.
+      memory(3, 6, 120, 140, 100, 1'b0, 1'b0);
+      for (int n = 0, filler = 0; n < 12; n++) begin
+        logic [31:0] failing;
+        failing = line_address(155, 12 + n);
+        set_fill_error(failing, SLVERR);
+        for (int f = 0; f < n; f++, filler++) begin
+          call(SLOW_LINE, "", line_address(166 + filler / 56, 72 + filler % 56), 250);
+          write(1, line_address(166 + filler / 56, 72 + filler % 56), 3);
+        end
+        wait_ports(2);
+        write(0, failing + 6, 1);
+        idle(3, 20);
+        read(3, failing + 8);
+        idle(2, 30);
+        write(2, failing + 1, 0);
+        wait_ports();
+        call(AFTER_BRESP, $sformatf("store to a line under writeback from entry %0d", n), failing, 2);
+        quiet();
+        clear_error();
+      end
+
+      // The same failed fill with a dirty victim, now with the fill in entry 9
+      // and the victim's eviction in entry 10: nine slow fills hold the
+      // entries below.
+      write(2, line_address(156, 59), 3);
+      write(2, line_address(157, 59) + 8, 3);
+      wait_ports(4);
+      quiet();
+      set_fill_error(line_address(158, 59), SLVERR);
+      memory(3, 6, 200, 240, 100, 1'b0, 1'b0);
+      for (int set = 0; set < 9; set++) begin
+        call(SLOW_LINE, "", line_address(167, set), 250);
+        write(2, line_address(167, set) + 4, 2);
+      end
+      wait_ports(4);
+      read(0, line_address(158, 59));
+      wait_ports(1);
+      read(1, line_address(160, 59), 3, INCR, 2);
+
+      // Two clean misses meanwhile take entries 9 and 11, each shadowed by a
+      // failing BRESP with its ID.
+      l2_ref_pkg::fill_error[32'hfff0_7f00] = SLVERR;
+      l2_ref_pkg::write_error[32'hfff0_7f00] = SLVERR;
+      call(STRAYS, "", '0, 1);
+      read(0, line_address(164, 70));
+      read(3, line_address(165, 71), 3, INCR, 2);
+      wait_ports(9);
+      call(STRAYS, "", '0, 0);
+      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(164, 70), 1);
+      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(165, 71), 1);
+      read(3, line_address(158, 59) + 8);
+      wait_ports();
+      quiet();
+      clear_error();
+
+      // Failing responses whose IDs name entries that wait on the other
+      // channel: a BRESP on every fill and R beats on every writeback. They
+      // are dropped, so nothing is recorded and the reads see memory data.
+      l2_ref_pkg::fill_error[32'hfff0_7f00] = SLVERR;
+      l2_ref_pkg::write_error[32'hfff0_7f00] = SLVERR;
+      memory(20, 30, 30, 40, 100, 1'b0, 1'b0);
+      call(STRAYS, "", '0, 1);
+      for (int k = 0; k < 8; k++) begin
+        write(3, line_address(161, 60 + k) + 32'(k), 0);
+        write(3, line_address(162, 60 + k) + 32'(8 - k), 0);
+        wait_ports(8);
+        quiet();
+        read(3, line_address(163, 60 + k), 3, INCR, 2);
+        wait_ports(8);
+        quiet();
+      end
+      call(STRAYS, "", '0, 0);
+      check_error_registers("after responses that name no waiting entry");
+      check_irq(1'b0, "after responses that name no waiting entry");
+      memory(4, 12, 4, 12, 90, 1'b1, 1'b0);
+
       // traffic with failing lines mixed in
       traffic(0, 150, 30, 6, 140, 6, 40, 1'b0);
       traffic(1, 150, 30, 6, 140, 6, 40, 1'b0);
@@ -957,6 +1093,10 @@ package l2_bench_pkg;
     endfunction
 
     // apb_counters
+
+    static function bit mapped(logic [11:0] offset);
+      return offset[1:0] == 2'd0 && (offset <= ERR_ADDR || (offset >= CORR_COUNT && offset <= CORR_COUNT + 12'd32));
+    endfunction
 
     static function void test_apb_counters();
       logic [31:0] lines [8];
@@ -1007,6 +1147,22 @@ package l2_bench_pkg;
         apb_expect_slverr(1'b0, offset, "read of an unmapped offset");
       end
       apb_expect(CTRL, 32'h0, '1, "CTRL after unmapped writes");
+
+      // every address bit is decoded: each register with one more bit set is unmapped
+      for (int base = 0; base < 17; base++) begin
+        logic [11:0] register;
+        register = (base < 6) ? 12'(4 * base) : CORR_COUNT + 12'(4 * (base - 8));
+        if (base == 6 || base == 7) begin
+          continue;
+        end
+        for (int bit_index = 2; bit_index < 12; bit_index++) begin
+          logic [11:0] offset;
+          offset = register | (12'd1 << bit_index);
+          if (offset != register && !mapped(offset)) begin
+            apb_expect_slverr(1'b0, offset, $sformatf("read of 0x%03x, an alias of 0x%03x", offset, register));
+          end
+        end
+      end
 
       // eight resident lines
       for (int k = 0; k < 8; k++) begin
@@ -1214,6 +1370,32 @@ package l2_bench_pkg;
       cycles(40);
       scrub_once(0);
       call(REPAIRED, "tag upsets raced by first stores");
+      clear_counters();
+      call(-12);
+
+      // First stores timed against the scrub step of their clean line, which
+      // has a tag upset. The store's dirty-bit write lands before, inside or
+      // after the step, and no rewrite may put the old tag back in any copy.
+      for (int k = 0; k < 26; k++) begin
+        read(k % 4, line_address(173, 64 + 2 * k), 3, INCR, 2);
+      end
+      wait_ports();
+      cycles(30);
+      for (int k = 0; k < 26; k++) begin
+        flip_line_tag(line_address(173, 64 + 2 * k), k % 3, 32'd1 << (k % 19));
+      end
+      call(-8);
+      scrub_on(15);
+      for (int k = 0; k < 26; k++) begin
+        wait_tag_read(63 + 2 * k, 1);
+        cycles(k);
+        write(k % 4, line_address(173, 64 + 2 * k) + 32'(k % 16), 0);
+      end
+      wait_ports();
+      wait_passes(1, 256 * 40 + 2000);
+      apb_write(CTRL, 32'd0);
+      cycles(40);
+      call(REPAIRED, "tag upsets raced by timed first stores");
       clear_counters();
       call(-12);
 

@@ -7,6 +7,8 @@ package l2_sram_sim_pkg;
 
   logic [31:0] contents [MACROS][WORDS];
   int unsigned collisions = 0;
+  // reads of each word of tag copy 0 on its read-write port
+  int unsigned tag_reads [256];
 
   function automatic int macro_index(string path, bit is_data);
     int copy;

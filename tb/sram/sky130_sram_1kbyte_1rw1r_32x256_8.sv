@@ -38,6 +38,9 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     addr0_reg <= addr0;
     din0_reg <= din0;
     noise <= {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+    if (index == 0 && !csb0 && web0) begin
+      l2_sram_sim_pkg::tag_reads[addr0]++;
+    end
   end
 
   always @(posedge clk1) begin
