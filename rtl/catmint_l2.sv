@@ -218,6 +218,8 @@ module catmint_l2
   logic [2:0]  tag_result_flags;
   logic        data_result_valid;
   logic        data_result_beat;
+  logic        flags_result_valid;
+  logic        flags_result_beat;
   logic [5:0]  data_result_flags;
   logic        tag_cancel_now;
   logic [15:0] data_cancel;
@@ -463,6 +465,8 @@ module catmint_l2
     .tag_result_flags  (tag_result_flags),
     .data_result_valid (data_result_valid),
     .data_result_beat  (data_result_beat),
+    .flags_result_valid (flags_result_valid),
+    .flags_result_beat (flags_result_beat),
     .data_result_flags (data_result_flags),
     .tag_cancel_now    (tag_cancel_now),
     .data_cancel       (data_cancel),
@@ -617,6 +621,8 @@ module catmint_l2
     .data_result_valid (data_result_valid),
     .data_result_beat  (data_result_beat),
     .data_result_word  (s3_beat),
+    .flags_result_valid (flags_result_valid),
+    .flags_result_beat (flags_result_beat),
     .data_result_flags (data_result_flags)
   );
 

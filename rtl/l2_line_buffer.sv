@@ -111,12 +111,22 @@ module l2_line_buffer
   op_t                pending_op [ENTRIES];
   logic [ENTRIES-1:0] pending_beat;
   logic [ENTRIES-1:0] pending_last;
+  logic [ENTRIES-1:0] pending_q;
+  op_t                pending_op_q [ENTRIES];
+  logic [ENTRIES-1:0] pending_beat_q;
+  logic [ENTRIES-1:0] pending_last_q;
+  logic [ENTRIES-1:0] granted_q;
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] class_fill;
   logic [ENTRIES-1:0] class_evict;
   logic [ENTRIES-1:0] class_store;
-  logic [ENTRIES-1:0] chosen;
-  logic [ENTRIES-1:0] upper;
+  logic [ENTRIES-1:0] pending_any;
+  logic [ENTRIES-1:0] upper_fill;
+  logic [ENTRIES-1:0] upper_evict;
+  logic [ENTRIES-1:0] upper_store;
+  logic [ENTRIES-1:0] pick_fill;
+  logic [ENTRIES-1:0] pick_evict;
+  logic [ENTRIES-1:0] pick_store;
   logic [ENTRIES-1:0] at_or_above;
   logic [ENTRIES-1:0] pick_select;
   logic        pick_valid;
@@ -518,31 +528,61 @@ module l2_line_buffer
     end
   end
 
-  // Fill writes go first, then eviction reads, then store writes, each class in round robin
-  // from the entry after the last grant. The entry just granted is left out for one cycle
-  // because its state only moves at the coming edge.
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      candidate[e] = pending[e] && !(lb_grant && lb_slot.entry == e[3:0]);
-      class_fill[e] = candidate[e] && (pending_op[e] == OP_FILL_DATA || pending_op[e] == OP_FILL_TAG);
-      class_evict[e] = candidate[e] && (pending_op[e] == OP_EVICT_READ) && !evict_busy;
-      class_store[e] = candidate[e] && (pending_op[e] == OP_DRAIN_DATA || pending_op[e] == OP_DRAIN_TAG);
+  // The next slot of every entry is registered before the pick, so it is one cycle old there.
+  // Only a grant moves a pending slot on, and the granted entry is left out in the grant cycle
+  // and the cycle after, until its registered slot reflects the grant. No other event ends an
+  // entry that still has a slot pending.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+      granted_q <= '0;
+    end else begin
+      pending_q <= pending;
+      for (int e = 0; e < ENTRIES; e++) begin
+        granted_q[e] <= lb_grant && (lb_slot.entry == e[3:0]);
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      pending_op_q[e] <= pending_op[e];
+    end
+    pending_beat_q <= pending_beat;
+    pending_last_q <= pending_last;
+  end
+
+  // Fill writes go first, then eviction reads, then store writes, each class in round robin
+  // from the entry after the last grant.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidate[e] = pending_q[e] && !granted_q[e] && !(lb_grant && lb_slot.entry == e[3:0]);
+      class_fill[e] = candidate[e] && (pending_op_q[e] == OP_FILL_DATA || pending_op_q[e] == OP_FILL_TAG);
+      class_evict[e] = candidate[e] && (pending_op_q[e] == OP_EVICT_READ) && !evict_busy;
+      class_store[e] = candidate[e] && (pending_op_q[e] == OP_DRAIN_DATA || pending_op_q[e] == OP_DRAIN_TAG);
+      pending_any[e] = class_fill[e] || class_evict[e] || class_store[e];
+    end
+  end
+
+  // Each class picks in parallel, and the class order only selects among the three picks.
+  assign upper_fill = class_fill & at_or_above;
+  assign upper_evict = class_evict & at_or_above;
+  assign upper_store = class_store & at_or_above;
+  assign pick_fill = (|upper_fill) ? ENTRIES'(lowest_one(16'(upper_fill))) : ENTRIES'(lowest_one(16'(class_fill)));
+  assign pick_evict = (|upper_evict) ? ENTRIES'(lowest_one(16'(upper_evict))) : ENTRIES'(lowest_one(16'(class_evict)));
+  assign pick_store = (|upper_store) ? ENTRIES'(lowest_one(16'(upper_store))) : ENTRIES'(lowest_one(16'(class_store)));
 
   always_comb begin
     if (|class_fill) begin
-      chosen = class_fill;
+      pick_select = pick_fill;
     end else if (|class_evict) begin
-      chosen = class_evict;
+      pick_select = pick_evict;
     end else begin
-      chosen = class_store;
+      pick_select = pick_store;
     end
   end
 
-  assign upper = chosen & at_or_above;
-  assign pick_valid = |chosen;
-  assign pick_select = (|upper) ? ENTRIES'(lowest_one(16'(upper))) : ENTRIES'(lowest_one(16'(chosen)));
+  assign pick_valid = |pending_any;
   assign pick = onehot_index(16'(pick_select));
 
   always_comb begin
@@ -552,9 +592,9 @@ module l2_line_buffer
     pick_last = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       pick_ctrl = pick_ctrl | (entry_ctrl[e] & {CTRL_BITS{pick_select[e]}});
-      pick_op = pick_op | (pending_op[e] & {4{pick_select[e]}});
-      pick_beat = pick_beat | (pending_beat[e] && pick_select[e]);
-      pick_last = pick_last | (pending_last[e] && pick_select[e]);
+      pick_op = pick_op | (pending_op_q[e] & {4{pick_select[e]}});
+      pick_beat = pick_beat | (pending_beat_q[e] && pick_select[e]);
+      pick_last = pick_last | (pending_last_q[e] && pick_select[e]);
     end
   end
 

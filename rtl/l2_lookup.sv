@@ -64,6 +64,8 @@ module l2_lookup
   output logic [2:0]                tag_result_flags,
   output logic                      data_result_valid,
   output logic                      data_result_beat,
+  output logic                      flags_result_valid,
+  output logic                      flags_result_beat,
   output logic [5:0]                data_result_flags,
 
   // interlock
@@ -137,7 +139,13 @@ module l2_lookup
   logic        s3_same_set_prev;
   logic [31:0] beat_lo;
   logic [31:0] beat_hi;
+  logic [23:0] outvoted_bytes;
+  logic [23:0] outvoted_bytes_q;
   logic [5:0]  data_flags;
+  logic        count_hit;
+  logic        count_scrub_tag;
+  logic        count_scrub_data;
+  logic [2:0]  count_tag_flags;
   logic        s3_lookup;
   logic        s3_read;
   logic        hit;
@@ -183,7 +191,6 @@ module l2_lookup
   logic [ENTRIES-1:0] park_select;
   logic        park_own;
   logic [ENTRIES-1:0] merge_target;
-  logic [3:0]  park_index;
 
   // line buffer command, registered at the end of S3 and applied one cycle later
   logic        alloc_a_valid;
@@ -207,12 +214,10 @@ module l2_lookup
   logic        prev_served;
   logic [1:0]  prev_served_port;
   logic [3:0]  park_valid;
-  logic [3:0][3:0] park_entry;
+  logic [3:0][ENTRIES-1:0] park_entry;
   logic [3:0]  park_read;
   logic [3:0]  woken;
   logic [3:0]  woken_error;
-  logic [15:0] wake_wide;
-  logic [15:0] wake_error_wide;
 
   // S1
 
@@ -401,9 +406,9 @@ module l2_lookup
     .b      (data_rdata[95:64]),
     .c      (data_rdata[159:128]),
     .y      (beat_lo),
-    .flag_a (data_flags[0]),
-    .flag_b (data_flags[2]),
-    .flag_c (data_flags[4])
+    .flag_a (),
+    .flag_b (),
+    .flag_c ()
   );
 
   l2_voter #(.WIDTH(32)) u_vote_high (
@@ -411,11 +416,34 @@ module l2_lookup
     .b      (data_rdata[127:96]),
     .c      (data_rdata[191:160]),
     .y      (beat_hi),
-    .flag_a (data_flags[1]),
-    .flag_b (data_flags[3]),
-    .flag_c (data_flags[5])
+    .flag_a (),
+    .flag_b (),
+    .flag_c ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // outvoted data words
+  // The macro read data arrives late in S3, so the outvoted bits are only reduced to bytes here
+  // and to words in the next cycle. Word 2k + h is copy k, low (h = 0) or high half.
+  for (genvar k = 0; k < 3; k++) begin : g_data_copy
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [31:0] own;
+      logic [31:0] first_other;
+      logic [31:0] second_other;
+      logic [31:0] outvoted;
+
+      assign own = data_rdata[64*k+32*h +: 32];
+      assign first_other = data_rdata[64*((k+1)%3)+32*h +: 32];
+      assign second_other = data_rdata[64*((k+2)%3)+32*h +: 32];
+      assign outvoted = (own ^ first_other) & (own ^ second_other);
+
+      for (genvar g = 0; g < 4; g++) begin : g_byte
+        assign outvoted_bytes[4*(2*k+h)+g] = |outvoted[8*g +: 8];
+      end
+
+      assign data_flags[2*k+h] = |outvoted_bytes_q[4*(2*k+h) +: 4];
+    end
+  end
 
   assign s3_beat = {beat_hi, beat_lo};
 
@@ -548,7 +576,6 @@ module l2_lookup
     end
   end
 
-  assign park_index = onehot_index(lowest_one(16'(park_select)));
 
   // newer bytes from the line buffer
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_beat
@@ -621,7 +648,8 @@ module l2_lookup
       alloc_a_select <= command_alloc_a ? first_free : '0;
       alloc_b_select <= command_alloc_b ? second_free : '0;
       merge_valid <= command_merge;
-      merge_select <= command_merge ? ENTRIES'(lowest_one(16'(merge_target))) : '0;
+      // one entry at most: one fill per set, one store entry per line, or the first free entry
+      merge_select <= command_merge ? merge_target : '0;
     end
   end
 
@@ -648,6 +676,7 @@ module l2_lookup
   assign tag_result_flags = s3_tag0_flags;
   assign data_result_valid = (s3.op == OP_SCRUB_DATA);
   assign data_result_beat = s3.beat;
+  assign flags_result_valid = count_scrub_data;
   assign data_result_flags = data_flags;
 
   // S4
@@ -659,6 +688,11 @@ module l2_lookup
       resp_beat_q <= '0;
       prev_served <= 1'b0;
       prev_served_port <= '0;
+      count_hit <= 1'b0;
+      count_scrub_tag <= 1'b0;
+      count_scrub_data <= 1'b0;
+      count_tag_flags <= '0;
+      flags_result_beat <= 1'b0;
       corr_inc <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -669,15 +703,21 @@ module l2_lookup
       prev_served <= (s3.op == OP_LOOKUP) && serve;
       prev_served_port <= s3.port;
 
-      // correction counters: the hit way of a lookup, every scrub read
+      // correction counters: the hit way of a lookup, every scrub read, one cycle after S3
+      count_hit <= s3_lookup && hit;
+      count_scrub_tag <= (s3.op == OP_SCRUB_TAG);
+      count_scrub_data <= (s3.op == OP_SCRUB_DATA);
+      count_tag_flags <= (s3_lookup && s3_hit1) ? s3_tag1_flags : s3_tag0_flags;
+      flags_result_beat <= s3.beat;
+
       corr_inc <= '0;
-      if (s3_lookup && hit) begin
-        corr_inc <= {data_flags, s3_hit1 ? s3_tag1_flags : s3_tag0_flags};
+      if (count_hit) begin
+        corr_inc <= {data_flags, count_tag_flags};
       end
-      if (s3.op == OP_SCRUB_TAG) begin
-        corr_inc <= {6'd0, s3_tag0_flags};
+      if (count_scrub_tag) begin
+        corr_inc <= {6'd0, count_tag_flags};
       end
-      if (s3.op == OP_SCRUB_DATA) begin
+      if (count_scrub_data) begin
         corr_inc <= {data_flags, 3'd0};
       end
     end
@@ -685,19 +725,19 @@ module l2_lookup
 
   // data registers, no reset
   always_ff @(posedge clk) begin
+    outvoted_bytes_q <= outvoted_bytes;
     resp_data <= serve_data;
     s3_tag0 <= tag0;
     s3_tag1 <= tag1;
   end
 
   // parked ports
-  assign wake_wide = 16'(wake);
-  assign wake_error_wide = 16'(wake_error);
-
+  // The park target is the one-hot select of S3, taken without a priority pick, because a
+  // wake only leads to a replay.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      woken[p] = park_valid[p] && wake_wide[park_entry[p]];
-      woken_error[p] = woken[p] && wake_error_wide[park_entry[p]] && park_read[p];
+      woken[p] = park_valid[p] && |(wake & park_entry[p]);
+      woken_error[p] = woken[p] && |(wake_error & park_entry[p]) && park_read[p];
     end
   end
 
@@ -710,7 +750,7 @@ module l2_lookup
       for (int p = 0; p < 4; p++) begin
         if (s3.op == OP_LOOKUP && park && s3.port == p[1:0]) begin
           park_valid[p] <= 1'b1;
-          park_entry[p] <= park_index;
+          park_entry[p] <= park_select;
           park_read[p] <= s3_read && park_own;
         end else if (woken[p]) begin
           park_valid[p] <= 1'b0;

@@ -81,9 +81,8 @@ module l2_miss_ctrl
   logic        w_busy;
   logic        w_beat;
   logic [3:0]  w_entry;
+  logic        w_start;
   logic        w_load;
-  logic [3:0]  w_source;
-  logic        w_source_beat;
   logic        w_full;
   logic [127:0] w_line_data;
   logic [15:0] w_line_mask;
@@ -124,18 +123,8 @@ module l2_miss_ctrl
     end
   end
 
-  always_comb begin
-    ar_pick = '0;
-    aw_pick = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (need_ar[e]) begin
-        ar_pick = e[3:0];
-      end
-      if (need_aw[e]) begin
-        aw_pick = e[3:0];
-      end
-    end
-  end
+  assign ar_pick = onehot_index(lowest_one(16'(need_ar)));
+  assign aw_pick = onehot_index(lowest_one(16'(need_aw)));
 
   // read address
   // A new AR is loaded only into an empty register, so arready never reaches the entry state.
@@ -161,7 +150,7 @@ module l2_miss_ctrl
   end
 
   // write address, one writeback at a time
-  assign w_busy = axi_awvalid || axi_wvalid;
+  assign w_busy = axi_awvalid || axi_wvalid || w_start;
   assign aw_issue = ready && (|need_aw) && !w_busy;
   assign aw_entry = aw_pick;
 
@@ -184,28 +173,36 @@ module l2_miss_ctrl
   end
 
   // write data
-  // Beat 0 loads with the AW, beat 1 when beat 0 is taken. An eviction writes whole beats, a
-  // failed fill only its store bytes.
-  assign w_load = aw_issue || (axi_wvalid && axi_wready && !w_beat);
-  assign w_source = aw_issue ? aw_pick : w_entry;
-  assign w_source_beat = !aw_issue;
-  assign w_full = (entry_ctrl[w_source].kind == KIND_EVICT);
-  assign w_line_data = entry_data[w_source];
-  assign w_line_mask = entry_mask[w_source];
-  assign w_d[63:0] = w_source_beat ? w_line_data[127:64] : w_line_data[63:0];
-  assign w_d[71:64] = w_full ? 8'hFF : (w_source_beat ? w_line_mask[15:8] : w_line_mask[7:0]);
+  // Beat 0 loads in the cycle after the AW, from the registered entry number, and beat 1 when
+  // beat 0 is taken. An eviction writes whole beats, a failed fill only its store bytes.
+  assign w_load = w_start || (axi_wvalid && axi_wready && !w_beat);
+  assign w_full = (entry_ctrl[w_entry].kind == KIND_EVICT);
+  assign w_line_data = entry_data[w_entry];
+  assign w_line_mask = entry_mask[w_entry];
+  assign w_d[63:0] = w_start ? w_line_data[63:0] : w_line_data[127:64];
+  assign w_d[71:64] = w_full ? 8'hFF : (w_start ? w_line_mask[7:0] : w_line_mask[15:8]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_start <= 1'b0;
+      w_entry <= '0;
+    end else begin
+      w_start <= aw_issue;
+      if (aw_issue) begin
+        w_entry <= aw_pick;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
       w_beat <= 1'b0;
-      w_entry <= '0;
-    end else if (aw_issue) begin
+    end else if (w_start) begin
       axi_wvalid <= 1'b1;
       axi_wlast <= 1'b0;
       w_beat <= 1'b0;
-      w_entry <= aw_pick;
     end else if (axi_wvalid && axi_wready) begin
       axi_wvalid <= !w_beat;
       axi_wlast <= !w_beat;

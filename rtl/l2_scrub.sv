@@ -39,6 +39,10 @@ module l2_scrub
   input  logic        data_result_valid,
   input  logic        data_result_beat,
   input  logic [63:0] data_result_word,
+
+  // outvoted words of a data read, one cycle after its S3
+  input  logic        flags_result_valid,
+  input  logic        flags_result_beat,
   input  logic [5:0]  data_result_flags
 );
 
@@ -224,8 +228,8 @@ module l2_scrub
         end
       endcase
 
-      if (data_result_valid) begin
-        if (data_result_beat) begin
+      if (flags_result_valid) begin
+        if (flags_result_beat) begin
           scrub_data_flags[11:6] <= data_result_flags;
         end else begin
           scrub_data_flags[5:0] <= data_result_flags;
