@@ -66,3 +66,14 @@ reached yet. Cell area counts standard cells after placement, taps included.
      - not reached
      - 0.70
      - `04_spread.rst <04_spread.rst>`_
+   * - 05
+     - d1c7392
+     - detailed placement
+     - 35,640
+     - -1.86
+     - -2,313
+     - not reached
+     - 346,466
+     - not reached
+     - 0.70
+     - `05_rtl_timing.rst <05_rtl_timing.rst>`_
