@@ -5,7 +5,7 @@ Catmint-L2 design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked cases through it and reported the
 faults they could show. A second review worked single upsets and synthesis
-through the fault-tolerance design. The plan in ``doc/plan.rst`` carries
+through the fault-tolerance design. The plan in the Catmint-L2 specification carries
 every fix below. Runs are named by their testbench argument, and models by
 ``make model``.
 

@@ -6,7 +6,7 @@ The chip carries four Catmint-L2 slices. Each slice has one AHB-Lite port
 for each of the four cores, one AXI4 master to the memory controller and
 one APB slave for its control registers. These notes say what the chip
 must provide around a slice. The ports themselves are specified in
-``doc/interface.rst``.
+the Catmint-L2 port interface.
 
 
 Address interleave
@@ -35,7 +35,7 @@ The slice samples ``ahbN_hready`` as the bus ready and drives
 ``ahbN_hreadyout`` for its own data phases, as AHB-Lite expects. It
 differs in one point: ``hreadyout`` is low from the assertion of
 ``rst_n`` until the tag sweep ends, about 260 cycles after the release
-(``doc/interface.rst`` gives the window). An address phase that a core's
+(the Catmint-L2 port interface gives the window). An address phase that a core's
 bus completes during ``rst_n`` or its two-cycle synchroniser tail is lost,
 and its data phase completes after the sweep with OKAY and zero read data.
 The chip must therefore either keep the cores off the slices until the

@@ -5,7 +5,7 @@ Catmint-L2 port interface
 This is what the slice shows at its pins: four AHB-Lite slaves, one AXI4
 master, one APB slave and its registers. It is written so that a
 self-checking testbench can be built from it alone. The design behind the
-ports is specified in ``doc/plan.rst``.
+ports is specified in the Catmint-L2 specification.
 
 A cycle is one ``clk`` period (12.0 ns) unless ``pclk`` is named. For an
 AHB transfer, edge 0 is the rising ``clk`` edge that ends its address

@@ -18,9 +18,9 @@ the correction counters. The slice is built in sky130hd at 83.3 MHz
 named ``catmint_l2``.
 
 The ports, the registers and every outcome that a testbench can observe
-are specified in ``doc/interface.rst``. Notes for chip integration are in
-``doc/integration.rst``, and the review of this plan is kept in
-``doc/design_review.rst``.
+are specified in the Catmint-L2 port interface. Notes for chip integration are in
+the Catmint-L2 integration notes, and the review of this plan is kept in
+the Catmint-L2 design review.
 
 
 Function
@@ -336,7 +336,7 @@ slice keeps ``axi_rready`` and ``axi_bready`` high and accepts and drops
 every response whose ID names no entry waiting for that response. The
 memory controller must not return a response for a transaction sent
 before the reset after the slice has sent a new one with that ID
-(see ``doc/integration.rst``).
+(see the Catmint-L2 integration notes).
 
 **Upset in a shared control register.** Some registers feed all three
 copies and are not triplicated (next section). The S2 address is the
@@ -434,7 +434,7 @@ crosses into the next line moves to another slice, so streaming is
 promised within a line only. Beat 1 is ordered at its own lookup, before
 its address phase, so a store from another port that completes in
 between may or may not be seen by it. The port has no means to drop the
-staged beat, and the window is stated in ``doc/interface.rst``.
+staged beat, and the window is stated in the Catmint-L2 port interface.
 
 **Stores.** The port captures the write data at edge 1. A store enters
 S1 at edge 2, merges into an entry in S3 at edge 4 and completes at edge 6.
@@ -521,7 +521,7 @@ Memories
      - 6
      - low and high word of each copy; address ``{set, way, beat}``;
        port 0 only, byte mask from ``wmask0``; port 1 deselected
-       (``csb1`` high, clock and address tied low)
+       (``csb1`` high, address tied low, clock from ``clk``)
 
 The wrapper ``l2_tag_ram`` (instance ``u_tag``) holds the tag macros as
 ``u_copy0`` to ``u_copy2``, and ``l2_data_ram`` (instance ``u_data``) holds
@@ -791,8 +791,10 @@ the trunk cannot cross a macro.
      - 2.6 - 2.8 ns
      - one subtree, balanced within 0.15 ns
 
-All twelve macro clock pins (six data ``clk0``, three tag ``clk0`` and
-three tag ``clk1``) hang on one subtree balanced among themselves. The S2
+All twelve active macro clock pins (six data ``clk0``, three tag ``clk0``
+and three tag ``clk1``) hang on one subtree balanced among themselves. The
+data macros' idle ``clk1`` pins also take ``clk``, because a clock pin tied
+low leaves that port's input registers unclocked in timing analysis. The S2
 path runs from the tag macros' falling-edge data to the data macros'
 address setup. Any skew between the two groups comes straight out of
 its margin. The subtree is also balanced to arrive no later than the
@@ -994,9 +996,9 @@ the end of S2, one edge before the RTL, which decides in S3 and replays a
 lookup to the set in which the previous lookup has just allocated. That
 replay is not modelled.
 
-The self-checking testbench is written from ``doc/interface.rst`` against
+The self-checking testbench is written from the Catmint-L2 port interface against
 a reference model of the slice's function. Its own SRAM models flip chosen
 bits on request and can start at random contents. Voting, counting and
 scrubbing are checked against injected upsets. The workload run prints
 ``FIGURE hit_latency_cycles`` and ``FIGURE beat_interval_cycles``. The
-runs and the cases each covers are listed in ``doc/design_review.rst``.
+runs and the cases each covers are listed in the Catmint-L2 design review.
