@@ -28,14 +28,14 @@ Plan review
      - high
      - fill entry reserves its victim slot; lookups of a reserved slot
        replay; a victim with a pending store is dirty
-     - ``+test=stores``, pipeline model
+     - ``+test=collide`` (store to the victim of a pending miss), pipeline model
    * - O2
      - Two outstanding misses to one set both pick way 0; the second fill
        overwrites a dirty line
      - high
      - one fill in flight per set; later misses replay until its tag is
        written
-     - ``+test=miss_evict``, both models
+     - ``+test=collide`` (two and four misses to one set), ``+test=miss_evict``, both models
    * - O3
      - Counters on ``pclk`` miss the second of two upsets seen 12 ns apart
      - medium
@@ -180,14 +180,14 @@ Fault-tolerance review
      - high
      - a victim with a pending store is dirty; its eviction waits for the
        store entries
-     - ``+test=stores``, pipeline model
+     - ``+test=collide`` (store to the victim of a pending miss); the pipeline model found no trace with the store-entry term removed, so it covers the reserved-slot replay only
    * - F2
      - A fill writes the victim slot before the eviction has read both
        beats; Y's data is written back to X
      - high
      - the fill writes its slot only after the eviction holds both old
        beats
-     - ``+test=miss_evict``, pipeline model
+     - ``+test=collide`` (zero-latency memory, busy ports); the pipeline model found no trace with the rule removed, so it does not cover this case
    * - F3
      - Another port's store splits a locked read-modify-write; stopping
        every requester would stall a locked miss
@@ -201,7 +201,7 @@ Fault-tolerance review
      - high
      - port write data, S3 beat into the line buffer and AXI write data
        triplicated; AXI data voted after its registers
-     - ``+test=stores`` with a copy register flipped by the bench (RTL)
+     - copy count script on the synthesized netlist; no run upsets a register, because the bench can reach only the SRAM models (a listed weakness)
    * - F5
      - Synthesis merges registers with equal inputs and removes the
        redundancy
