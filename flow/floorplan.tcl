@@ -124,14 +124,15 @@ foreach copy {0 1 2} {
 # The line buffer holds most of the flops. Left alone, the placer draws it to
 # the AHB pins along the north edge, about 3 mm from the clock pin, where a
 # trunk at about 0.5 ns a millimetre would take the tree past its insertion
-# limit. Its entries are kept inside the west column up to the top of the data
-# rows, beside the data channel's mouth. Other cells may share the region. A
-# region up to the top of the tag row (runs 04 and 05) lengthened the wires by
-# a fifth and raised the global routing overflow.
+# limit. Its entries are kept inside the west column, from the south edge up to
+# the top of the tag row, beside both channels' mouths. Other cells may share
+# the region. A region that stopped at the data rows packed the entries into
+# 0.8 mm2 and overflowed global routing along its top and east edges (run 03),
+# and on the later RTL its congestion estimate stopped the router (run 06).
 set line_buffer [odb::dbRegion_create $block line_buffer]
 $line_buffer setRegionType INCLUSIVE
 odb::dbBox_create $line_buffer [to_dbu [expr {$core_x0 + 20}]] [to_dbu [expr {$core_y0 + 20}]] \
-  [to_dbu [expr {$field_x0 - 40}]] [to_dbu [expr {$upper_y + $data_height}]]
+  [to_dbu [expr {$field_x0 - 40}]] [to_dbu $field_top]
 set entries [odb::dbGroup_create $line_buffer line_buffer]
 foreach inst [$block getInsts] {
   if {[regexp {g_entry\\?\[\d+\\?\][./]g_copy} [$inst getName]]} {
