@@ -182,10 +182,8 @@ module catmint_l2
   logic [63:0] s3_beat;
 
   // miss control
-  logic        ar_issue;
-  logic [3:0]  ar_entry;
-  logic        aw_issue;
-  logic [3:0]  aw_entry;
+  logic [ENTRIES-1:0] ar_select;
+  logic [ENTRIES-1:0] aw_select;
   logic        r_fire;
   logic [3:0]  r_entry;
   logic        r_error;
@@ -523,10 +521,8 @@ module catmint_l2
     .scrub_write   (scrub_write),
     .scrub_beat    (scrub_beat),
     .data_wdata    (data_wdata),
-    .ar_issue      (ar_issue),
-    .ar_entry      (ar_entry),
-    .aw_issue      (aw_issue),
-    .aw_entry      (aw_entry),
+    .ar_select     (ar_select),
+    .aw_select     (aw_select),
     .r_fire        (r_fire),
     .r_entry       (r_entry),
     .r_error       (r_error),
@@ -544,10 +540,8 @@ module catmint_l2
     .entry_ctrl  (entry_ctrl),
     .entry_data  (entry_data),
     .entry_mask  (entry_mask),
-    .ar_issue    (ar_issue),
-    .ar_entry    (ar_entry),
-    .aw_issue    (aw_issue),
-    .aw_entry    (aw_entry),
+    .ar_select   (ar_select),
+    .aw_select   (aw_select),
     .r_fire      (r_fire),
     .r_entry     (r_entry),
     .r_error     (r_error),

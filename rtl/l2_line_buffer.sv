@@ -53,10 +53,8 @@ module l2_line_buffer
   output logic [191:0]                data_wdata,
 
   // AXI events
-  input  logic                        ar_issue,
-  input  logic [3:0]                  ar_entry,
-  input  logic                        aw_issue,
-  input  logic [3:0]                  aw_entry,
+  input  logic [ENTRIES-1:0]          ar_select,
+  input  logic [ENTRIES-1:0]          aw_select,
   input  logic                        r_fire,
   input  logic [3:0]                  r_entry,
   input  logic                        r_error,
@@ -91,7 +89,11 @@ module l2_line_buffer
   logic [ENTRIES-1:0] line_we;
   logic [ENTRIES-1:0][15:0] line_byte;
   logic [ENTRIES-1:0] free_now;
-  logic [15:0]        free_wide;
+  logic [ENTRIES-1:0] mask_empty_d;
+  logic [ENTRIES-1:0] freed;
+  logic [ENTRIES-1:0] mask_empty;
+  logic [2*ENTRIES-1:0] event_copy [3];
+  logic [15:0]        freed_wide;
   logic [ENTRIES-1:0] fill_done;
   logic [ENTRIES-1:0] fill_failed;
   logic [ENTRIES-1:0] evict_waits_on;
@@ -322,14 +324,45 @@ module l2_line_buffer
         end
       end
       // A merge that lands with the failure keeps the entry for its writeback.
-      if (fill_failed[e] && entry_mask[e] == 16'd0 && !(merge_valid && merge_select[e])) begin
+      if (fill_failed[e] && mask_empty[e] && !(merge_valid && merge_select[e])) begin
         free_now[e] = 1'b1;
       end
     end
   end
 
+  // registered free and empty mask
+  // Both flags are registered, in three copies, so that no entry's enable waits for another
+  // entry's vote. An eviction therefore wakes one cycle after its store partner is freed.
+  // The empty flag stays low for one cycle after an allocation or merge. A failed fill cannot
+  // see that cycle without a store, because its AR goes out at least one cycle after allocation.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_mask_empty
+    assign mask_empty_d[e] = (entry_mask[e] == 16'd0) && !mask_clear[e] && !store_we[e];
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_event_copy
+    (* keep_hierarchy *)
+    l2_copy_reg #(.WIDTH(2*ENTRIES)) u_event (
+      .clk   (clk),
+      .en    (1'b1),
+      .d     ({mask_empty_d, free_now}),
+      .q     (event_copy[k])
+    );
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  l2_voter #(.WIDTH(2*ENTRIES)) u_vote_event (
+    .a      (event_copy[0]),
+    .b      (event_copy[1]),
+    .c      (event_copy[2]),
+    .y      ({mask_empty, freed}),
+    .flag_a (),
+    .flag_b (),
+    .flag_c ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // indexed by a four-bit entry number
-  assign free_wide = 16'(free_now);
+  assign freed_wide = 16'(freed);
 
   // next state of every entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_next
@@ -362,7 +395,7 @@ module l2_line_buffer
       end
 
       // AXI requests sent
-      if ((ar_issue && ar_entry == E) || (aw_issue && aw_entry == E)) begin
+      if (ar_select[e] || aw_select[e]) begin
         next_we = 1'b1;
         next.issued = 1'b1;
       end
@@ -403,7 +436,7 @@ module l2_line_buffer
           next_we = 1'b1;
           next.waiting = 1'b0;
         end
-        if (entry_ctrl[e].kind == KIND_EVICT && free_wide[entry_ctrl[e].partner]) begin
+        if (entry_ctrl[e].kind == KIND_EVICT && freed_wide[entry_ctrl[e].partner]) begin
           next_we = 1'b1;
           next.waiting = 1'b0;
         end
@@ -437,8 +470,8 @@ module l2_line_buffer
       end
 
       // allocation
-      // An eviction's store partner can drain its last beat at the edge where the eviction
-      // lands, so that wake is taken here.
+      // An eviction's store partner can be freed at the edge before the eviction lands, so that
+      // wake is taken here.
       if (alloc_a_select[e]) begin
         next_we = 1'b1;
         next_clear = 1'b1;
@@ -448,7 +481,7 @@ module l2_line_buffer
         next_we = 1'b1;
         next_clear = 1'b1;
         next = alloc_b_ctrl;
-        next.waiting = alloc_b_ctrl.waiting && !free_wide[alloc_b_ctrl.partner];
+        next.waiting = alloc_b_ctrl.waiting && !freed_wide[alloc_b_ctrl.partner];
       end
     end
 

@@ -18,10 +18,8 @@ module l2_miss_ctrl
   input  logic [ENTRIES-1:0][15:0]  entry_mask,
 
   // events to the line buffer
-  output logic                      ar_issue,
-  output logic [3:0]                ar_entry,
-  output logic                      aw_issue,
-  output logic [3:0]                aw_entry,
+  output logic [ENTRIES-1:0]        ar_select,
+  output logic [ENTRIES-1:0]        aw_select,
   output logic                      r_fire,
   output logic [3:0]                r_entry,
   output logic                      r_error,
@@ -77,6 +75,8 @@ module l2_miss_ctrl
   logic [ENTRIES-1:0] need_ar;
   logic [ENTRIES-1:0] need_aw;
   logic [3:0]  ar_pick;
+  logic        ar_issue;
+  logic        aw_issue;
   logic [3:0]  aw_pick;
   logic        w_busy;
   logic        w_beat;
@@ -129,7 +129,7 @@ module l2_miss_ctrl
   // read address
   // A new AR is loaded only into an empty register, so arready never reaches the entry state.
   assign ar_issue = ready && (|need_ar) && !axi_arvalid;
-  assign ar_entry = ar_pick;
+  assign ar_select = ENTRIES'(lowest_one(16'(need_ar))) & {ENTRIES{ar_issue}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,7 +152,7 @@ module l2_miss_ctrl
   // write address, one writeback at a time
   assign w_busy = axi_awvalid || axi_wvalid || w_start;
   assign aw_issue = ready && (|need_aw) && !w_busy;
-  assign aw_entry = aw_pick;
+  assign aw_select = ENTRIES'(lowest_one(16'(need_aw))) & {ENTRIES{aw_issue}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
