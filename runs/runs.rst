@@ -77,3 +77,14 @@ reached yet. Cell area counts standard cells after placement, taps included.
      - not reached
      - 0.70
      - `05_rtl_timing.rst <05_rtl_timing.rst>`_
+   * - 06
+     - e66c310
+     - detailed placement; the congestion estimate stopped (GRT-0229)
+     - 35,640
+     - -2.19
+     - -2,405
+     - not reached
+     - not measured
+     - not reached
+     - 0.74
+     - `06_region.rst <06_region.rst>`_
