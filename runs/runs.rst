@@ -7,6 +7,7 @@ ss_100C_1v60 with estimated parasitics and ideal clocks, as the placement
 report gives them, so they are estimates until the tree and extraction exist.
 Hold, routing DRC and IR drop need a clock tree and routing, which no run has
 reached yet. Cell area counts standard cells after placement, taps included.
+Runs 01 to 06 used four threads and run 07 eight.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +89,14 @@ reached yet. Cell area counts standard cells after placement, taps included.
      - not reached
      - 0.74
      - `06_region.rst <06_region.rst>`_
+   * - 07
+     - af89e8c
+     - detailed placement
+     - 36,030
+     - -1.73
+     - -1,082
+     - not reached
+     - 379,164
+     - not reached
+     - 0.71
+     - `07_entry_flags.rst <07_entry_flags.rst>`_

@@ -7,37 +7,38 @@ sweeper rewrites outvoted copies, and line buffers keep dirty data in three copi
 through 64-bit AHB-Lite slaves, misses go to the memory controller through a 64-bit AXI4 master, and scrub control and
 correction counters sit behind an APB slave on its own clock.
 
-![Placed layout, run 05](runs/05_place.png)
+![Placed layout, run 07](runs/07_place.png)
 
-Placed layout of run 05: the tag row on top and the two data rows below it in the southeast, the line buffer in the
+Placed layout of run 07: the tag row on top and the two data rows below it in the southeast, the line buffer in the
 west column beside the clock pin, the ports and lookup control along the north edge.
 
 ## Status
 
 Catmint-L2 is not signed off. The RTL of every unit is written at full size with all nine macros, its testbench passes
 all twelve runs and the mutant and coverage bars, and the flow reaches detailed placement. Placed setup timing misses the
-issue's bound of -0.6 ns (5% of the period) by 1.26 ns, and global routing at placement still overflows, so no clock
+bound of -0.6 ns (5% of the period) set for this stage by 1.13 ns, and global routing at placement still overflows, so no clock
 tree, routing, GDS or whole sign-off run exists yet. `LB_ENTRIES` is 12.
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
-- the bench on the RTL: hit latency 5 and beat interval 1, mutants 26 of 30 and 16 of 20, coverage passing;
+- the bench on the RTL: hit latency 5 and beat interval 1, mutants 26 of 30 and 15 of 20, coverage passing;
 - constraints for `func` and `shift` that pass `signoff --early` on the placed database, and the floorplan held to its
   targets by `scripts/check_floorplan.tcl`;
 - the three copies of every redundant register counted in the netlist (`scripts/count_copies.py`).
 
 What is open:
-- placed WNS -1.86 ns at ss (run 05). The worst paths run from one line buffer entry's state through a 12-way partner mux
-  into the enables of another entry's copies; the next RTL step registers the partner's freed state.
-- global routing overflow at placement (run 05: 346,466; best, run 03: 168,966). The demand is in the long nets between
-  the line buffer and the macro channels (runs 03 to 05); run 06 tests the shorter line buffer region on the new RTL.
-- `LB_ENTRIES` stays at 12 (35,640 cells), where 11 would come nearer to the 34,000 estimate (about 33,400). The bench's
+- placed WNS -1.73 ns at ss (run 07). The worst paths run from an entry's control state through the AW and AR picks into
+  the AXI address registers, and from one entry's valid bit into another entry's control.
+- global routing overflow at placement (run 07: 379,164; best, run 03: 168,966). The demand is in the long nets between
+  the line buffer and the macro channels (runs 03 to 07), and neither a lower density (run 04) nor a shorter line buffer
+  region (run 06, where the router's estimate stopped with GRT-0229) helped. The floorplan's data flow needs redesign
+  before detailed routing.
+- `LB_ENTRIES` stays at 12 (36,030 cells), where 11 came nearer to the 34,000 estimate in the trial synthesis (33,890). The bench's
   entry sweeps assume 12 entries and fail at 11 (`axi_error`), so the change waits for the bench to follow the parameter.
 - scan insertion, the clock tree, routing, the hand-off views and the flight-model ECO. Every sign-off check that needs a
   routed database is listed in `signoff/pending`.
 - the pipeline model decides a lookup at S2, one edge earlier than the RTL, which decides at S3 (see the specification's
   verification section); the RTL's replay of a lookup to a set that the previous lookup just allocated is not modelled.
-
 
 ## Targets and results
 
@@ -46,19 +47,19 @@ parasitics, and rest on the SRAMs' typical-only Liberty with a 10% derate, so th
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | placed WNS -1.86 ns, TNS -2,313 ns (estimate) | d1c7392, run 05 |
-| placed timing for this stage | WNS no worse than -0.6 ns | -1.86 ns: **open** | d1c7392, run 05 |
-| hit latency | at most 8 cycles | 5 | f62278d, `signoff --only bench` |
-| beat interval of a hitting burst | 1 | 1 | f62278d, `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | f62278d, `signoff --only mutants` |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | 963c8a8, `signoff --only coverage` |
-| cells | about 34,000 | 35,640 at `LB_ENTRIES` = 12 | d1c7392, run 05 |
+| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | placed WNS -1.73 ns, TNS -1,082 ns (estimate) | af89e8c, run 07 |
+| placed timing for this stage | WNS no worse than -0.6 ns | -1.73 ns: **open** | af89e8c, run 07 |
+| hit latency | at most 8 cycles | 5 | af89e8c, `signoff --only bench` |
+| beat interval of a hitting burst | 1 | 1 | af89e8c, `signoff --only bench` |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 75.0% | af89e8c, `signoff --only mutants` |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | af89e8c, `signoff --only coverage` |
+| cells | about 34,000 | 36,030 at `LB_ENTRIES` = 12 | af89e8c, run 07 |
 | starting utilization | 46% | 46% at the floorplan, 47.3% after global placement | f62278d, `make ci` |
 | outline | about 3:2 | core 3046.6 x 2031.8 um (1.499) | f62278d, `make ci` |
-| max transition | 1.5 ns | 1.19 ns worst after placement repair (estimate) | d1c7392, run 05 |
+| max transition | 1.5 ns | 1.39 ns worst after placement repair (estimate) | af89e8c, run 07 |
 | setup and hold uncertainty, port budgets, derates | 0.3 ns, 0.04 ns, AHB 6.0, AXI 4.5, APB 16 ns | in the SDCs; `signoff --early` passes sdc, constrained and exceptions | 6b4fbc7, run 03 database |
 | signal layers | met1 to met4 | flow setting, held by `check_floorplan` | f62278d, `make ci` |
-| global routing overflow | none before detailed routing | 346,466: **open** | d1c7392, run 05 |
+| global routing overflow | none before detailed routing | 379,164: **open** | af89e8c, run 07 |
 | clock insertion, skew | at most 3.5 ns, 0.7 ns | not measured: no tree yet | |
 | hold at ss and ff | 40 ps uncertainty | not measured: no tree yet | |
 | static IR drop | under 3% per rail | not measured | |
@@ -73,8 +74,7 @@ The LB_ENTRIES trial synthesis (commit 6b4fbc7, before the RTL timing pass) gave
 | --- | --- | --- | --- | --- |
 | cells | 26,873 | 31,678 | 33,890 | 36,190 |
 
-After the timing pass, 12 entries give 35,640 cells (run 05).
-
+After the RTL timing work, 12 entries give 36,030 cells (run 07).
 
 ## Using the repository
 
