@@ -85,7 +85,7 @@ var
   expected: array [Line] of LineData;
   lost: array [Line] of boolean;
 
--- Helpers
+-- Functions
 
 procedure FreeEntry(e: Entry);
 begin

@@ -109,7 +109,7 @@ var
   budget: 0..REQUESTS;
   upsetDone: boolean;
 
--- Helpers
+-- Functions
 
 procedure FreeEntry(e: Entry);
 begin

@@ -75,7 +75,7 @@ package l2_pkg;
     return {8'd0, repl, dirty, 1'b1, line[1:0], line[27:9]};
   endfunction
 
-  // Selection helpers for up to 16 entries. Each output bit is its own reduction, so they map to
+  // Selection functions for up to 16 entries. Each output bit is its own reduction, so they map to
   // trees rather than to a ripple through the entries.
   function automatic logic [15:0] lowest_one(logic [15:0] bits);
     logic [15:0] result;
