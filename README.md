@@ -40,6 +40,20 @@ What is open:
 - the pipeline model decides a lookup at S2, one edge earlier than the RTL, which decides at S3 (see the specification's
   verification section); the RTL's replay of a lookup to a set that the previous lookup just allocated is not modelled.
 
+Known limits of the verification, found while writing and mutating the bench:
+- upsets are injected only into the SRAM models, never into line buffer copies or triplicated registers;
+- racing stores from several ports to one byte accept any of the racing values, and a lock is checked for atomicity,
+  not for holding off the other ports cycle by cycle;
+- exact latency is checked only in the workload's quiet phase, and `apb_irq` within 4 `pclk` cycles where the
+  specification gives 3;
+- counter saturation, an event in the same cycle as a clearing write, and an address phase completed by another slave's
+  `hready` during the tag sweep are never driven;
+- Verilator is two-state, so unknown control outputs are not seen in the bench;
+- surviving mutants: the line buffer's slot round robin (order left free by the specification), `lock_hold` without
+  reset, an APB address bit lost on the hold path (invisible at 25 MHz `pclk`), the S2 data address without reset,
+  the interlock's fill-or-evict cancel (reachable with timed misses, not yet written), counter saturation, one store
+  data copy loading on wrong cycles (outvoted), and two single-copy control terms of the line buffer.
+
 ## Targets and results
 
 Figures name the commit and run that produced them. Timing figures are at ss_100C_1v60 with ideal clocks and estimated
