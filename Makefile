@@ -141,6 +141,23 @@ check-copies-bad: $(OUT_DIR)/synth.v
 ci:
 	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
 
+# Four-state reset check under Icarus, on the synthesized netlist until the
+# final one exists
+XCHECK_NETLIST ?= $(OUT_DIR)/synth.v
+.PHONY: xcheck xcheck-bad
+
+xcheck: $(XCHECK_NETLIST)
+	scripts/xcheck.sh $< $(OUT_DIR)/xcheck
+
+# The check must fail on a netlist whose port 2 hresp flop has lost its reset.
+xcheck-bad: $(XCHECK_NETLIST)
+	sed -f tests/cases/xcheck_no_reset.sed $< > $(OUT_DIR)/xcheck_no_reset.v
+	if cmp -s $< $(OUT_DIR)/xcheck_no_reset.v; then \
+	  echo "xcheck_no_reset.sed changed nothing in $<"; exit 1; fi
+	if scripts/xcheck.sh $(OUT_DIR)/xcheck_no_reset.v $(OUT_DIR)/xcheck_bad; then \
+	  echo "xcheck passed a netlist with an output flop out of reset"; exit 1; fi
+	grep -q "^XCHECK UNKNOWN ahb2_hresp" $(OUT_DIR)/xcheck_bad/xcheck.log
+
 clean:
 	rm -rf $(OUT_DIR)
 
