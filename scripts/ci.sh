@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, flow through global placement, floorplan and copy checks, early sign-off
+# Landing checks: function, flow through global placement, floorplan, copy and reset checks, early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,6 +35,8 @@ step "flow through global placement" make ci-flow NUM_THREADS="$threads"
 step "floorplan check fails on a bad floorplan" make check-floorplan-bad NUM_THREADS="$threads"
 step "redundant copies in the netlist" make check-copies
 step "copy count fails on merged copies" make check-copies-bad
+step "no control output unknown after reset" make xcheck
+step "reset check fails on a flop out of reset" make xcheck-bad
 step "signoff early on the placed database" signoff_step --early build/catmint_l2/4_1_global_place.odb -j "$threads"
 
 for name in "${failures[@]}"; do
