@@ -798,6 +798,7 @@ module catmint_l2_tb;
       AFTER_BRESP: begin
         longint finish;
         longint start;
+        longint responses [$];
         bit answered;
         case (c.b)
           0: finish = port[0].u_master.last_finish_edge;
@@ -808,10 +809,11 @@ module catmint_l2_tb;
         start = finish - port_latency(c.b);
         answered = 1'b0;
         if (u_memory.b_edges.exists(c.address)) begin
-          foreach (u_memory.b_edges[c.address][i]) begin
-            if (u_memory.b_edges[c.address][i] > start && u_memory.b_edges[c.address][i] < finish) begin
-              answered = 1'b1;
-            end
+          responses = u_memory.b_edges[c.address];
+        end
+        foreach (responses[i]) begin
+          if (responses[i] > start && responses[i] < finish) begin
+            answered = 1'b1;
           end
         end
         if (!answered) begin

@@ -165,11 +165,16 @@ module l2_ahb_master #(
       it.beat = i;
       it.measure = measure;
       it.add = add;
-      if (i > 0 && busy_percent > 0 && ($urandom % 100) < busy_percent && burst == 3'd1) begin
-        item_t b;
-        b = it;
-        b.trans = BUSY;
-        queue.push_back(b);
+      // The draw stands alone, so every later INCR beat takes one number whatever the simulator folds.
+      if (i > 0 && busy_percent > 0 && burst == 3'd1) begin
+        int roll;
+        roll = int'($urandom % 100);
+        if (roll < busy_percent) begin
+          item_t b;
+          b = it;
+          b.trans = BUSY;
+          queue.push_back(b);
+        end
       end
       queue.push_back(it);
     end
