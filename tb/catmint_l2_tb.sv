@@ -717,13 +717,32 @@ module catmint_l2_tb;
           l2_ref_pkg::fail($sformatf("racing doubleword stores left 0x%016x, which is none of them", value));
         end
       end
+      // An eviction reads its victim before its AW, so a full line buffer of
+      // more than 8 entries need not have every entry on AXI at once.
       PEAK_OUTSTANDING: begin
-        $display("lb_full: peak of %0d outstanding AXI transactions", u_memory.peak_outstanding);
-        if (u_memory.peak_outstanding < 8 || u_memory.peak_outstanding > 16) begin
-          l2_ref_pkg::fail($sformatf("peak of %0d outstanding AXI transactions, expected a full line buffer of 8 to 16",
-                                     u_memory.peak_outstanding));
+        $display("lb_full: peak of %0d outstanding AXI transactions of %0d entries", u_memory.peak_own, entries);
+        if (u_memory.peak_own < 8) begin
+          l2_ref_pkg::fail($sformatf("peak of %0d outstanding AXI transactions, expected at least 8", u_memory.peak_own));
         end
       end
+      COUNT_START: begin
+        u_memory.peak_own = u_memory.own_outstanding();
+        u_memory.ids_seen = '0;
+      end
+      COUNT_ENTRIES: begin
+        entries = u_memory.peak_own;
+        $display("line buffer: %0d entries, IDs seen 0x%04x", entries, u_memory.ids_seen);
+        if (entries < 8 || entries > 16) begin
+          l2_ref_pkg::fail($sformatf("line buffer holds %0d outstanding fills, expected 8 to 16", entries));
+        end else if (u_memory.ids_seen != 16'((32'd1 << entries) - 1)) begin
+          l2_ref_pkg::fail($sformatf("%0d outstanding fills used IDs 0x%04x, expected 0 to %0d", entries,
+                                     u_memory.ids_seen, entries - 1));
+        end
+        u_memory.entries = entries;
+      end
+      STORES_BY_ENTRY: steps::stores_by_entry();
+      FAILED_FILL_BY_ENTRY: steps::failed_fill_by_entry();
+      FAILED_FILL_HIGH: steps::failed_fill_high();
       STROBES: begin
         logic [31:0] line;
         line = c.address;

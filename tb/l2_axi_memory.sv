@@ -57,11 +57,17 @@ module l2_axi_memory (
   int slow_lines [logic [31:0]];
   logic [31:0] stray_line = 32'hfff0_7f00;
 
+  // Line buffer size as the bench measured it, 0 until then. It bounds the
+  // IDs and the slice's own outstanding transactions.
+  int entries = 0;
+
   // results
   int unsigned reads_done = 0;
   int unsigned writes_done = 0;
   longint b_edges [logic [31:0]][$];
   int peak_outstanding = 0;
+  int peak_own = 0;
+  logic [15:0] ids_seen = '0;
   logic [15:0] last_strobes [logic [31:0]];
   int unsigned reads_of_line [logic [31:0]];
   int unsigned writes_of_line [logic [31:0]];
@@ -207,6 +213,26 @@ module l2_axi_memory (
     return read_queue.size() + aw_queue.size() + b_queue.size();
   endfunction
 
+  // transactions of the slice since its last reset, strays left out
+  function automatic int own_outstanding();
+    int n;
+    n = aw_queue.size();
+    foreach (read_queue[i]) begin
+      n += int'(!read_queue[i].stale);
+    end
+    foreach (b_queue[i]) begin
+      n += int'(!b_queue[i].stale);
+    end
+    return n;
+  endfunction
+
+  function automatic void check_id(string channel, logic [3:0] id);
+    ids_seen[id] = 1'b1;
+    if (entries > 0 && int'(id) >= entries) begin
+      violation($sformatf("%s id %0d is outside the line buffer's %0d entries", channel, id, entries));
+    end
+  endfunction
+
   // Writes fully received before rst_n land, and their responses and those
   // of pending reads are still given afterwards, as stale responses that
   // the slice must accept and drop. Cut write bursts are never finished.
@@ -278,6 +304,7 @@ module l2_axi_memory (
         logic [31:0] line;
         line = l2_ref_pkg::line_of(araddr);
         check_request("AR", araddr, arlen, arsize, arburst, arlock, arcache);
+        check_id("AR", arid);
         if (read_outstanding(line, arid, 1'b1) || write_outstanding(line, arid, 1'b1)) begin
           violation($sformatf("AR id %0d reused while its transaction is outstanding", arid));
         end
@@ -320,6 +347,7 @@ module l2_axi_memory (
         logic [31:0] line;
         line = l2_ref_pkg::line_of(awaddr);
         check_request("AW", awaddr, awlen, awsize, awburst, awlock, awcache);
+        check_id("AW", awid);
         if (read_outstanding(line, awid, 1'b1) || write_outstanding(line, awid, 1'b1)) begin
           violation($sformatf("AW id %0d reused while its transaction is outstanding", awid));
         end
@@ -437,6 +465,13 @@ module l2_axi_memory (
 
       if (outstanding() > peak_outstanding) begin
         peak_outstanding = outstanding();
+      end
+      if (own_outstanding() > peak_own) begin
+        peak_own = own_outstanding();
+      end
+      if (entries > 0 && own_outstanding() > entries) begin
+        violation($sformatf("%0d transactions outstanding, more than the line buffer's %0d entries", own_outstanding(),
+                            entries));
       end
 
       // next read beat; a line is never interleaved with another

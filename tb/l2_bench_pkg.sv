@@ -64,8 +64,16 @@ package l2_bench_pkg;
   localparam int STRAYS = 36;
   localparam int AFTER_BRESP = 37;
   localparam int SLOW_LINE = 38;
+  localparam int COUNT_START = 39;
+  localparam int COUNT_ENTRIES = 40;
+  localparam int STORES_BY_ENTRY = 41;
+  localparam int FAILED_FILL_BY_ENTRY = 42;
+  localparam int FAILED_FILL_HIGH = 43;
 
   logic [63:0] racing_values [4];
+
+  // line buffer entries, measured at the pins by count_entries
+  int entries = 0;
 
   typedef enum int {
     DO_READ, DO_WRITE, DO_IDLE, DO_RMW, DO_RANDOM, DO_LOOP, DO_STOP, DO_WAIT_PORTS, DO_CYCLES, DO_PCLK,
@@ -399,6 +407,20 @@ package l2_bench_pkg;
       call(MEMORY, "", {8'(read_low), 8'(read_high), 8'(write_low), 8'(write_high)}, ready, int'(reorder), int'(late));
     endfunction
 
+    // Sixteen store misses to empty sets against a slow memory. Each holds a
+    // fill entry until its read returns, so the peak of outstanding reads is
+    // the number of entries, and their IDs are 0 to that number less one.
+    static function void count_entries(int first_set);
+      memory(250, 250, 4, 16, 100, 1'b0, 1'b0);
+      call(COUNT_START);
+      for (int k = 0; k < 16; k++) begin
+        write(1, line_address(250, first_set + k) + 32'(8 * (k % 2)), 3);
+      end
+      wait_ports(2);
+      quiet();
+      call(COUNT_ENTRIES);
+    endfunction
+
     static function void counted_read(int p, logic [31:0] address);
       call(COUNT_HIT, "", address);
       read(p, address);
@@ -598,8 +620,9 @@ package l2_bench_pkg;
     // stores
 
     static function void test_stores();
-      memory(4, 16, 4, 16, 85, 1'b1, 1'b0);
       power_on();
+      count_entries(100);
+      memory(4, 16, 4, 16, 85, 1'b1, 1'b0);
       for (int p = 0; p < 4; p++) begin
         logic [31:0] hit_line;
         logic [31:0] miss_line;
@@ -662,19 +685,29 @@ package l2_bench_pkg;
       end
       wait_ports();
 
-      // Partial stores held in each line buffer entry in turn. Slow store
-      // misses on port 1 take the lower entries, so the store hit of port 0
-      // lands in entry n, and the read behind it takes only the stored
-      // bytes from the entry and the rest from the macros. Going down from
-      // entry 11 leaves fill data, not this line's, in the bytes not stored.
       read(0, line_address(30, 8, 0), 3, INCR, 2);
       wait_ports(1);
       memory(150, 190, 4, 16, 85, 1'b0, 1'b0);
-      for (int n = 11, filler = 0; n >= 0; n--) begin
-        logic [31:0] hit_line;
-        hit_line = line_address(30, 8, 0);
+      call(STORES_BY_ENTRY);
+      memory(4, 16, 4, 16, 85, 1'b1, 1'b0);
+      flush_and_check();
+    endfunction
+
+    // Partial stores held in each line buffer entry in turn. Slow store
+    // misses on port 1 take the lower entries, so the store hit of port 0
+    // lands in entry n, and the read behind it takes only the stored bytes
+    // from the entry and the rest from the macros. Going down from the last
+    // entry leaves fill data, not this line's, in the bytes not stored. The
+    // fillers use two lines per set at most, so none of them evicts.
+    static function void stores_by_entry();
+      logic [31:0] hit_line;
+      if (!counted()) begin
+        return;
+      end
+      hit_line = line_address(30, 8, 0);
+      for (int n = entries - 1, filler = 0; n >= 0; n--) begin
         for (int f = 0; f < n; f++, filler++) begin
-          write(1, line_address(60 + filler / 96, 32 + filler % 96), 3);
+          write(1, line_address(60 + filler / 72, 28 + filler % 72), 3);
         end
         wait_ports(2);
         write(0, hit_line + 32'(1 + n % 7), 0);
@@ -683,8 +716,6 @@ package l2_bench_pkg;
         wait_ports(1);
         quiet();
       end
-      memory(4, 16, 4, 16, 85, 1'b1, 1'b0);
-      flush_and_check();
     endfunction
 
     // collide
@@ -820,8 +851,9 @@ package l2_bench_pkg;
     // lb_full
 
     static function void test_lb_full();
-      memory(60, 90, 60, 90, 100, 1'b1, 1'b0);
       power_on();
+      count_entries(64);
+      memory(60, 90, 60, 90, 100, 1'b1, 1'b0);
 
       // lines loaded for the hits below
       for (int p = 0; p < 4; p++) begin
@@ -844,6 +876,7 @@ package l2_bench_pkg;
       l2_ref_pkg::fill_error[32'hfff0_7f00] = SLVERR;
       l2_ref_pkg::write_error[32'hfff0_7f00] = SLVERR;
       call(STRAYS, "", '0, 1);
+      call(COUNT_START);
       for (int p = 0; p < 4; p++) begin
         for (int set = 12 * p; set < 12 * p + 12; set++) begin
           write(p, line_address(122, set) + 32'(8 * (set % 2)), 3);
@@ -895,6 +928,8 @@ package l2_bench_pkg;
       power_on();
       check_error_registers("after reset");
       check_irq(1'b0, "after reset");
+      count_entries(0);
+      memory(4, 12, 4, 12, 90, 1'b1, 1'b0);
 
       // a failed fill answers its read with ERROR and is recorded
       read(0, fill_slverr + 8);
@@ -998,63 +1033,8 @@ package l2_bench_pkg;
       quiet();
       clear_error();
 
-      // A failed fill with a store in each entry in turn, the entries below
-      // held by slow fills. Its store is written back with a slow BRESP, and
-      // a read and a store of the line meanwhile wait for that BRESP.
-      memory(3, 6, 120, 140, 100, 1'b0, 1'b0);
-      for (int n = 0, filler = 0; n < 12; n++) begin
-        logic [31:0] failing;
-        failing = line_address(155, 12 + n);
-        set_fill_error(failing, SLVERR);
-        for (int f = 0; f < n; f++, filler++) begin
-          call(SLOW_LINE, "", line_address(166 + filler / 56, 72 + filler % 56), 250);
-          write(1, line_address(166 + filler / 56, 72 + filler % 56), 3);
-        end
-        wait_ports(2);
-        write(0, failing + 6, 1);
-        idle(3, 20);
-        read(3, failing + 8);
-        idle(2, 30);
-        write(2, failing + 1, 0);
-        wait_ports();
-        call(AFTER_BRESP, $sformatf("store to a line under writeback from entry %0d", n), failing, 2);
-        quiet();
-        clear_error();
-      end
-
-      // The same failed fill with a dirty victim, now with the fill in entry 9
-      // and the victim's eviction in entry 10: nine slow fills hold the
-      // entries below.
-      write(2, line_address(156, 59), 3);
-      write(2, line_address(157, 59) + 8, 3);
-      wait_ports(4);
-      quiet();
-      set_fill_error(line_address(158, 59), SLVERR);
-      memory(3, 6, 200, 240, 100, 1'b0, 1'b0);
-      for (int set = 0; set < 9; set++) begin
-        call(SLOW_LINE, "", line_address(167, set), 250);
-        write(2, line_address(167, set) + 4, 2);
-      end
-      wait_ports(4);
-      read(0, line_address(158, 59));
-      wait_ports(1);
-      read(1, line_address(160, 59), 3, INCR, 2);
-
-      // Two clean misses meanwhile take entries 9 and 11, each shadowed by a
-      // failing BRESP with its ID.
-      l2_ref_pkg::fill_error[32'hfff0_7f00] = SLVERR;
-      l2_ref_pkg::write_error[32'hfff0_7f00] = SLVERR;
-      call(STRAYS, "", '0, 1);
-      read(0, line_address(164, 70));
-      read(3, line_address(165, 71), 3, INCR, 2);
-      wait_ports(9);
-      call(STRAYS, "", '0, 0);
-      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(164, 70), 1);
-      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(165, 71), 1);
-      read(3, line_address(158, 59) + 8);
-      wait_ports();
-      quiet();
-      clear_error();
+      call(FAILED_FILL_BY_ENTRY);
+      call(FAILED_FILL_HIGH);
 
       // Failing responses whose IDs name entries that wait on the other
       // channel: a BRESP on every fill and R beats on every writeback. They
@@ -1090,6 +1070,87 @@ package l2_bench_pkg;
       clear_error();
       flush_and_check();
       check_error_registers("end");
+    endfunction
+
+    static function bit counted();
+      if (entries == 0) begin
+        l2_ref_pkg::fail("bench: the line buffer entries were not counted");
+      end
+      return entries > 0;
+    endfunction
+
+    // filler lines in sets 40 to 58 and 72 to 127, two to a set at most
+    static function logic [31:0] filler_line(int filler);
+      int slot;
+      slot = filler % 75;
+      return line_address(166 + filler / 75, slot < 19 ? 40 + slot : 53 + slot);
+    endfunction
+
+    // A failed fill with a store in each entry in turn, the entries below
+    // held by slow fills. Its store is written back with a slow BRESP, and
+    // a read and a store of the line meanwhile wait for that BRESP.
+    static function void failed_fill_by_entry();
+      if (!counted()) begin
+        return;
+      end
+      memory(3, 6, 120, 140, 100, 1'b0, 1'b0);
+      for (int n = 0, filler = 0; n < entries; n++) begin
+        logic [31:0] failing;
+        failing = line_address(155, 12 + n);
+        set_fill_error(failing, SLVERR);
+        for (int f = 0; f < n; f++, filler++) begin
+          call(SLOW_LINE, "", filler_line(filler), 250);
+          write(1, filler_line(filler), 3);
+        end
+        wait_ports(2);
+        write(0, failing + 6, 1);
+        idle(3, 20);
+        read(3, failing + 8);
+        idle(2, 30);
+        write(2, failing + 1, 0);
+        wait_ports();
+        call(AFTER_BRESP, $sformatf("store to a line under writeback from entry %0d", n), failing, 2);
+        quiet();
+        clear_error();
+      end
+    endfunction
+
+    // The same failed fill with a dirty victim, now with the fill and the
+    // victim's eviction in the third and second entries from the top, held
+    // there by slow fills in the entries below. Two clean misses meanwhile
+    // take the top entry and the failed fill's, each shadowed by a failing
+    // BRESP with its ID.
+    static function void failed_fill_high();
+      if (!counted()) begin
+        return;
+      end
+      write(2, line_address(156, 59), 3);
+      write(2, line_address(157, 59) + 8, 3);
+      wait_ports(4);
+      quiet();
+      set_fill_error(line_address(158, 59), SLVERR);
+      memory(3, 6, 200, 240, 100, 1'b0, 1'b0);
+      for (int set = 0; set < entries - 3; set++) begin
+        call(SLOW_LINE, "", line_address(167, set), 250);
+        write(2, line_address(167, set) + 4, 2);
+      end
+      wait_ports(4);
+      read(0, line_address(158, 59));
+      wait_ports(1);
+      read(1, line_address(160, 59), 3, INCR, 2);
+      l2_ref_pkg::fill_error[32'hfff0_7f00] = SLVERR;
+      l2_ref_pkg::write_error[32'hfff0_7f00] = SLVERR;
+      call(STRAYS, "", '0, 1);
+      read(0, line_address(164, 70));
+      read(3, line_address(165, 71), 3, INCR, 2);
+      wait_ports(9);
+      call(STRAYS, "", '0, 0);
+      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(164, 70), 1);
+      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(165, 71), 1);
+      read(3, line_address(158, 59) + 8);
+      wait_ports();
+      quiet();
+      clear_error();
     endfunction
 
     // apb_counters
@@ -1232,6 +1293,7 @@ package l2_bench_pkg;
       check_counters("after reads of repaired lines");
       clear_counters();
       check_counters("after clearing every counter");
+
       flush_and_check();
       check_counters("end");
     endfunction
