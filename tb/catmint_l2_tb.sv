@@ -379,12 +379,12 @@ module catmint_l2_tb;
     endcase
   endfunction
 
-  function automatic void port_loop(int p, int mode, logic [31:0] address);
+  function automatic void port_loop(int p, int mode, logic [31:0] address, int count);
     case (p)
-      0: port[0].u_master.start_loop(mode, address);
-      1: port[1].u_master.start_loop(mode, address);
-      2: port[2].u_master.start_loop(mode, address);
-      default: port[3].u_master.start_loop(mode, address);
+      0: port[0].u_master.start_loop(mode, address, count);
+      1: port[1].u_master.start_loop(mode, address, count);
+      2: port[2].u_master.start_loop(mode, address, count);
+      default: port[3].u_master.start_loop(mode, address, count);
     endcase
   endfunction
 
@@ -814,6 +814,10 @@ module catmint_l2_tb;
       INTERLEAVE: u_memory.interleave = c.b[0];
       STRAYS: u_memory.strays = c.b[0];
       SLOW_LINE: u_memory.slow_lines[c.address] = c.b;
+      HOLD_LINE: u_memory.held_lines[c.address] = 1'b1;
+      RELEASE_LINE: u_memory.release_line(c.address);
+      MORE_EXPECTED: l2_ref_pkg::corr_expected[c.b] += c.c;
+      VICTIM_STORE_BY_ENTRY: steps::victim_store_by_entry();
       AFTER_BRESP: begin
         longint finish;
         longint start;
@@ -927,7 +931,7 @@ module catmint_l2_tb;
         DO_IDLE: port_idle(c.port, c.a, c.b[0]);
         DO_RMW: port_rmw(c.port, c.address, c.size, c.a);
         DO_RANDOM: port_random(c.port, c.a, c.b, c.c, c.d, c.e, c.size, c.beats[0], c.measure[0]);
-        DO_LOOP: port_loop(c.port, c.a, c.address);
+        DO_LOOP: port_loop(c.port, c.a, c.address, c.b);
         DO_STOP: port_stop(c.port);
         DO_WAIT_PORTS: begin
           @(posedge clk);

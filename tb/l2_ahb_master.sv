@@ -33,6 +33,7 @@ module l2_ahb_master #(
   localparam int GENERATE_RANDOM = 1;
   localparam int GENERATE_RMW = 2;
   localparam int GENERATE_STORES = 3;
+  localparam int GENERATE_READS = 4;
 
   int generator = GENERATE_NONE;
   int generate_left = 0;
@@ -222,9 +223,9 @@ module l2_ahb_master #(
     random_slice_zero = slice_zero;
   endfunction
 
-  function automatic void start_loop(int mode, logic [31:0] address);
+  function automatic void start_loop(int mode, logic [31:0] address, int count);
     generator = mode;
-    generate_left = -1;
+    generate_left = count > 0 ? count : -1;
     loop_address = address;
   endfunction
 
@@ -279,6 +280,7 @@ module l2_ahb_master #(
       case (generator)
         GENERATE_RANDOM: random_transfer();
         GENERATE_RMW: read_modify_write(loop_address, 3, 1);
+        GENERATE_READS: read(loop_address, 3, 3'd1, 2);
         default: begin
           write(loop_address + 32'($urandom % 8), 0);
           idle(6);

@@ -55,6 +55,8 @@ module l2_axi_memory (
   bit strays = 1'b0;
   // lines read at their own latency, to hold line buffer entries
   int slow_lines [logic [31:0]];
+  // lines whose reads wait until the bench releases them
+  bit held_lines [logic [31:0]];
   logic [31:0] stray_line = 32'hfff0_7f00;
 
   // Line buffer size as the bench measured it, 0 until then. It bounds the
@@ -213,6 +215,17 @@ module l2_axi_memory (
     return read_queue.size() + aw_queue.size() + b_queue.size();
   endfunction
 
+  // A read of a released line is answered in the next cycle, and one that
+  // arrives later at its usual latency.
+  function automatic void release_line(logic [31:0] line);
+    held_lines.delete(line);
+    foreach (read_queue[i]) begin
+      if (!read_queue[i].stale && l2_ref_pkg::line_of(read_queue[i].address) == line) begin
+        read_queue[i].due = now;
+      end
+    end
+  endfunction
+
   // transactions of the slice since its last reset, strays left out
   function automatic int own_outstanding();
     int n;
@@ -325,6 +338,9 @@ module l2_axi_memory (
         r.id = arid;
         r.address = araddr;
         r.due = now + (slow_lines.exists(line) ? slow_lines[line] : random_between(read_latency_min, read_latency_max));
+        if (held_lines.exists(line)) begin
+          r.due = longint'(1) << 62;
+        end
         r.beat = 0;
         r.stale = 1'b0;
         r.failed = 1'b0;

@@ -69,6 +69,10 @@ package l2_bench_pkg;
   localparam int STORES_BY_ENTRY = 41;
   localparam int FAILED_FILL_BY_ENTRY = 42;
   localparam int FAILED_FILL_HIGH = 43;
+  localparam int HOLD_LINE = 44;
+  localparam int RELEASE_LINE = 45;
+  localparam int MORE_EXPECTED = 46;
+  localparam int VICTIM_STORE_BY_ENTRY = 47;
 
   logic [63:0] racing_values [4];
 
@@ -203,12 +207,14 @@ package l2_bench_pkg;
       emit(c);
     endfunction
 
-    static function void loop(int p, int mode, logic [31:0] address);
+    // mode 2 locked increments, 3 byte stores, 4 streamed reads, each until stop or count
+    static function void loop(int p, int mode, logic [31:0] address, int count = 0);
       command_t c;
       c = blank(DO_LOOP);
       c.port = p;
       c.a = mode;
       c.address = address;
+      c.b = count;
       emit(c);
     endfunction
 
@@ -898,8 +904,45 @@ package l2_bench_pkg;
         end
       end
       wait_ports();
+      call(VICTIM_STORE_BY_ENTRY);
       memory(2, 30, 2, 30, 90, 1'b1, 1'b0);
       flush_and_check();
+    endfunction
+
+    // A store to the victim of a miss, with held fills below. The store
+    // entry, the fill and the eviction that waits for the store take free
+    // entries, and one more held fill each round moves them on by one. An
+    // eviction that waits on the wrong entry never wakes, and the miss hangs.
+    static function void victim_store_by_entry();
+      if (!counted()) begin
+        return;
+      end
+      memory(2, 3, 2, 3, 100, 1'b0, 1'b0);
+      for (int n = 0; n + 3 <= entries; n++) begin
+        int set;
+        set = 80 + n;
+        if (n > 0) begin
+          call(HOLD_LINE, "", line_address(141, 103 + n));
+          write(2, line_address(141, 103 + n) + 4, 2);
+          wait_ports(4);
+        end
+        read(2, line_address(138, set), 3, INCR, 2);
+        wait_ports(4);
+        read(2, line_address(139, set), 3, INCR, 2);
+        wait_ports(4);
+        write(0, line_address(138, set) + 8, 3);
+        idle(1, 1);
+        read(1, line_address(140, set));
+        wait_ports();
+        read(3, line_address(138, set), 3, INCR, 2);
+        wait_ports();
+        cycles(20);
+      end
+      for (int n = 1; n + 3 <= entries; n++) begin
+        call(RELEASE_LINE, "", line_address(141, 103 + n));
+      end
+      wait_ports();
+      quiet();
     endfunction
 
     // axi_error
@@ -1294,6 +1337,28 @@ package l2_bench_pkg;
       clear_counters();
       check_counters("after clearing every counter");
 
+      // Over 65,535 lookups saturate every counter. Each copy of the tag word
+      // and of both beats has an upset in a bit of its own, so the vote is
+      // right and every copy is outvoted. Each streamed read looks the line
+      // up twice.
+      for (int copy = 0; copy < 3; copy++) begin
+        flip_line_tag(lines[7], copy, 32'd1 << (4 + copy));
+        for (int beat = 0; beat < 2; beat++) begin
+          for (int half = 0; half < 2; half++) begin
+            flip_line(lines[7] + 32'(8 * beat), copy, half, 32'd1 << (8 * copy + 2 * beat + half));
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        loop(p, 4, lines[7], 8200);
+      end
+      wait_ports();
+      for (int macro = 0; macro < 9; macro++) begin
+        call(MORE_EXPECTED, "", '0, macro, 2 * 4 * 8200);
+      end
+      check_counters("after 65,600 lookups of upsets in every copy");
+      clear_counters();
+      call(-12);
       flush_and_check();
       check_counters("end");
     endfunction
@@ -1474,7 +1539,51 @@ package l2_bench_pkg;
       call(LINE_READS, "read after two repaired upsets", phantom, 1);
       check_counters("upsets of one entry on two passes");
       call(REPAIRED, "upsets of one entry on two passes");
+      fills_against_scrub();
       flush_and_check();
+    endfunction
+
+    // Fills timed against the scrub step of their victim slot, which holds
+    // upsets in one data copy and one tag copy. Each fill's read is held in
+    // the memory until k cycles after the step before, so its writes land
+    // before, inside or after the step. Only a cancelled rewrite leaves the
+    // three copies equal. Odd k make the victim dirty, so an eviction reads
+    // it first. Whether the scrub counts an upset before the fill overwrites
+    // it is free, so the counts are not checked.
+    static function void fills_against_scrub();
+      for (int k = 0; k < 28; k++) begin
+        read(k % 4, line_address(174, 65 + 2 * k), 3, INCR, 2);
+        read(k % 4, line_address(175, 65 + 2 * k), 3, INCR, 2);
+        if (k % 2 == 1) begin
+          write(k % 4, line_address(174, 65 + 2 * k) + 32'(k % 16), 0);
+        end
+      end
+      wait_ports();
+      cycles(40);
+      for (int k = 0; k < 28; k++) begin
+        flip_line(line_address(174, 65 + 2 * k) + 32'(8 * (k % 2)), k % 3, (k / 3) % 2, 32'd1 << (k % 32));
+        flip_line_tag(line_address(174, 65 + 2 * k), (k + 1) % 3, 32'd1 << ((k + 7) % 19));
+      end
+      call(-8);
+      memory(1, 2, 1, 2, 100, 1'b0, 1'b0);
+      scrub_on(15);
+      for (int k = 0; k < 28; k++) begin
+        logic [31:0] incoming;
+        incoming = line_address(176, 65 + 2 * k);
+        call(HOLD_LINE, "", incoming);
+        wait_tag_read(64 + 2 * k, 0);
+        write(k % 4, incoming + 32'(k % 16), 0);
+        wait_tag_read(64 + 2 * k, 1);
+        cycles(k);
+        call(RELEASE_LINE, "", incoming);
+      end
+      wait_ports();
+      wait_passes(1, 256 * 40 + 2000);
+      apb_write(CTRL, 32'd0);
+      cycles(40);
+      call(REPAIRED, "fills timed against the scrub step of their victim");
+      clear_counters();
+      call(-12);
     endfunction
 
     // reset_clk
