@@ -1002,3 +1002,52 @@ bits on request and can start at random contents. Voting, counting and
 scrubbing are checked against injected upsets. The workload run prints
 ``FIGURE hit_latency_cycles`` and ``FIGURE beat_interval_cycles``. The
 runs and the cases each covers are listed in the Catmint-L2 design review.
+
+The testbench does not read ``LB_ENTRIES`` from the RTL, because a
+synthesized netlist carries no parameter and the flow sets its own value.
+The runs that walk every entry (``+test=stores``, ``+test=lb_full`` and
+``+test=axi_error``) first measure it at the pins. Sixteen store misses to
+empty sets, against a memory that answers after 250 cycles, leave one read
+outstanding for each entry, and their IDs must be exactly 0 to that number
+less one. A count outside 8 to 16 fails the run. From then on the AXI memory
+model fails any ID at or above the count, and any moment with more of the
+slice's transactions outstanding than entries. All twelve runs pass with
+``LB_ENTRIES`` at 8, 11, 12 and 16.
+
+Mutants that no run catches
+---------------------------
+
+A few mutants of the sign-off's draw change nothing that a test written
+from the port interface can see. They are listed here, with the reason,
+rather than answered with a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no run can catch it
+   * - the line buffer's slot round robin pointer stuck, so the lowest
+       pending entry always wins
+     - it changes only the order of macro slots among entries, which the
+       specification leaves free, and no entry starves because every
+       entry's work is bounded
+   * - a port's ``lock_hold`` without reset
+     - the arbiter's lock record is reset, and a new lock sets
+       ``lock_hold`` when its first transfer is accepted, so the stale value
+       is never used
+   * - one bit of the APB request word lost on its hold path
+     - the ``clk`` side captures the word within three ``clk`` cycles
+       (36 ns) of its load, before the next ``pclk`` edge at 40 ns
+   * - the S2 data address without reset
+     - it is loaded every cycle, so a stale value reaches the data macros
+       only in cycles in which they are not selected
+   * - one of the three copies of a port's write data loading in the
+       wrong cycles
+     - the other two copies outvote it. Only a second fault in another
+       copy would show it, and the testbench injects upsets into the SRAM
+       models alone.
+   * - the closed term of a fill entry's R beat accept
+     - a fill closes only after both beats have arrived, which already
+       stops the accept. Only an R burst with RLAST on its first beat, which
+       ARLEN 1 forbids, would show a difference.
