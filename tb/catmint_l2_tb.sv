@@ -379,12 +379,12 @@ module catmint_l2_tb;
     endcase
   endfunction
 
-  function automatic void port_loop(int p, int mode, logic [31:0] address);
+  function automatic void port_loop(int p, int mode, logic [31:0] address, int count);
     case (p)
-      0: port[0].u_master.start_loop(mode, address);
-      1: port[1].u_master.start_loop(mode, address);
-      2: port[2].u_master.start_loop(mode, address);
-      default: port[3].u_master.start_loop(mode, address);
+      0: port[0].u_master.start_loop(mode, address, count);
+      1: port[1].u_master.start_loop(mode, address, count);
+      2: port[2].u_master.start_loop(mode, address, count);
+      default: port[3].u_master.start_loop(mode, address, count);
     endcase
   endfunction
 
@@ -717,13 +717,32 @@ module catmint_l2_tb;
           l2_ref_pkg::fail($sformatf("racing doubleword stores left 0x%016x, which is none of them", value));
         end
       end
+      // An eviction reads its victim before its AW, so a full line buffer of
+      // more than 8 entries need not have every entry on AXI at once.
       PEAK_OUTSTANDING: begin
-        $display("lb_full: peak of %0d outstanding AXI transactions", u_memory.peak_outstanding);
-        if (u_memory.peak_outstanding < 8 || u_memory.peak_outstanding > 16) begin
-          l2_ref_pkg::fail($sformatf("peak of %0d outstanding AXI transactions, expected a full line buffer of 8 to 16",
-                                     u_memory.peak_outstanding));
+        $display("lb_full: peak of %0d outstanding AXI transactions of %0d entries", u_memory.peak_own, entries);
+        if (u_memory.peak_own < 8) begin
+          l2_ref_pkg::fail($sformatf("peak of %0d outstanding AXI transactions, expected at least 8", u_memory.peak_own));
         end
       end
+      COUNT_START: begin
+        u_memory.peak_own = u_memory.own_outstanding();
+        u_memory.ids_seen = '0;
+      end
+      COUNT_ENTRIES: begin
+        entries = u_memory.peak_own;
+        $display("line buffer: %0d entries, IDs seen 0x%04x", entries, u_memory.ids_seen);
+        if (entries < 8 || entries > 16) begin
+          l2_ref_pkg::fail($sformatf("line buffer holds %0d outstanding fills, expected 8 to 16", entries));
+        end else if (u_memory.ids_seen != 16'((32'd1 << entries) - 1)) begin
+          l2_ref_pkg::fail($sformatf("%0d outstanding fills used IDs 0x%04x, expected 0 to %0d", entries,
+                                     u_memory.ids_seen, entries - 1));
+        end
+        u_memory.entries = entries;
+      end
+      STORES_BY_ENTRY: steps::stores_by_entry();
+      FAILED_FILL_BY_ENTRY: steps::failed_fill_by_entry();
+      FAILED_FILL_HIGH: steps::failed_fill_high();
       STROBES: begin
         logic [31:0] line;
         line = c.address;
@@ -795,9 +814,14 @@ module catmint_l2_tb;
       INTERLEAVE: u_memory.interleave = c.b[0];
       STRAYS: u_memory.strays = c.b[0];
       SLOW_LINE: u_memory.slow_lines[c.address] = c.b;
+      HOLD_LINE: u_memory.held_lines[c.address] = 1'b1;
+      RELEASE_LINE: u_memory.release_line(c.address);
+      MORE_EXPECTED: l2_ref_pkg::corr_expected[c.b] += c.c;
+      VICTIM_STORE_BY_ENTRY: steps::victim_store_by_entry();
       AFTER_BRESP: begin
         longint finish;
         longint start;
+        longint responses [$];
         bit answered;
         case (c.b)
           0: finish = port[0].u_master.last_finish_edge;
@@ -808,10 +832,11 @@ module catmint_l2_tb;
         start = finish - port_latency(c.b);
         answered = 1'b0;
         if (u_memory.b_edges.exists(c.address)) begin
-          foreach (u_memory.b_edges[c.address][i]) begin
-            if (u_memory.b_edges[c.address][i] > start && u_memory.b_edges[c.address][i] < finish) begin
-              answered = 1'b1;
-            end
+          responses = u_memory.b_edges[c.address];
+        end
+        foreach (responses[i]) begin
+          if (responses[i] > start && responses[i] < finish) begin
+            answered = 1'b1;
           end
         end
         if (!answered) begin
@@ -906,7 +931,7 @@ module catmint_l2_tb;
         DO_IDLE: port_idle(c.port, c.a, c.b[0]);
         DO_RMW: port_rmw(c.port, c.address, c.size, c.a);
         DO_RANDOM: port_random(c.port, c.a, c.b, c.c, c.d, c.e, c.size, c.beats[0], c.measure[0]);
-        DO_LOOP: port_loop(c.port, c.a, c.address);
+        DO_LOOP: port_loop(c.port, c.a, c.address, c.b);
         DO_STOP: port_stop(c.port);
         DO_WAIT_PORTS: begin
           @(posedge clk);

@@ -64,8 +64,20 @@ package l2_bench_pkg;
   localparam int STRAYS = 36;
   localparam int AFTER_BRESP = 37;
   localparam int SLOW_LINE = 38;
+  localparam int COUNT_START = 39;
+  localparam int COUNT_ENTRIES = 40;
+  localparam int STORES_BY_ENTRY = 41;
+  localparam int FAILED_FILL_BY_ENTRY = 42;
+  localparam int FAILED_FILL_HIGH = 43;
+  localparam int HOLD_LINE = 44;
+  localparam int RELEASE_LINE = 45;
+  localparam int MORE_EXPECTED = 46;
+  localparam int VICTIM_STORE_BY_ENTRY = 47;
 
   logic [63:0] racing_values [4];
+
+  // line buffer entries, measured at the pins by count_entries
+  int entries = 0;
 
   typedef enum int {
     DO_READ, DO_WRITE, DO_IDLE, DO_RMW, DO_RANDOM, DO_LOOP, DO_STOP, DO_WAIT_PORTS, DO_CYCLES, DO_PCLK,
@@ -195,12 +207,14 @@ package l2_bench_pkg;
       emit(c);
     endfunction
 
-    static function void loop(int p, int mode, logic [31:0] address);
+    // mode 2 locked increments, 3 byte stores, 4 streamed reads, each until stop or count
+    static function void loop(int p, int mode, logic [31:0] address, int count = 0);
       command_t c;
       c = blank(DO_LOOP);
       c.port = p;
       c.a = mode;
       c.address = address;
+      c.b = count;
       emit(c);
     endfunction
 
@@ -397,6 +411,20 @@ package l2_bench_pkg;
     static function void memory(int read_low, int read_high, int write_low, int write_high, int ready, bit reorder,
                                    bit late);
       call(MEMORY, "", {8'(read_low), 8'(read_high), 8'(write_low), 8'(write_high)}, ready, int'(reorder), int'(late));
+    endfunction
+
+    // Sixteen store misses to empty sets against a slow memory. Each holds a
+    // fill entry until its read returns, so the peak of outstanding reads is
+    // the number of entries, and their IDs are 0 to that number less one.
+    static function void count_entries(int first_set);
+      memory(250, 250, 4, 16, 100, 1'b0, 1'b0);
+      call(COUNT_START);
+      for (int k = 0; k < 16; k++) begin
+        write(1, line_address(250, first_set + k) + 32'(8 * (k % 2)), 3);
+      end
+      wait_ports(2);
+      quiet();
+      call(COUNT_ENTRIES);
     endfunction
 
     static function void counted_read(int p, logic [31:0] address);
@@ -598,8 +626,9 @@ package l2_bench_pkg;
     // stores
 
     static function void test_stores();
-      memory(4, 16, 4, 16, 85, 1'b1, 1'b0);
       power_on();
+      count_entries(100);
+      memory(4, 16, 4, 16, 85, 1'b1, 1'b0);
       for (int p = 0; p < 4; p++) begin
         logic [31:0] hit_line;
         logic [31:0] miss_line;
@@ -662,19 +691,29 @@ package l2_bench_pkg;
       end
       wait_ports();
 
-      // Partial stores held in each line buffer entry in turn. Slow store
-      // misses on port 1 take the lower entries, so the store hit of port 0
-      // lands in entry n, and the read behind it takes only the stored
-      // bytes from the entry and the rest from the macros. Going down from
-      // entry 11 leaves fill data, not this line's, in the bytes not stored.
       read(0, line_address(30, 8, 0), 3, INCR, 2);
       wait_ports(1);
       memory(150, 190, 4, 16, 85, 1'b0, 1'b0);
-      for (int n = 11, filler = 0; n >= 0; n--) begin
-        logic [31:0] hit_line;
-        hit_line = line_address(30, 8, 0);
+      call(STORES_BY_ENTRY);
+      memory(4, 16, 4, 16, 85, 1'b1, 1'b0);
+      flush_and_check();
+    endfunction
+
+    // Partial stores held in each line buffer entry in turn. Slow store
+    // misses on port 1 take the lower entries, so the store hit of port 0
+    // lands in entry n, and the read behind it takes only the stored bytes
+    // from the entry and the rest from the macros. Going down from the last
+    // entry leaves fill data, not this line's, in the bytes not stored. The
+    // fillers use two lines per set at most, so none of them evicts.
+    static function void stores_by_entry();
+      logic [31:0] hit_line;
+      if (!counted()) begin
+        return;
+      end
+      hit_line = line_address(30, 8, 0);
+      for (int n = entries - 1, filler = 0; n >= 0; n--) begin
         for (int f = 0; f < n; f++, filler++) begin
-          write(1, line_address(60 + filler / 96, 32 + filler % 96), 3);
+          write(1, line_address(60 + filler / 72, 28 + filler % 72), 3);
         end
         wait_ports(2);
         write(0, hit_line + 32'(1 + n % 7), 0);
@@ -683,8 +722,6 @@ package l2_bench_pkg;
         wait_ports(1);
         quiet();
       end
-      memory(4, 16, 4, 16, 85, 1'b1, 1'b0);
-      flush_and_check();
     endfunction
 
     // collide
@@ -820,8 +857,9 @@ package l2_bench_pkg;
     // lb_full
 
     static function void test_lb_full();
-      memory(60, 90, 60, 90, 100, 1'b1, 1'b0);
       power_on();
+      count_entries(64);
+      memory(60, 90, 60, 90, 100, 1'b1, 1'b0);
 
       // lines loaded for the hits below
       for (int p = 0; p < 4; p++) begin
@@ -844,6 +882,7 @@ package l2_bench_pkg;
       l2_ref_pkg::fill_error[32'hfff0_7f00] = SLVERR;
       l2_ref_pkg::write_error[32'hfff0_7f00] = SLVERR;
       call(STRAYS, "", '0, 1);
+      call(COUNT_START);
       for (int p = 0; p < 4; p++) begin
         for (int set = 12 * p; set < 12 * p + 12; set++) begin
           write(p, line_address(122, set) + 32'(8 * (set % 2)), 3);
@@ -865,8 +904,45 @@ package l2_bench_pkg;
         end
       end
       wait_ports();
+      call(VICTIM_STORE_BY_ENTRY);
       memory(2, 30, 2, 30, 90, 1'b1, 1'b0);
       flush_and_check();
+    endfunction
+
+    // A store to the victim of a miss, with held fills below. The store
+    // entry, the fill and the eviction that waits for the store take free
+    // entries, and one more held fill each round moves them on by one. An
+    // eviction that waits on the wrong entry never wakes, and the miss hangs.
+    static function void victim_store_by_entry();
+      if (!counted()) begin
+        return;
+      end
+      memory(2, 3, 2, 3, 100, 1'b0, 1'b0);
+      for (int n = 0; n + 3 <= entries; n++) begin
+        int set;
+        set = 80 + n;
+        if (n > 0) begin
+          call(HOLD_LINE, "", line_address(141, 103 + n));
+          write(2, line_address(141, 103 + n) + 4, 2);
+          wait_ports(4);
+        end
+        read(2, line_address(138, set), 3, INCR, 2);
+        wait_ports(4);
+        read(2, line_address(139, set), 3, INCR, 2);
+        wait_ports(4);
+        write(0, line_address(138, set) + 8, 3);
+        idle(1, 1);
+        read(1, line_address(140, set));
+        wait_ports();
+        read(3, line_address(138, set), 3, INCR, 2);
+        wait_ports();
+        cycles(20);
+      end
+      for (int n = 1; n + 3 <= entries; n++) begin
+        call(RELEASE_LINE, "", line_address(141, 103 + n));
+      end
+      wait_ports();
+      quiet();
     endfunction
 
     // axi_error
@@ -895,6 +971,8 @@ package l2_bench_pkg;
       power_on();
       check_error_registers("after reset");
       check_irq(1'b0, "after reset");
+      count_entries(0);
+      memory(4, 12, 4, 12, 90, 1'b1, 1'b0);
 
       // a failed fill answers its read with ERROR and is recorded
       read(0, fill_slverr + 8);
@@ -998,63 +1076,8 @@ package l2_bench_pkg;
       quiet();
       clear_error();
 
-      // A failed fill with a store in each entry in turn, the entries below
-      // held by slow fills. Its store is written back with a slow BRESP, and
-      // a read and a store of the line meanwhile wait for that BRESP.
-      memory(3, 6, 120, 140, 100, 1'b0, 1'b0);
-      for (int n = 0, filler = 0; n < 12; n++) begin
-        logic [31:0] failing;
-        failing = line_address(155, 12 + n);
-        set_fill_error(failing, SLVERR);
-        for (int f = 0; f < n; f++, filler++) begin
-          call(SLOW_LINE, "", line_address(166 + filler / 56, 72 + filler % 56), 250);
-          write(1, line_address(166 + filler / 56, 72 + filler % 56), 3);
-        end
-        wait_ports(2);
-        write(0, failing + 6, 1);
-        idle(3, 20);
-        read(3, failing + 8);
-        idle(2, 30);
-        write(2, failing + 1, 0);
-        wait_ports();
-        call(AFTER_BRESP, $sformatf("store to a line under writeback from entry %0d", n), failing, 2);
-        quiet();
-        clear_error();
-      end
-
-      // The same failed fill with a dirty victim, now with the fill in entry 9
-      // and the victim's eviction in entry 10: nine slow fills hold the
-      // entries below.
-      write(2, line_address(156, 59), 3);
-      write(2, line_address(157, 59) + 8, 3);
-      wait_ports(4);
-      quiet();
-      set_fill_error(line_address(158, 59), SLVERR);
-      memory(3, 6, 200, 240, 100, 1'b0, 1'b0);
-      for (int set = 0; set < 9; set++) begin
-        call(SLOW_LINE, "", line_address(167, set), 250);
-        write(2, line_address(167, set) + 4, 2);
-      end
-      wait_ports(4);
-      read(0, line_address(158, 59));
-      wait_ports(1);
-      read(1, line_address(160, 59), 3, INCR, 2);
-
-      // Two clean misses meanwhile take entries 9 and 11, each shadowed by a
-      // failing BRESP with its ID.
-      l2_ref_pkg::fill_error[32'hfff0_7f00] = SLVERR;
-      l2_ref_pkg::write_error[32'hfff0_7f00] = SLVERR;
-      call(STRAYS, "", '0, 1);
-      read(0, line_address(164, 70));
-      read(3, line_address(165, 71), 3, INCR, 2);
-      wait_ports(9);
-      call(STRAYS, "", '0, 0);
-      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(164, 70), 1);
-      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(165, 71), 1);
-      read(3, line_address(158, 59) + 8);
-      wait_ports();
-      quiet();
-      clear_error();
+      call(FAILED_FILL_BY_ENTRY);
+      call(FAILED_FILL_HIGH);
 
       // Failing responses whose IDs name entries that wait on the other
       // channel: a BRESP on every fill and R beats on every writeback. They
@@ -1090,6 +1113,87 @@ package l2_bench_pkg;
       clear_error();
       flush_and_check();
       check_error_registers("end");
+    endfunction
+
+    static function bit counted();
+      if (entries == 0) begin
+        l2_ref_pkg::fail("bench: the line buffer entries were not counted");
+      end
+      return entries > 0;
+    endfunction
+
+    // filler lines in sets 40 to 58 and 72 to 127, two to a set at most
+    static function logic [31:0] filler_line(int filler);
+      int slot;
+      slot = filler % 75;
+      return line_address(166 + filler / 75, slot < 19 ? 40 + slot : 53 + slot);
+    endfunction
+
+    // A failed fill with a store in each entry in turn, the entries below
+    // held by slow fills. Its store is written back with a slow BRESP, and
+    // a read and a store of the line meanwhile wait for that BRESP.
+    static function void failed_fill_by_entry();
+      if (!counted()) begin
+        return;
+      end
+      memory(3, 6, 120, 140, 100, 1'b0, 1'b0);
+      for (int n = 0, filler = 0; n < entries; n++) begin
+        logic [31:0] failing;
+        failing = line_address(155, 12 + n);
+        set_fill_error(failing, SLVERR);
+        for (int f = 0; f < n; f++, filler++) begin
+          call(SLOW_LINE, "", filler_line(filler), 250);
+          write(1, filler_line(filler), 3);
+        end
+        wait_ports(2);
+        write(0, failing + 6, 1);
+        idle(3, 20);
+        read(3, failing + 8);
+        idle(2, 30);
+        write(2, failing + 1, 0);
+        wait_ports();
+        call(AFTER_BRESP, $sformatf("store to a line under writeback from entry %0d", n), failing, 2);
+        quiet();
+        clear_error();
+      end
+    endfunction
+
+    // The same failed fill with a dirty victim, now with the fill and the
+    // victim's eviction in the third and second entries from the top, held
+    // there by slow fills in the entries below. Two clean misses meanwhile
+    // take the top entry and the failed fill's, each shadowed by a failing
+    // BRESP with its ID.
+    static function void failed_fill_high();
+      if (!counted()) begin
+        return;
+      end
+      write(2, line_address(156, 59), 3);
+      write(2, line_address(157, 59) + 8, 3);
+      wait_ports(4);
+      quiet();
+      set_fill_error(line_address(158, 59), SLVERR);
+      memory(3, 6, 200, 240, 100, 1'b0, 1'b0);
+      for (int set = 0; set < entries - 3; set++) begin
+        call(SLOW_LINE, "", line_address(167, set), 250);
+        write(2, line_address(167, set) + 4, 2);
+      end
+      wait_ports(4);
+      read(0, line_address(158, 59));
+      wait_ports(1);
+      read(1, line_address(160, 59), 3, INCR, 2);
+      l2_ref_pkg::fill_error[32'hfff0_7f00] = SLVERR;
+      l2_ref_pkg::write_error[32'hfff0_7f00] = SLVERR;
+      call(STRAYS, "", '0, 1);
+      read(0, line_address(164, 70));
+      read(3, line_address(165, 71), 3, INCR, 2);
+      wait_ports(9);
+      call(STRAYS, "", '0, 0);
+      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(164, 70), 1);
+      call(LINE_READS, "miss shadowed by a failing BRESP", line_address(165, 71), 1);
+      read(3, line_address(158, 59) + 8);
+      wait_ports();
+      quiet();
+      clear_error();
     endfunction
 
     // apb_counters
@@ -1232,6 +1336,29 @@ package l2_bench_pkg;
       check_counters("after reads of repaired lines");
       clear_counters();
       check_counters("after clearing every counter");
+
+      // Over 65,535 lookups saturate every counter. Each copy of the tag word
+      // and of both beats has an upset in a bit of its own, so the vote is
+      // right and every copy is outvoted. Each streamed read looks the line
+      // up twice.
+      for (int copy = 0; copy < 3; copy++) begin
+        flip_line_tag(lines[7], copy, 32'd1 << (4 + copy));
+        for (int beat = 0; beat < 2; beat++) begin
+          for (int half = 0; half < 2; half++) begin
+            flip_line(lines[7] + 32'(8 * beat), copy, half, 32'd1 << (8 * copy + 2 * beat + half));
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        loop(p, 4, lines[7], 8200);
+      end
+      wait_ports();
+      for (int macro = 0; macro < 9; macro++) begin
+        call(MORE_EXPECTED, "", '0, macro, 2 * 4 * 8200);
+      end
+      check_counters("after 65,600 lookups of upsets in every copy");
+      clear_counters();
+      call(-12);
       flush_and_check();
       check_counters("end");
     endfunction
@@ -1412,7 +1539,51 @@ package l2_bench_pkg;
       call(LINE_READS, "read after two repaired upsets", phantom, 1);
       check_counters("upsets of one entry on two passes");
       call(REPAIRED, "upsets of one entry on two passes");
+      fills_against_scrub();
       flush_and_check();
+    endfunction
+
+    // Fills timed against the scrub step of their victim slot, which holds
+    // upsets in one data copy and one tag copy. Each fill's read is held in
+    // the memory until k cycles after the step before, so its writes land
+    // before, inside or after the step. Only a cancelled rewrite leaves the
+    // three copies equal. Odd k make the victim dirty, so an eviction reads
+    // it first. Whether the scrub counts an upset before the fill overwrites
+    // it is free, so the counts are not checked.
+    static function void fills_against_scrub();
+      for (int k = 0; k < 28; k++) begin
+        read(k % 4, line_address(174, 65 + 2 * k), 3, INCR, 2);
+        read(k % 4, line_address(175, 65 + 2 * k), 3, INCR, 2);
+        if (k % 2 == 1) begin
+          write(k % 4, line_address(174, 65 + 2 * k) + 32'(k % 16), 0);
+        end
+      end
+      wait_ports();
+      cycles(40);
+      for (int k = 0; k < 28; k++) begin
+        flip_line(line_address(174, 65 + 2 * k) + 32'(8 * (k % 2)), k % 3, (k / 3) % 2, 32'd1 << (k % 32));
+        flip_line_tag(line_address(174, 65 + 2 * k), (k + 1) % 3, 32'd1 << ((k + 7) % 19));
+      end
+      call(-8);
+      memory(1, 2, 1, 2, 100, 1'b0, 1'b0);
+      scrub_on(15);
+      for (int k = 0; k < 28; k++) begin
+        logic [31:0] incoming;
+        incoming = line_address(176, 65 + 2 * k);
+        call(HOLD_LINE, "", incoming);
+        wait_tag_read(64 + 2 * k, 0);
+        write(k % 4, incoming + 32'(k % 16), 0);
+        wait_tag_read(64 + 2 * k, 1);
+        cycles(k);
+        call(RELEASE_LINE, "", incoming);
+      end
+      wait_ports();
+      wait_passes(1, 256 * 40 + 2000);
+      apb_write(CTRL, 32'd0);
+      cycles(40);
+      call(REPAIRED, "fills timed against the scrub step of their victim");
+      clear_counters();
+      call(-12);
     endfunction
 
     // reset_clk
