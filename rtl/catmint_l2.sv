@@ -157,8 +157,11 @@ module catmint_l2
 
   // line buffer
   lb_ctrl_t [ENTRIES-1:0]      entry_ctrl;
-  logic [ENTRIES-1:0][127:0]   entry_data;
-  logic [ENTRIES-1:0][15:0]    entry_mask;
+  logic [ENTRIES-1:0]          forward_select;
+  logic [ENTRIES-1:0]          forward_whole;
+  logic        forward_beat;
+  logic [63:0] forward_data;
+  logic [7:0]  forward_bytes;
   logic [ENTRIES-1:0]          wake;
   logic [ENTRIES-1:0]          wake_error;
   logic        lb_req;
@@ -182,6 +185,21 @@ module catmint_l2
   logic [63:0] s3_beat;
 
   // miss control
+  logic [ENTRIES-1:0] need_read;
+  logic [ENTRIES-1:0] need_write;
+  logic [ENTRIES-1:0] read_live;
+  logic [ENTRIES-1:0] write_live;
+  logic [ENTRIES-1:0] ar_pick;
+  logic [27:0] ar_line;
+  logic [ENTRIES-1:0] aw_pick;
+  logic [27:0] aw_line;
+  logic [3:0]  fault_entry;
+  logic [27:0] fault_line;
+  logic [3:0]  wb_entry;
+  logic        wb_beat;
+  logic [63:0] wb_data;
+  logic [7:0]  wb_mask;
+  logic        wb_evict;
   logic [ENTRIES-1:0] ar_select;
   logic [ENTRIES-1:0] aw_select;
   logic        r_fire;
@@ -433,8 +451,11 @@ module catmint_l2
     .lb_tag_word       (lb_tag_word),
     .lb_wmask          (lb_wmask),
     .entry_ctrl        (entry_ctrl),
-    .entry_data        (entry_data),
-    .entry_mask        (entry_mask),
+    .forward_select    (forward_select),
+    .forward_whole     (forward_whole),
+    .forward_beat      (forward_beat),
+    .forward_data      (forward_data),
+    .forward_bytes     (forward_bytes),
     .wake              (wake),
     .wake_error        (wake_error),
     .fill_failing      (fill_failing),
@@ -495,8 +516,6 @@ module catmint_l2
     .rst_n         (rst_sync_n),
     .test_en       (scan_mode),
     .entry_ctrl    (entry_ctrl),
-    .entry_data    (entry_data),
-    .entry_mask    (entry_mask),
     .wake          (wake),
     .wake_error    (wake_error),
     .fill_failing  (fill_failing),
@@ -518,9 +537,29 @@ module catmint_l2
     .s2_slot       (s2_slot),
     .s3_slot       (s3_slot),
     .s3_beat       (s3_beat),
+    .forward_select (forward_select),
+    .forward_whole (forward_whole),
+    .forward_beat  (forward_beat),
+    .forward_data  (forward_data),
+    .forward_bytes (forward_bytes),
     .scrub_write   (scrub_write),
     .scrub_beat    (scrub_beat),
     .data_wdata    (data_wdata),
+    .need_read     (need_read),
+    .need_write    (need_write),
+    .read_live     (read_live),
+    .write_live    (write_live),
+    .ar_pick       (ar_pick),
+    .ar_line       (ar_line),
+    .aw_pick       (aw_pick),
+    .aw_line       (aw_line),
+    .fault_entry   (fault_entry),
+    .fault_line    (fault_line),
+    .wb_entry      (wb_entry),
+    .wb_beat       (wb_beat),
+    .wb_data       (wb_data),
+    .wb_mask       (wb_mask),
+    .wb_evict      (wb_evict),
     .ar_select     (ar_select),
     .aw_select     (aw_select),
     .r_fire        (r_fire),
@@ -537,9 +576,21 @@ module catmint_l2
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .ready       (engine_ready),
-    .entry_ctrl  (entry_ctrl),
-    .entry_data  (entry_data),
-    .entry_mask  (entry_mask),
+    .need_read   (need_read),
+    .need_write  (need_write),
+    .read_live   (read_live),
+    .write_live  (write_live),
+    .ar_pick     (ar_pick),
+    .ar_line     (ar_line),
+    .aw_pick     (aw_pick),
+    .aw_line     (aw_line),
+    .fault_entry (fault_entry),
+    .fault_line  (fault_line),
+    .wb_entry    (wb_entry),
+    .wb_beat     (wb_beat),
+    .wb_data     (wb_data),
+    .wb_mask     (wb_mask),
+    .wb_evict    (wb_evict),
     .ar_select   (ar_select),
     .aw_select   (aw_select),
     .r_fire      (r_fire),

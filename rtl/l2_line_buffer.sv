@@ -4,7 +4,9 @@
 // bytes enter each copy from that copy's port register, fill and eviction beats from that
 // copy's beat register, and beats written to the macros leave the voters through one write
 // register per macro copy. Each entry also schedules its own macro slots (installs, drains and
-// eviction reads) and presents one of them at a time to the arbiter.
+// eviction reads) and presents one of them at a time to the arbiter. The voted lines never leave
+// the unit whole: the lookup's forwarding, the AXI addresses and the writeback data are each
+// taken through a read port here, beside the entries.
 
 module l2_line_buffer
   import l2_pkg::*;
@@ -17,8 +19,6 @@ module l2_line_buffer
 
   // voted view of the entries
   output lb_ctrl_t [ENTRIES-1:0]      entry_ctrl,
-  output logic [ENTRIES-1:0][127:0]   entry_data,
-  output logic [ENTRIES-1:0][15:0]    entry_mask,
   output logic [ENTRIES-1:0]          wake,
   output logic [ENTRIES-1:0]          wake_error,
   output logic [ENTRIES-1:0]          fill_failing,
@@ -47,10 +47,36 @@ module l2_line_buffer
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0]                 s3_beat,
 
+  // forwarding read port, S3
+  input  logic [ENTRIES-1:0]          forward_select,
+  input  logic [ENTRIES-1:0]          forward_whole,
+  input  logic                        forward_beat,
+  output logic [63:0]                 forward_data,
+  output logic [7:0]                  forward_bytes,
+
   // macro write data
   input  logic                        scrub_write,
   input  logic [63:0]                 scrub_beat,
   output logic [191:0]                data_wdata,
+
+  // entry state for the AXI master
+  output logic [ENTRIES-1:0]          need_read,
+  output logic [ENTRIES-1:0]          need_write,
+  output logic [ENTRIES-1:0]          read_live,
+  output logic [ENTRIES-1:0]          write_live,
+
+  // AXI address and writeback read ports
+  input  logic [ENTRIES-1:0]          ar_pick,
+  output logic [27:0]                 ar_line,
+  input  logic [ENTRIES-1:0]          aw_pick,
+  output logic [27:0]                 aw_line,
+  input  logic [3:0]                  fault_entry,
+  output logic [27:0]                 fault_line,
+  input  logic [3:0]                  wb_entry,
+  input  logic                        wb_beat,
+  output logic [63:0]                 wb_data,
+  output logic [7:0]                  wb_mask,
+  output logic                        wb_evict,
 
   // AXI events
   input  logic [ENTRIES-1:0]          ar_select,
@@ -65,6 +91,10 @@ module l2_line_buffer
 );
 
   localparam int CTRL_BITS = $bits(lb_ctrl_t);
+
+  // voted lines, local to the unit
+  logic [ENTRIES-1:0][127:0] entry_data;
+  logic [ENTRIES-1:0][15:0]  entry_mask;
 
   // beat registers
   logic        fill_valid;
@@ -662,6 +692,45 @@ module l2_line_buffer
   assign slot_data = entry_data[lb_slot.entry];
   assign lb_tag_word = tag_word(slot_ctrl.line, (slot_ctrl.kind == KIND_STORE) || (|slot_mask), slot_ctrl.repl);
   assign lb_wmask = (lb_slot.op == OP_FILL_DATA) ? 8'hFF : slot_mask[8*lb_slot.beat +: 8];
+
+  // forwarding read port
+  always_comb begin
+    forward_data = '0;
+    forward_bytes = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (forward_select[e]) begin
+        forward_data = forward_data | entry_data[e][64*forward_beat +: 64];
+        forward_bytes = forward_bytes | (forward_whole[e] ? 8'hFF : entry_mask[e][8*forward_beat +: 8]);
+      end
+    end
+  end
+
+  // entry state for the AXI master
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      need_read[e] = entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && !entry_ctrl[e].issued && !entry_ctrl[e].error;
+      need_write[e] = entry_ctrl[e].valid && !entry_ctrl[e].issued && ((entry_ctrl[e].kind == KIND_EVICT && entry_ctrl[e].arrived == 2'b11) || (entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].error));
+      read_live[e] = entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].issued && !entry_ctrl[e].closed;
+      write_live[e] = entry_ctrl[e].valid && entry_ctrl[e].issued && (entry_ctrl[e].kind == KIND_EVICT || entry_ctrl[e].error);
+    end
+  end
+
+  // AXI address read ports, by the one-hot picks
+  always_comb begin
+    ar_line = '0;
+    aw_line = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      ar_line = ar_line | (entry_ctrl[e].line & {28{ar_pick[e]}});
+      aw_line = aw_line | (entry_ctrl[e].line & {28{aw_pick[e]}});
+    end
+  end
+
+  assign fault_line = entry_ctrl[fault_entry].line;
+
+  // writeback read port
+  assign wb_data = entry_data[wb_entry][64*wb_beat +: 64];
+  assign wb_mask = entry_mask[wb_entry][8*wb_beat +: 8];
+  assign wb_evict = (entry_ctrl[wb_entry].kind == KIND_EVICT);
 
   // write registers, one per macro copy
   assign slot_data_write = (lb_slot.op == OP_FILL_DATA) || (lb_slot.op == OP_DRAIN_DATA);

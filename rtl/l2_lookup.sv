@@ -32,8 +32,11 @@ module l2_lookup
   input  logic [31:0]               lb_tag_word,
   input  logic [7:0]                lb_wmask,
   input  lb_ctrl_t [ENTRIES-1:0]    entry_ctrl,
-  input  logic [ENTRIES-1:0][127:0] entry_data,
-  input  logic [ENTRIES-1:0][15:0]  entry_mask,
+  output logic [ENTRIES-1:0]        forward_select,
+  output logic [ENTRIES-1:0]        forward_whole,
+  output logic                      forward_beat,
+  input  logic [63:0]               forward_data,
+  input  logic [7:0]                forward_bytes,
   input  logic [ENTRIES-1:0]        wake,
   input  logic [ENTRIES-1:0]        wake_error,
   input  logic [ENTRIES-1:0]        fill_failing,
@@ -201,10 +204,6 @@ module l2_lookup
   logic        command_merge;
   logic [1:0]  merge_port;
 
-  logic [63:0] entry_beat [ENTRIES];
-  logic [7:0]  entry_beat_mask [ENTRIES];
-  logic [63:0] forward_data;
-  logic [7:0]  forward_bytes;
   logic [63:0] serve_data;
 
   // S4 and parked ports
@@ -578,20 +577,12 @@ module l2_lookup
 
 
   // newer bytes from the line buffer
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_beat
-    assign entry_beat[e] = s3.beat ? entry_data[e][127:64] : entry_data[e][63:0];
-    assign entry_beat_mask[e] = s3.beat ? entry_mask[e][15:8] : entry_mask[e][7:0];
-  end
+  // A fill entry gives the whole beat, a store entry only its stored bytes.
+  assign forward_select = m_fill | m_store;
+  assign forward_whole = m_fill;
+  assign forward_beat = s3.beat;
 
   always_comb begin
-    forward_data = '0;
-    forward_bytes = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (m_fill[e] || m_store[e]) begin
-        forward_data = forward_data | entry_beat[e];
-        forward_bytes = forward_bytes | (m_fill[e] ? 8'hFF : entry_beat_mask[e]);
-      end
-    end
     for (int i = 0; i < 8; i++) begin
       serve_data[8*i +: 8] = forward_bytes[i] ? forward_data[8*i +: 8] : s3_beat[8*i +: 8];
     end

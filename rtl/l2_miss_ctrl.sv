@@ -1,8 +1,10 @@
 // AXI4 master for fills and writebacks. Every transaction is one line, a two-beat INCR burst of
-// eight-byte beats, with the line buffer entry index as its ID. Fills send AR as soon as they
-// are allocated; evictions and failed fills that hold store bytes send AW and then both W beats,
-// one writeback at a time, with the write data in three copies voted after the registers.
-// R beats and B responses are handed to the line buffer by ID, and errors are reported once.
+// eight-byte beats, with the line buffer entry index as its ID. The entry for each AR and AW is
+// picked one cycle and sent the next, so a fill sends AR two cycles after it is allocated.
+// Evictions and failed fills that hold store bytes send AW and then both W beats, one writeback
+// at a time, with the write data read from the line buffer into three copies voted after the
+// registers. R beats and B responses are handed to the line buffer by ID, and errors are
+// reported once.
 
 module l2_miss_ctrl
   import l2_pkg::*;
@@ -13,9 +15,24 @@ module l2_miss_ctrl
   input  logic                      rst_n,
   input  logic                      ready,
 
-  input  lb_ctrl_t [ENTRIES-1:0]    entry_ctrl,
-  input  logic [ENTRIES-1:0][127:0] entry_data,
-  input  logic [ENTRIES-1:0][15:0]  entry_mask,
+  // entry state from the line buffer
+  input  logic [ENTRIES-1:0]        need_read,
+  input  logic [ENTRIES-1:0]        need_write,
+  input  logic [ENTRIES-1:0]        read_live,
+  input  logic [ENTRIES-1:0]        write_live,
+
+  // line buffer read ports
+  output logic [ENTRIES-1:0]        ar_pick,
+  input  logic [27:0]               ar_line,
+  output logic [ENTRIES-1:0]        aw_pick,
+  input  logic [27:0]               aw_line,
+  output logic [3:0]                fault_entry,
+  input  logic [27:0]               fault_line,
+  output logic [3:0]                wb_entry,
+  output logic                      wb_beat,
+  input  logic [63:0]               wb_data,
+  input  logic [7:0]                wb_mask,
+  input  logic                      wb_evict,
 
   // events to the line buffer
   output logic [ENTRIES-1:0]        ar_select,
@@ -74,18 +91,17 @@ module l2_miss_ctrl
 
   logic [ENTRIES-1:0] need_ar;
   logic [ENTRIES-1:0] need_aw;
-  logic [3:0]  ar_pick;
+  logic        ar_held;
+  logic        ar_load;
   logic        ar_issue;
+  logic        aw_held;
+  logic        aw_load;
   logic        aw_issue;
-  logic [3:0]  aw_pick;
   logic        w_busy;
   logic        w_beat;
   logic [3:0]  w_entry;
   logic        w_start;
   logic        w_load;
-  logic        w_full;
-  logic [127:0] w_line_data;
-  logic [15:0] w_line_mask;
   logic [71:0] w_d;
   logic [71:0] w_copy [3];
   logic [ENTRIES-1:0] rid_live;
@@ -97,8 +113,6 @@ module l2_miss_ctrl
   logic        b_fault;
   logic        b_error;
   logic [1:0]  b_resp;
-  logic [3:0]  fault_entry;
-  logic [27:0] fault_line;
   logic        responses_open;
 
   // fixed burst attributes
@@ -115,21 +129,37 @@ module l2_miss_ctrl
   assign axi_awcache = 4'b0011;
   assign axi_awprot = 3'b000;
 
-  // entries that need a request
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      need_ar[e] = entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && !entry_ctrl[e].issued && !entry_ctrl[e].error;
-      need_aw[e] = entry_ctrl[e].valid && !entry_ctrl[e].issued && ((entry_ctrl[e].kind == KIND_EVICT && entry_ctrl[e].arrived == 2'b11) || (entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].error));
+  // request picks
+  // A picked entry still reads as unsent until the edge after its select, so it is masked out
+  // of the next pick for as long as it is held. No entry can then be sent twice.
+  assign need_ar = need_read & ~(ar_pick & {ENTRIES{ar_held}});
+  assign need_aw = need_write & ~(aw_pick & {ENTRIES{aw_held}});
+
+  assign ar_load = !ar_held || ar_issue;
+  assign aw_load = !aw_held || aw_issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_held <= 1'b0;
+      ar_pick <= '0;
+      aw_held <= 1'b0;
+      aw_pick <= '0;
+    end else begin
+      if (ar_load) begin
+        ar_held <= ready && (|need_ar);
+        ar_pick <= ENTRIES'(lowest_one(16'(need_ar)));
+      end
+      if (aw_load) begin
+        aw_held <= ready && (|need_aw);
+        aw_pick <= ENTRIES'(lowest_one(16'(need_aw)));
+      end
     end
   end
 
-  assign ar_pick = onehot_index(lowest_one(16'(need_ar)));
-  assign aw_pick = onehot_index(lowest_one(16'(need_aw)));
-
   // read address
   // A new AR is loaded only into an empty register, so arready never reaches the entry state.
-  assign ar_issue = ready && (|need_ar) && !axi_arvalid;
-  assign ar_select = ENTRIES'(lowest_one(16'(need_ar))) & {ENTRIES{ar_issue}};
+  assign ar_issue = ar_held && !axi_arvalid;
+  assign ar_select = ar_pick & {ENTRIES{ar_issue}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,7 +167,7 @@ module l2_miss_ctrl
       axi_arid <= '0;
     end else if (ar_issue) begin
       axi_arvalid <= 1'b1;
-      axi_arid <= ar_pick;
+      axi_arid <= onehot_index(16'(ar_pick));
     end else if (axi_arready) begin
       axi_arvalid <= 1'b0;
     end
@@ -145,14 +175,14 @@ module l2_miss_ctrl
 
   always_ff @(posedge clk) begin
     if (ar_issue) begin
-      axi_araddr <= {entry_ctrl[ar_pick].line, 4'h0};
+      axi_araddr <= {ar_line, 4'h0};
     end
   end
 
   // write address, one writeback at a time
   assign w_busy = axi_awvalid || axi_wvalid || w_start;
-  assign aw_issue = ready && (|need_aw) && !w_busy;
-  assign aw_select = ENTRIES'(lowest_one(16'(need_aw))) & {ENTRIES{aw_issue}};
+  assign aw_issue = aw_held && !w_busy;
+  assign aw_select = aw_pick & {ENTRIES{aw_issue}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,7 +190,7 @@ module l2_miss_ctrl
       axi_awid <= '0;
     end else if (aw_issue) begin
       axi_awvalid <= 1'b1;
-      axi_awid <= aw_pick;
+      axi_awid <= onehot_index(16'(aw_pick));
     end else if (axi_awready) begin
       axi_awvalid <= 1'b0;
     end
@@ -168,7 +198,7 @@ module l2_miss_ctrl
 
   always_ff @(posedge clk) begin
     if (aw_issue) begin
-      axi_awaddr <= {entry_ctrl[aw_pick].line, 4'h0};
+      axi_awaddr <= {aw_line, 4'h0};
     end
   end
 
@@ -176,11 +206,10 @@ module l2_miss_ctrl
   // Beat 0 loads in the cycle after the AW, from the registered entry number, and beat 1 when
   // beat 0 is taken. An eviction writes whole beats, a failed fill only its store bytes.
   assign w_load = w_start || (axi_wvalid && axi_wready && !w_beat);
-  assign w_full = (entry_ctrl[w_entry].kind == KIND_EVICT);
-  assign w_line_data = entry_data[w_entry];
-  assign w_line_mask = entry_mask[w_entry];
-  assign w_d[63:0] = w_start ? w_line_data[63:0] : w_line_data[127:64];
-  assign w_d[71:64] = w_full ? 8'hFF : (w_start ? w_line_mask[7:0] : w_line_mask[15:8]);
+  assign wb_entry = w_entry;
+  assign wb_beat = !w_start;
+  assign w_d[63:0] = wb_data;
+  assign w_d[71:64] = wb_evict ? 8'hFF : wb_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,7 +218,7 @@ module l2_miss_ctrl
     end else begin
       w_start <= aw_issue;
       if (aw_issue) begin
-        w_entry <= aw_pick;
+        w_entry <= onehot_index(16'(aw_pick));
       end
     end
   end
@@ -278,15 +307,14 @@ module l2_miss_ctrl
   // a reset are dropped.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      rid_live[e] = (r_failed_entry == e[3:0]) && entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].issued && !entry_ctrl[e].closed;
-      bid_live[e] = (b_entry == e[3:0]) && entry_ctrl[e].valid && entry_ctrl[e].issued && (entry_ctrl[e].kind == KIND_EVICT || entry_ctrl[e].error);
+      rid_live[e] = (r_failed_entry == e[3:0]) && read_live[e];
+      bid_live[e] = (b_entry == e[3:0]) && write_live[e];
     end
   end
 
   assign r_fault = r_failed && (|rid_live);
   assign b_error = b_fault && (|bid_live);
   assign fault_entry = r_fault ? r_failed_entry : b_entry;
-  assign fault_line = entry_ctrl[fault_entry].line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
