@@ -334,6 +334,12 @@ is a write. The slice keeps these rules, and a testbench can check them:
   free;
 * a valid stays high with its payload unchanged until its ready.
 
+The slice picks the entry for each AR and AW one cycle before it sends the
+request. For a read that misses with nothing granted ahead of it and no
+earlier AR waiting, ``axi_arvalid`` is first high in the cycle that ends
+at edge 7 (edge 0 ends the read's address phase). This delay is given for
+throughput, and a testbench must not rely on it for ordering.
+
 The slave may return responses of different IDs in any order, and may
 interleave R beats of different IDs. ``axi_rready`` and ``axi_bready``
 are high whenever ``rst_n`` and its synchroniser tail are over. A response

@@ -135,6 +135,37 @@ votes its three copies. The entry index is the AXI ID of the entry's
 transaction, and the number of entries bounds the outstanding misses and
 writebacks. It does not change the hit rate.
 
+The voted beats and masks stay inside the line buffer. Other units read
+them through small read ports placed beside the entries, so about 150 data
+nets leave the west column instead of the 3,456 that twelve whole voted
+lines and masks, sent to two units, would need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - port
+     - reader
+     - inputs
+     - outputs
+   * - forwarding
+     - lookup, S3
+     - select and whole-beat vectors (one bit per entry), beat
+     - 64-bit beat, 8 byte flags
+   * - writeback
+     - AXI master, W
+     - entry number, beat
+     - 64-bit beat, 8 mask bits, eviction flag
+   * - address
+     - AXI master, AR, AW and error capture
+     - one-hot AR and AW picks, entry number of the error
+     - three 28-bit line addresses
+
+The forwarding port ORs the selected entries' beats. A selected fill entry
+flags all eight bytes, and a store entry only the bytes it holds. The AXI
+master also gets four status bits per entry (needs AR, needs AW, waits for
+R, waits for B), computed from the voted state next to the entries.
+
 Every lookup compares its line with every valid entry. A store entry that
 holds newer bytes of the line supplies them, and the bytes from the macros
 fill the rest (forwarding in S3).
@@ -172,6 +203,17 @@ The fill entry sends one AXI read of the line. The eviction entry first
 waits until every store entry on the victim line has written the macros,
 then reads both beats of the victim in two slots and sends one AXI write
 of the line. It is freed when its write response returns.
+
+The AXI master registers its AR and AW picks. In one cycle it picks the
+lowest-numbered entry that needs a request, and in the next it sends the
+request and marks the entry issued. A held pick is masked out of the next
+pick until its issued bit is set, so no entry is sent twice. AR therefore
+goes out two cycles after its fill entry is allocated, and AW two cycles
+after the eviction entry has both beats (or the failed fill its error).
+Each miss and writeback leaves one cycle later than a combinational pick
+would send it. The specification bounds only the hit latency, and this
+cycle keeps the entry state, the pick and the address mux out of one path
+to the AXI registers at the east edge.
 
 When both read beats have arrived and the eviction entry has captured
 both old beats (rule 2), the fill writes beat 0 and beat 1 into all three
@@ -710,10 +752,11 @@ Channels and keep-outs
 Every macro has a 10 um placement halo. The channels hold a placement
 density of at most 60% to leave routing tracks. The data channel's mouth
 at the west column carries the 216 write register inputs, the 64-bit voted
-read beat and about 40 address and control nets, about 320 nets against
-about 470 usable met1 and met3 tracks. The three registers that load the
-line buffer copies from the S3 beat therefore sit at the line buffer, so
-that only the voted beat crosses the mouth. The data macros' set address
+read beat, the forwarding port's 24 entry selects and 72 returned nets,
+and about 40 address and control nets, about 420 nets against about 470
+usable met1 and met3 tracks. The three registers that load the line buffer
+copies from the S3 beat therefore sit at the line buffer, so that only the
+voted beat crosses the mouth. The data macros' set address
 bits reach their side faces through the gaps between the columns.
 
 Pins
@@ -879,7 +922,9 @@ S2 timing budget
 With the full 0.7 ns of skew and OCV on the unshared clock path the S2 path
 would fail by up to 0.35 ns, which is why the macro pins share one
 subtree. S3 has the same 4.95 ns from the data macros' output and uses
-about 1.5 ns (vote, forwarding mux and a short wire to its register).
+about 1.5 ns (vote, the byte select against the forwarded beat and a short
+wire to its register). The forwarded beat starts from the S3 registers, so
+its trip to the line buffer's read port and back has the whole cycle.
 
 Port budgets
 ------------
