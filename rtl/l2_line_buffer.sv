@@ -171,8 +171,12 @@ module l2_line_buffer
   /* verilator lint_off UNUSEDSIGNAL */
   lb_ctrl_t    slot_ctrl;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [ENTRIES-1:0] slot_select;
+  logic [ENTRIES-1:0] slot_low;
+  logic [ENTRIES-1:0] slot_high;
   logic [15:0] slot_mask;
-  logic [127:0] slot_data;
+  logic [7:0]  slot_beat_mask;
+  logic [63:0] slot_beat_data;
   logic        write_load;
   logic [63:0] write_d;
   logic [63:0] write_copy [3];
@@ -396,7 +400,6 @@ module l2_line_buffer
 
   // next state of every entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_next
-    localparam logic [3:0] E = 4'(e);
     lb_ctrl_t   next;
     logic       next_we;
     logic       next_clear;
@@ -413,7 +416,7 @@ module l2_line_buffer
       next_keep = evict_accept[e] ? 8'h00 : (line_beat ? mask_high[e] : mask_low[e]);
 
       // slot granted
-      if (lb_grant && lb_slot.entry == E) begin
+      if (lb_grant && slot_select[e]) begin
         next_we = 1'b1;
         if (lb_slot.op == OP_FILL_TAG || lb_slot.op == OP_DRAIN_TAG) begin
           next.tag_done = 1'b1;
@@ -602,7 +605,7 @@ module l2_line_buffer
     end else begin
       pending_q <= pending;
       for (int e = 0; e < ENTRIES; e++) begin
-        granted_q[e] <= lb_grant && (lb_slot.entry == e[3:0]);
+        granted_q[e] <= lb_grant && slot_select[e];
       end
     end
   end
@@ -619,7 +622,7 @@ module l2_line_buffer
   // from the entry after the last grant.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      candidate[e] = pending_q[e] && !granted_q[e] && !(lb_grant && lb_slot.entry == e[3:0]);
+      candidate[e] = pending_q[e] && !granted_q[e] && !(lb_grant && slot_select[e]);
       class_fill[e] = candidate[e] && (pending_op_q[e] == OP_FILL_DATA || pending_op_q[e] == OP_FILL_TAG);
       class_evict[e] = candidate[e] && (pending_op_q[e] == OP_EVICT_READ) && !evict_busy;
       class_store[e] = candidate[e] && (pending_op_q[e] == OP_DRAIN_DATA || pending_op_q[e] == OP_DRAIN_TAG);
@@ -667,6 +670,9 @@ module l2_line_buffer
       at_or_above <= '1;
       lb_req <= 1'b0;
       lb_slot <= '0;
+      slot_select <= '0;
+      slot_low <= '0;
+      slot_high <= '0;
     end else begin
       if (lb_grant) begin
         for (int e = 0; e < ENTRIES; e++) begin
@@ -683,15 +689,31 @@ module l2_line_buffer
       lb_slot.line <= pick_ctrl.line;
       lb_slot.way <= pick_ctrl.way;
       lb_slot.entry <= pick;
+      slot_select <= pick_select;
+      slot_low <= pick_select & {ENTRIES{!pick_beat}};
+      slot_high <= pick_select & {ENTRIES{pick_beat}};
     end
   end
 
-  // tag word and byte mask of the presented slot, from the voted entry
-  assign slot_ctrl = entry_ctrl[lb_slot.entry];
-  assign slot_mask = entry_mask[lb_slot.entry];
-  assign slot_data = entry_data[lb_slot.entry];
+  // presented slot, read from the voted entry
+  // The slot's entry is also kept as one-hot selects, one set per beat, so that the read of the
+  // slot's beat into the write registers starts from flops spread over the entries instead of
+  // one decoder whose outputs fan out across the whole region.
+  always_comb begin
+    slot_ctrl = '0;
+    slot_mask = '0;
+    slot_beat_mask = '0;
+    slot_beat_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      slot_ctrl = slot_ctrl | (entry_ctrl[e] & {CTRL_BITS{slot_select[e]}});
+      slot_mask = slot_mask | (entry_mask[e] & {16{slot_select[e]}});
+      slot_beat_mask = slot_beat_mask | (entry_mask[e][7:0] & {8{slot_low[e]}}) | (entry_mask[e][15:8] & {8{slot_high[e]}});
+      slot_beat_data = slot_beat_data | (entry_data[e][63:0] & {64{slot_low[e]}}) | (entry_data[e][127:64] & {64{slot_high[e]}});
+    end
+  end
+
   assign lb_tag_word = tag_word(slot_ctrl.line, (slot_ctrl.kind == KIND_STORE) || (|slot_mask), slot_ctrl.repl);
-  assign lb_wmask = (lb_slot.op == OP_FILL_DATA) ? 8'hFF : slot_mask[8*lb_slot.beat +: 8];
+  assign lb_wmask = (lb_slot.op == OP_FILL_DATA) ? 8'hFF : slot_beat_mask;
 
   // forwarding read port
   always_comb begin
@@ -735,7 +757,7 @@ module l2_line_buffer
   // write registers, one per macro copy
   assign slot_data_write = (lb_slot.op == OP_FILL_DATA) || (lb_slot.op == OP_DRAIN_DATA);
   assign write_load = (lb_grant && slot_data_write) || scrub_write;
-  assign write_d = lb_grant ? slot_data[64*lb_slot.beat +: 64] : scrub_beat;
+  assign write_d = lb_grant ? slot_beat_data : scrub_beat;
 
   for (genvar k = 0; k < 3; k++) begin : g_write_copy
     (* keep_hierarchy *)
