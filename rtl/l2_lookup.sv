@@ -120,6 +120,10 @@ module l2_lookup
   logic [20:0] key;
   logic        hit0;
   logic        hit1;
+  logic [21:0] way1_voted;
+  logic [21:0] way1_same;
+  logic [5:0]  way1_group_fail;
+  logic [1:0]  way1_half_match;
   logic [5:0]  fix_flags;
   logic [7:0]  fix_cancel;
   logic [ENTRIES-1:0] set_eq;
@@ -263,7 +267,7 @@ module l2_lookup
       tag_we0 = 3'b111;
       tag_addr0 = sweep_index;
       tag_wdata0 = '0;
-    end else if (s1.op == OP_FIX_TAG) begin
+    end else if (scrub_grant && scrub_slot.op == OP_FIX_TAG) begin
       tag_we0 = scrub_tag_flags & {3{!tag_cancel_now}};
       tag_addr0 = {line_set(s1.line), s1.way};
       tag_wdata0 = {3{scrub_tag_word}};
@@ -315,7 +319,61 @@ module l2_lookup
   assign s2_lookup = (s2.op == OP_LOOKUP) || (s2.op == OP_STREAM);
   assign key = {s2.line[1:0], s2.line[27:9]};
   assign hit0 = tag0[TAG_VALID] && (tag0[20:0] == key);
-  assign hit1 = tag1[TAG_VALID] && (tag1[20:0] == key);
+
+  // way 1 match
+  // The way-1 hit runs from the tag macros' output at the falling edge into the data macros'
+  // address in half a cycle, but synthesis maps every cone against the whole period and trades
+  // this one's depth for area. It is therefore built from kit cells: per bit a vote and an
+  // equality with the key, then a NAND, NOR and AND tree over the 21 key bits and valid.
+  for (genvar i = 0; i < 22; i++) begin : g_way1_bit
+    sky130_fd_sc_hd__maj3_2 u_vote (
+      .A (tag_rdata1[i]),
+      .B (tag_rdata1[32+i]),
+      .C (tag_rdata1[64+i]),
+      .X (way1_voted[i])
+    );
+  end
+
+  for (genvar i = 0; i < 21; i++) begin : g_way1_same
+    sky130_fd_sc_hd__xnor2_2 u_same (
+      .A (way1_voted[i]),
+      .B (key[i]),
+      .Y (way1_same[i])
+    );
+  end
+
+  assign way1_same[TAG_VALID] = way1_voted[TAG_VALID];
+
+  for (genvar g = 0; g < 5; g++) begin : g_way1_group
+    sky130_fd_sc_hd__nand4_2 u_group (
+      .A (way1_same[4*g]),
+      .B (way1_same[4*g+1]),
+      .C (way1_same[4*g+2]),
+      .D (way1_same[4*g+3]),
+      .Y (way1_group_fail[g])
+    );
+  end
+
+  sky130_fd_sc_hd__nand2_2 u_way1_group_last (
+    .A (way1_same[20]),
+    .B (way1_same[21]),
+    .Y (way1_group_fail[5])
+  );
+
+  for (genvar h = 0; h < 2; h++) begin : g_way1_half
+    sky130_fd_sc_hd__nor3_2 u_half (
+      .A (way1_group_fail[3*h]),
+      .B (way1_group_fail[3*h+1]),
+      .C (way1_group_fail[3*h+2]),
+      .Y (way1_half_match[h])
+    );
+  end
+
+  sky130_fd_sc_hd__and2_4 u_way1_match (
+    .A (way1_half_match[0]),
+    .B (way1_half_match[1]),
+    .X (hit1)
+  );
 
   // Only the way bit waits for the compare. It is the way-1 compare, whose tag port faces the
   // data macros, so a way-0 hit and a miss both read way 0.
