@@ -109,6 +109,7 @@ module l2_line_buffer
   logic        evict_beat;
   logic [63:0] evict_copy [3];
   logic        evict_busy;
+  logic        evict_granted;
   logic        line_beat;
 
   // next state
@@ -148,17 +149,8 @@ module l2_line_buffer
   logic [ENTRIES-1:0] pending_beat_q;
   logic [ENTRIES-1:0] pending_last_q;
   logic [ENTRIES-1:0] granted_q;
-  logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] class_fill;
-  logic [ENTRIES-1:0] class_evict;
-  logic [ENTRIES-1:0] class_store;
-  logic [ENTRIES-1:0] pending_any;
-  logic [ENTRIES-1:0] upper_fill;
-  logic [ENTRIES-1:0] upper_evict;
-  logic [ENTRIES-1:0] upper_store;
-  logic [ENTRIES-1:0] pick_fill;
-  logic [ENTRIES-1:0] pick_evict;
-  logic [ENTRIES-1:0] pick_store;
+  logic [1:0][ENTRIES-1:0] outcome_select;
+  logic [1:0]         outcome_valid;
   logic [ENTRIES-1:0] at_or_above;
   logic [ENTRIES-1:0] pick_select;
   logic        pick_valid;
@@ -299,7 +291,8 @@ module l2_line_buffer
     );
   end
 
-  assign evict_busy = evict_valid || (s2_slot.op == OP_EVICT_READ) || (s3_slot.op == OP_EVICT_READ) || (lb_grant && lb_slot.op == OP_EVICT_READ);
+  assign evict_busy = evict_valid || (s2_slot.op == OP_EVICT_READ) || (s3_slot.op == OP_EVICT_READ);
+  assign evict_granted = (lb_slot.op == OP_EVICT_READ);
 
   // byte masks by beat
   for (genvar e = 0; e < ENTRIES; e++) begin : g_mask_half
@@ -619,36 +612,56 @@ module l2_line_buffer
   end
 
   // Fill writes go first, then eviction reads, then store writes, each class in round robin
-  // from the entry after the last grant.
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      candidate[e] = pending_q[e] && !granted_q[e] && !(lb_grant && slot_select[e]);
-      class_fill[e] = candidate[e] && (pending_op_q[e] == OP_FILL_DATA || pending_op_q[e] == OP_FILL_TAG);
-      class_evict[e] = candidate[e] && (pending_op_q[e] == OP_EVICT_READ) && !evict_busy;
-      class_store[e] = candidate[e] && (pending_op_q[e] == OP_DRAIN_DATA || pending_op_q[e] == OP_DRAIN_TAG);
-      pending_any[e] = class_fill[e] || class_evict[e] || class_store[e];
+  // from the entry after the last grant. The grant of the presented slot arrives late, so both
+  // outcomes are picked in parallel and the grant only chooses between them (outcome 1 is the
+  // granted one, which leaves the granted entry out and counts a granted eviction read as busy).
+  for (genvar g = 0; g < 2; g++) begin : g_outcome
+    logic [ENTRIES-1:0] candidate;
+    logic [ENTRIES-1:0] class_fill;
+    logic [ENTRIES-1:0] class_evict;
+    logic [ENTRIES-1:0] class_store;
+    logic [ENTRIES-1:0] upper_fill;
+    logic [ENTRIES-1:0] upper_evict;
+    logic [ENTRIES-1:0] upper_store;
+    logic [ENTRIES-1:0] pick_fill;
+    logic [ENTRIES-1:0] pick_evict;
+    logic [ENTRIES-1:0] pick_store;
+    logic               evict_free;
+
+    assign evict_free = !evict_busy && !(g == 1 && evict_granted);
+
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        candidate[e] = pending_q[e] && !granted_q[e] && !(g == 1 && slot_select[e]);
+        class_fill[e] = candidate[e] && (pending_op_q[e] == OP_FILL_DATA || pending_op_q[e] == OP_FILL_TAG);
+        class_evict[e] = candidate[e] && (pending_op_q[e] == OP_EVICT_READ) && evict_free;
+        class_store[e] = candidate[e] && (pending_op_q[e] == OP_DRAIN_DATA || pending_op_q[e] == OP_DRAIN_TAG);
+      end
     end
+
+    // Each class picks in parallel, and the class order only selects among the three picks.
+    assign upper_fill = class_fill & at_or_above;
+    assign upper_evict = class_evict & at_or_above;
+    assign upper_store = class_store & at_or_above;
+    assign pick_fill = (|upper_fill) ? ENTRIES'(lowest_one(16'(upper_fill))) : ENTRIES'(lowest_one(16'(class_fill)));
+    assign pick_evict = (|upper_evict) ? ENTRIES'(lowest_one(16'(upper_evict))) : ENTRIES'(lowest_one(16'(class_evict)));
+    assign pick_store = (|upper_store) ? ENTRIES'(lowest_one(16'(upper_store))) : ENTRIES'(lowest_one(16'(class_store)));
+
+    always_comb begin
+      if (|class_fill) begin
+        outcome_select[g] = pick_fill;
+      end else if (|class_evict) begin
+        outcome_select[g] = pick_evict;
+      end else begin
+        outcome_select[g] = pick_store;
+      end
+    end
+
+    assign outcome_valid[g] = |(class_fill | class_evict | class_store);
   end
 
-  // Each class picks in parallel, and the class order only selects among the three picks.
-  assign upper_fill = class_fill & at_or_above;
-  assign upper_evict = class_evict & at_or_above;
-  assign upper_store = class_store & at_or_above;
-  assign pick_fill = (|upper_fill) ? ENTRIES'(lowest_one(16'(upper_fill))) : ENTRIES'(lowest_one(16'(class_fill)));
-  assign pick_evict = (|upper_evict) ? ENTRIES'(lowest_one(16'(upper_evict))) : ENTRIES'(lowest_one(16'(class_evict)));
-  assign pick_store = (|upper_store) ? ENTRIES'(lowest_one(16'(upper_store))) : ENTRIES'(lowest_one(16'(class_store)));
-
-  always_comb begin
-    if (|class_fill) begin
-      pick_select = pick_fill;
-    end else if (|class_evict) begin
-      pick_select = pick_evict;
-    end else begin
-      pick_select = pick_store;
-    end
-  end
-
-  assign pick_valid = |pending_any;
+  assign pick_select = outcome_select[lb_grant];
+  assign pick_valid = outcome_valid[lb_grant];
   assign pick = onehot_index(16'(pick_select));
 
   always_comb begin
@@ -690,8 +703,8 @@ module l2_line_buffer
       lb_slot.way <= pick_ctrl.way;
       lb_slot.entry <= pick;
       slot_select <= pick_select;
-      slot_low <= pick_select & {ENTRIES{!pick_beat}};
-      slot_high <= pick_select & {ENTRIES{pick_beat}};
+      slot_low <= pick_select & ~pending_beat_q;
+      slot_high <= pick_select & pending_beat_q;
     end
   end
 

@@ -288,7 +288,16 @@ module l2_lookup
     end
   end
 
-  assign stream_req = (s2.op == OP_LOOKUP) && s2.stream;
+  // The stream request is decoded from S1 into its own flop, because it reaches the line buffer's
+  // slot pick through the grant.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_req <= 1'b0;
+    end else begin
+      stream_req <= (s1.op == OP_LOOKUP) && s1.stream;
+    end
+  end
+
   assign s2_slot_out = s2;
   assign s2_wmask_out = s2_wmask;
 
