@@ -150,7 +150,7 @@ lines and masks, sent to two units, would need.
      - outputs
    * - forwarding
      - lookup, S3
-     - select and whole-beat vectors (one bit per entry), beat
+     - S2 line compare (one bit per entry), beat
      - 64-bit beat, 8 byte flags
    * - writeback
      - AXI master, W
@@ -161,7 +161,8 @@ lines and masks, sent to two units, would need.
      - one-hot AR and AW picks, entry number of the error
      - three 28-bit line addresses
 
-The forwarding port ORs the selected entries' beats. A selected fill entry
+The forwarding port selects the valid fill and store entries of the line
+from the lookup's registered compare and ORs their beats. A fill entry
 flags all eight bytes, and a store entry only the bytes it holds. The AXI
 master also gets four status bits per entry (needs AR, needs AW, waits for
 R, waits for B), computed from the voted state next to the entries.
@@ -752,8 +753,8 @@ Channels and keep-outs
 Every macro has a 10 um placement halo. The channels hold a placement
 density of at most 60% to leave routing tracks. The data channel's mouth
 at the west column carries the 216 write register inputs, the 64-bit voted
-read beat, the forwarding port's 24 entry selects and 72 returned nets,
-and about 40 address and control nets, about 420 nets against about 470
+read beat, the forwarding port's 12 line compares and 72 returned nets,
+and about 40 address and control nets, about 410 nets against about 470
 usable met1 and met3 tracks. The three registers that load the line buffer
 copies from the S3 beat therefore sit at the line buffer, so that only the
 voted beat crosses the mouth. The data macros' set address
@@ -929,6 +930,10 @@ would trade this half-cycle cone's depth for area, as it did with a
 about 1.5 ns (vote, the byte select against the forwarded beat and a short
 wire to its register). The forwarded beat starts from the S3 registers, so
 its trip to the line buffer's read port and back has the whole cycle.
+The port finds its entries next to them and folds the beat into one select
+per entry and beat, because a select that crossed the die twice, or a beat
+bit that fanned out to every entry, missed the cycle by up to 1.05 ns in
+placement.
 
 Port budgets
 ------------

@@ -157,8 +157,7 @@ module catmint_l2
 
   // line buffer
   lb_ctrl_t [ENTRIES-1:0]      entry_ctrl;
-  logic [ENTRIES-1:0]          forward_select;
-  logic [ENTRIES-1:0]          forward_whole;
+  logic [ENTRIES-1:0]          forward_line_eq;
   logic        forward_beat;
   logic [63:0] forward_data;
   logic [7:0]  forward_bytes;
@@ -451,8 +450,7 @@ module catmint_l2
     .lb_tag_word       (lb_tag_word),
     .lb_wmask          (lb_wmask),
     .entry_ctrl        (entry_ctrl),
-    .forward_select    (forward_select),
-    .forward_whole     (forward_whole),
+    .forward_line_eq   (forward_line_eq),
     .forward_beat      (forward_beat),
     .forward_data      (forward_data),
     .forward_bytes     (forward_bytes),
@@ -537,8 +535,7 @@ module catmint_l2
     .s2_slot       (s2_slot),
     .s3_slot       (s3_slot),
     .s3_beat       (s3_beat),
-    .forward_select (forward_select),
-    .forward_whole (forward_whole),
+    .forward_line_eq (forward_line_eq),
     .forward_beat  (forward_beat),
     .forward_data  (forward_data),
     .forward_bytes (forward_bytes),

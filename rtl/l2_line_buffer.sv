@@ -48,8 +48,7 @@ module l2_line_buffer
   input  logic [63:0]                 s3_beat,
 
   // forwarding read port, S3
-  input  logic [ENTRIES-1:0]          forward_select,
-  input  logic [ENTRIES-1:0]          forward_whole,
+  input  logic [ENTRIES-1:0]          forward_line_eq,
   input  logic                        forward_beat,
   output logic [63:0]                 forward_data,
   output logic [7:0]                  forward_bytes,
@@ -95,6 +94,12 @@ module l2_line_buffer
   // voted lines, local to the unit
   logic [ENTRIES-1:0][127:0] entry_data;
   logic [ENTRIES-1:0][15:0]  entry_mask;
+
+  // forwarding read port
+  logic [ENTRIES-1:0] forward_fill;
+  logic [ENTRIES-1:0] forward_store;
+  logic [ENTRIES-1:0] forward_low;
+  logic [ENTRIES-1:0] forward_high;
 
   // beat registers
   logic        fill_valid;
@@ -729,14 +734,20 @@ module l2_line_buffer
   assign lb_wmask = (lb_slot.op == OP_FILL_DATA) ? 8'hFF : slot_beat_mask;
 
   // forwarding read port
+  // The lookup sends only its registered line compare. The entries that forward are picked here
+  // from the voted state, as the lookup's own fill and store matches, and the beat is folded into
+  // one select per entry and beat, so no select or beat net crosses the die twice or fans out
+  // over the whole region.
   always_comb begin
     forward_data = '0;
     forward_bytes = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (forward_select[e]) begin
-        forward_data = forward_data | entry_data[e][64*forward_beat +: 64];
-        forward_bytes = forward_bytes | (forward_whole[e] ? 8'hFF : entry_mask[e][8*forward_beat +: 8]);
-      end
+      forward_fill[e] = forward_line_eq[e] && entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && !entry_ctrl[e].error;
+      forward_store[e] = forward_line_eq[e] && entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_STORE;
+      forward_low[e] = (forward_fill[e] || forward_store[e]) && !forward_beat;
+      forward_high[e] = (forward_fill[e] || forward_store[e]) && forward_beat;
+      forward_data = forward_data | (entry_data[e][63:0] & {64{forward_low[e]}}) | (entry_data[e][127:64] & {64{forward_high[e]}});
+      forward_bytes = forward_bytes | (entry_mask[e][7:0] & {8{forward_low[e]}}) | (entry_mask[e][15:8] & {8{forward_high[e]}}) | {8{forward_fill[e]}};
     end
   end
 

@@ -32,8 +32,7 @@ module l2_lookup
   input  logic [31:0]               lb_tag_word,
   input  logic [7:0]                lb_wmask,
   input  lb_ctrl_t [ENTRIES-1:0]    entry_ctrl,
-  output logic [ENTRIES-1:0]        forward_select,
-  output logic [ENTRIES-1:0]        forward_whole,
+  output logic [ENTRIES-1:0]        forward_line_eq,
   output logic                      forward_beat,
   input  logic [63:0]               forward_data,
   input  logic [7:0]                forward_bytes,
@@ -644,9 +643,9 @@ module l2_lookup
 
 
   // newer bytes from the line buffer
-  // A fill entry gives the whole beat, a store entry only its stored bytes.
-  assign forward_select = m_fill | m_store;
-  assign forward_whole = m_fill;
+  // The line buffer forwards from the entries in m_fill and m_store, a fill entry's whole beat
+  // and a store entry's stored bytes, and finds them itself from this compare.
+  assign forward_line_eq = s3_line_eq;
   assign forward_beat = s3.beat;
 
   always_comb begin
