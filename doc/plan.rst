@@ -926,9 +926,11 @@ subtree. The way-1 vote and compare are instantiated from kit cells
 (a majority cell and an XNOR per bit, then a NAND, NOR and AND tree over
 22 bits). Synthesis maps every cone against the full 12 ns period and
 would trade this half-cycle cone's depth for area, as it did with a
-1.3 ns four-input OR on one placed run. S3 has the same 4.95 ns from the data macros' output and uses
-about 1.5 ns (vote, the byte select against the forwarded beat and a short
-wire to its register). The forwarded beat starts from the S3 registers, so
+1.3 ns four-input OR on one placed run.
+
+S3 has the same 4.95 ns from the data macros' output and uses about 1.5 ns
+(vote, the byte select against the forwarded beat and a short wire to its
+register). The forwarded beat starts from the S3 registers, so
 its trip to the line buffer's read port and back has the whole cycle.
 The port finds its entries next to them and folds the beat into one select
 per entry and beat, because a select that crossed the die twice, or a beat
