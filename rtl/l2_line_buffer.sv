@@ -4,7 +4,9 @@
 // bytes enter each copy from that copy's port register, fill and eviction beats from that
 // copy's beat register, and beats written to the macros leave the voters through one write
 // register per macro copy. Each entry also schedules its own macro slots (installs, drains and
-// eviction reads) and presents one of them at a time to the arbiter.
+// eviction reads) and presents one of them at a time to the arbiter. The voted lines never leave
+// the unit whole: the lookup's forwarding, the AXI addresses and the writeback data are each
+// taken through a read port here, beside the entries.
 
 module l2_line_buffer
   import l2_pkg::*;
@@ -17,8 +19,6 @@ module l2_line_buffer
 
   // voted view of the entries
   output lb_ctrl_t [ENTRIES-1:0]      entry_ctrl,
-  output logic [ENTRIES-1:0][127:0]   entry_data,
-  output logic [ENTRIES-1:0][15:0]    entry_mask,
   output logic [ENTRIES-1:0]          wake,
   output logic [ENTRIES-1:0]          wake_error,
   output logic [ENTRIES-1:0]          fill_failing,
@@ -47,10 +47,35 @@ module l2_line_buffer
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0]                 s3_beat,
 
+  // forwarding read port, S3
+  input  logic [ENTRIES-1:0]          forward_line_eq,
+  input  logic                        forward_beat,
+  output logic [63:0]                 forward_data,
+  output logic [7:0]                  forward_bytes,
+
   // macro write data
   input  logic                        scrub_write,
   input  logic [63:0]                 scrub_beat,
   output logic [191:0]                data_wdata,
+
+  // entry state for the AXI master
+  output logic [ENTRIES-1:0]          need_read,
+  output logic [ENTRIES-1:0]          need_write,
+  output logic [ENTRIES-1:0]          read_live,
+  output logic [ENTRIES-1:0]          write_live,
+
+  // AXI address and writeback read ports
+  input  logic [ENTRIES-1:0]          ar_pick,
+  output logic [27:0]                 ar_line,
+  input  logic [ENTRIES-1:0]          aw_pick,
+  output logic [27:0]                 aw_line,
+  input  logic [3:0]                  fault_entry,
+  output logic [27:0]                 fault_line,
+  input  logic [3:0]                  wb_entry,
+  input  logic                        wb_beat,
+  output logic [63:0]                 wb_data,
+  output logic [7:0]                  wb_mask,
+  output logic                        wb_evict,
 
   // AXI events
   input  logic [ENTRIES-1:0]          ar_select,
@@ -66,6 +91,16 @@ module l2_line_buffer
 
   localparam int CTRL_BITS = $bits(lb_ctrl_t);
 
+  // voted lines, local to the unit
+  logic [ENTRIES-1:0][127:0] entry_data;
+  logic [ENTRIES-1:0][15:0]  entry_mask;
+
+  // forwarding read port
+  logic [ENTRIES-1:0] forward_fill;
+  logic [ENTRIES-1:0] forward_store;
+  logic [ENTRIES-1:0] forward_low;
+  logic [ENTRIES-1:0] forward_high;
+
   // beat registers
   logic        fill_valid;
   logic [3:0]  fill_entry;
@@ -79,6 +114,7 @@ module l2_line_buffer
   logic        evict_beat;
   logic [63:0] evict_copy [3];
   logic        evict_busy;
+  logic        evict_granted;
   logic        line_beat;
 
   // next state
@@ -118,17 +154,8 @@ module l2_line_buffer
   logic [ENTRIES-1:0] pending_beat_q;
   logic [ENTRIES-1:0] pending_last_q;
   logic [ENTRIES-1:0] granted_q;
-  logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] class_fill;
-  logic [ENTRIES-1:0] class_evict;
-  logic [ENTRIES-1:0] class_store;
-  logic [ENTRIES-1:0] pending_any;
-  logic [ENTRIES-1:0] upper_fill;
-  logic [ENTRIES-1:0] upper_evict;
-  logic [ENTRIES-1:0] upper_store;
-  logic [ENTRIES-1:0] pick_fill;
-  logic [ENTRIES-1:0] pick_evict;
-  logic [ENTRIES-1:0] pick_store;
+  logic [1:0][ENTRIES-1:0] outcome_select;
+  logic [1:0]         outcome_valid;
   logic [ENTRIES-1:0] at_or_above;
   logic [ENTRIES-1:0] pick_select;
   logic        pick_valid;
@@ -141,8 +168,12 @@ module l2_line_buffer
   /* verilator lint_off UNUSEDSIGNAL */
   lb_ctrl_t    slot_ctrl;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [ENTRIES-1:0] slot_select;
+  logic [ENTRIES-1:0] slot_low;
+  logic [ENTRIES-1:0] slot_high;
   logic [15:0] slot_mask;
-  logic [127:0] slot_data;
+  logic [7:0]  slot_beat_mask;
+  logic [63:0] slot_beat_data;
   logic        write_load;
   logic [63:0] write_d;
   logic [63:0] write_copy [3];
@@ -265,7 +296,8 @@ module l2_line_buffer
     );
   end
 
-  assign evict_busy = evict_valid || (s2_slot.op == OP_EVICT_READ) || (s3_slot.op == OP_EVICT_READ) || (lb_grant && lb_slot.op == OP_EVICT_READ);
+  assign evict_busy = evict_valid || (s2_slot.op == OP_EVICT_READ) || (s3_slot.op == OP_EVICT_READ);
+  assign evict_granted = (lb_slot.op == OP_EVICT_READ);
 
   // byte masks by beat
   for (genvar e = 0; e < ENTRIES; e++) begin : g_mask_half
@@ -366,7 +398,6 @@ module l2_line_buffer
 
   // next state of every entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_next
-    localparam logic [3:0] E = 4'(e);
     lb_ctrl_t   next;
     logic       next_we;
     logic       next_clear;
@@ -383,7 +414,7 @@ module l2_line_buffer
       next_keep = evict_accept[e] ? 8'h00 : (line_beat ? mask_high[e] : mask_low[e]);
 
       // slot granted
-      if (lb_grant && lb_slot.entry == E) begin
+      if (lb_grant && slot_select[e]) begin
         next_we = 1'b1;
         if (lb_slot.op == OP_FILL_TAG || lb_slot.op == OP_DRAIN_TAG) begin
           next.tag_done = 1'b1;
@@ -572,7 +603,7 @@ module l2_line_buffer
     end else begin
       pending_q <= pending;
       for (int e = 0; e < ENTRIES; e++) begin
-        granted_q[e] <= lb_grant && (lb_slot.entry == e[3:0]);
+        granted_q[e] <= lb_grant && slot_select[e];
       end
     end
   end
@@ -586,36 +617,56 @@ module l2_line_buffer
   end
 
   // Fill writes go first, then eviction reads, then store writes, each class in round robin
-  // from the entry after the last grant.
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      candidate[e] = pending_q[e] && !granted_q[e] && !(lb_grant && lb_slot.entry == e[3:0]);
-      class_fill[e] = candidate[e] && (pending_op_q[e] == OP_FILL_DATA || pending_op_q[e] == OP_FILL_TAG);
-      class_evict[e] = candidate[e] && (pending_op_q[e] == OP_EVICT_READ) && !evict_busy;
-      class_store[e] = candidate[e] && (pending_op_q[e] == OP_DRAIN_DATA || pending_op_q[e] == OP_DRAIN_TAG);
-      pending_any[e] = class_fill[e] || class_evict[e] || class_store[e];
+  // from the entry after the last grant. The grant of the presented slot arrives late, so both
+  // outcomes are picked in parallel and the grant only chooses between them (outcome 1 is the
+  // granted one, which leaves the granted entry out and counts a granted eviction read as busy).
+  for (genvar g = 0; g < 2; g++) begin : g_outcome
+    logic [ENTRIES-1:0] candidate;
+    logic [ENTRIES-1:0] class_fill;
+    logic [ENTRIES-1:0] class_evict;
+    logic [ENTRIES-1:0] class_store;
+    logic [ENTRIES-1:0] upper_fill;
+    logic [ENTRIES-1:0] upper_evict;
+    logic [ENTRIES-1:0] upper_store;
+    logic [ENTRIES-1:0] pick_fill;
+    logic [ENTRIES-1:0] pick_evict;
+    logic [ENTRIES-1:0] pick_store;
+    logic               evict_free;
+
+    assign evict_free = !evict_busy && !(g == 1 && evict_granted);
+
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        candidate[e] = pending_q[e] && !granted_q[e] && !(g == 1 && slot_select[e]);
+        class_fill[e] = candidate[e] && (pending_op_q[e] == OP_FILL_DATA || pending_op_q[e] == OP_FILL_TAG);
+        class_evict[e] = candidate[e] && (pending_op_q[e] == OP_EVICT_READ) && evict_free;
+        class_store[e] = candidate[e] && (pending_op_q[e] == OP_DRAIN_DATA || pending_op_q[e] == OP_DRAIN_TAG);
+      end
     end
+
+    // Each class picks in parallel, and the class order only selects among the three picks.
+    assign upper_fill = class_fill & at_or_above;
+    assign upper_evict = class_evict & at_or_above;
+    assign upper_store = class_store & at_or_above;
+    assign pick_fill = (|upper_fill) ? ENTRIES'(lowest_one(16'(upper_fill))) : ENTRIES'(lowest_one(16'(class_fill)));
+    assign pick_evict = (|upper_evict) ? ENTRIES'(lowest_one(16'(upper_evict))) : ENTRIES'(lowest_one(16'(class_evict)));
+    assign pick_store = (|upper_store) ? ENTRIES'(lowest_one(16'(upper_store))) : ENTRIES'(lowest_one(16'(class_store)));
+
+    always_comb begin
+      if (|class_fill) begin
+        outcome_select[g] = pick_fill;
+      end else if (|class_evict) begin
+        outcome_select[g] = pick_evict;
+      end else begin
+        outcome_select[g] = pick_store;
+      end
+    end
+
+    assign outcome_valid[g] = |(class_fill | class_evict | class_store);
   end
 
-  // Each class picks in parallel, and the class order only selects among the three picks.
-  assign upper_fill = class_fill & at_or_above;
-  assign upper_evict = class_evict & at_or_above;
-  assign upper_store = class_store & at_or_above;
-  assign pick_fill = (|upper_fill) ? ENTRIES'(lowest_one(16'(upper_fill))) : ENTRIES'(lowest_one(16'(class_fill)));
-  assign pick_evict = (|upper_evict) ? ENTRIES'(lowest_one(16'(upper_evict))) : ENTRIES'(lowest_one(16'(class_evict)));
-  assign pick_store = (|upper_store) ? ENTRIES'(lowest_one(16'(upper_store))) : ENTRIES'(lowest_one(16'(class_store)));
-
-  always_comb begin
-    if (|class_fill) begin
-      pick_select = pick_fill;
-    end else if (|class_evict) begin
-      pick_select = pick_evict;
-    end else begin
-      pick_select = pick_store;
-    end
-  end
-
-  assign pick_valid = |pending_any;
+  assign pick_select = outcome_select[lb_grant];
+  assign pick_valid = outcome_valid[lb_grant];
   assign pick = onehot_index(16'(pick_select));
 
   always_comb begin
@@ -637,6 +688,9 @@ module l2_line_buffer
       at_or_above <= '1;
       lb_req <= 1'b0;
       lb_slot <= '0;
+      slot_select <= '0;
+      slot_low <= '0;
+      slot_high <= '0;
     end else begin
       if (lb_grant) begin
         for (int e = 0; e < ENTRIES; e++) begin
@@ -653,20 +707,81 @@ module l2_line_buffer
       lb_slot.line <= pick_ctrl.line;
       lb_slot.way <= pick_ctrl.way;
       lb_slot.entry <= pick;
+      slot_select <= pick_select;
+      slot_low <= pick_select & ~pending_beat_q;
+      slot_high <= pick_select & pending_beat_q;
     end
   end
 
-  // tag word and byte mask of the presented slot, from the voted entry
-  assign slot_ctrl = entry_ctrl[lb_slot.entry];
-  assign slot_mask = entry_mask[lb_slot.entry];
-  assign slot_data = entry_data[lb_slot.entry];
+  // presented slot, read from the voted entry
+  // The slot's entry is also kept as one-hot selects, one set per beat, so that the read of the
+  // slot's beat into the write registers starts from flops spread over the entries instead of
+  // one decoder whose outputs fan out across the whole region.
+  always_comb begin
+    slot_ctrl = '0;
+    slot_mask = '0;
+    slot_beat_mask = '0;
+    slot_beat_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      slot_ctrl = slot_ctrl | (entry_ctrl[e] & {CTRL_BITS{slot_select[e]}});
+      slot_mask = slot_mask | (entry_mask[e] & {16{slot_select[e]}});
+      slot_beat_mask = slot_beat_mask | (entry_mask[e][7:0] & {8{slot_low[e]}}) | (entry_mask[e][15:8] & {8{slot_high[e]}});
+      slot_beat_data = slot_beat_data | (entry_data[e][63:0] & {64{slot_low[e]}}) | (entry_data[e][127:64] & {64{slot_high[e]}});
+    end
+  end
+
   assign lb_tag_word = tag_word(slot_ctrl.line, (slot_ctrl.kind == KIND_STORE) || (|slot_mask), slot_ctrl.repl);
-  assign lb_wmask = (lb_slot.op == OP_FILL_DATA) ? 8'hFF : slot_mask[8*lb_slot.beat +: 8];
+  assign lb_wmask = (lb_slot.op == OP_FILL_DATA) ? 8'hFF : slot_beat_mask;
+
+  // forwarding read port
+  // The lookup sends only its registered line compare. The entries that forward are picked here
+  // from the voted state, as the lookup's own fill and store matches, and the beat is folded into
+  // one select per entry and beat, so no select or beat net crosses the die twice or fans out
+  // over the whole region.
+  always_comb begin
+    forward_data = '0;
+    forward_bytes = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      forward_fill[e] = forward_line_eq[e] && entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && !entry_ctrl[e].error;
+      forward_store[e] = forward_line_eq[e] && entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_STORE;
+      forward_low[e] = (forward_fill[e] || forward_store[e]) && !forward_beat;
+      forward_high[e] = (forward_fill[e] || forward_store[e]) && forward_beat;
+      forward_data = forward_data | (entry_data[e][63:0] & {64{forward_low[e]}}) | (entry_data[e][127:64] & {64{forward_high[e]}});
+      forward_bytes = forward_bytes | (entry_mask[e][7:0] & {8{forward_low[e]}}) | (entry_mask[e][15:8] & {8{forward_high[e]}}) | {8{forward_fill[e]}};
+    end
+  end
+
+  // entry state for the AXI master
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      need_read[e] = entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && !entry_ctrl[e].issued && !entry_ctrl[e].error;
+      need_write[e] = entry_ctrl[e].valid && !entry_ctrl[e].issued && ((entry_ctrl[e].kind == KIND_EVICT && entry_ctrl[e].arrived == 2'b11) || (entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].error));
+      read_live[e] = entry_ctrl[e].valid && entry_ctrl[e].kind == KIND_FILL && entry_ctrl[e].issued && !entry_ctrl[e].closed;
+      write_live[e] = entry_ctrl[e].valid && entry_ctrl[e].issued && (entry_ctrl[e].kind == KIND_EVICT || entry_ctrl[e].error);
+    end
+  end
+
+  // AXI address read ports, by the one-hot picks
+  always_comb begin
+    ar_line = '0;
+    aw_line = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      ar_line = ar_line | (entry_ctrl[e].line & {28{ar_pick[e]}});
+      aw_line = aw_line | (entry_ctrl[e].line & {28{aw_pick[e]}});
+    end
+  end
+
+  assign fault_line = entry_ctrl[fault_entry].line;
+
+  // writeback read port
+  assign wb_data = entry_data[wb_entry][64*wb_beat +: 64];
+  assign wb_mask = entry_mask[wb_entry][8*wb_beat +: 8];
+  assign wb_evict = (entry_ctrl[wb_entry].kind == KIND_EVICT);
 
   // write registers, one per macro copy
   assign slot_data_write = (lb_slot.op == OP_FILL_DATA) || (lb_slot.op == OP_DRAIN_DATA);
   assign write_load = (lb_grant && slot_data_write) || scrub_write;
-  assign write_d = lb_grant ? slot_data[64*lb_slot.beat +: 64] : scrub_beat;
+  assign write_d = lb_grant ? slot_beat_data : scrub_beat;
 
   for (genvar k = 0; k < 3; k++) begin : g_write_copy
     (* keep_hierarchy *)
