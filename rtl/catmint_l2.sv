@@ -158,6 +158,8 @@ module catmint_l2
   // line buffer
   lb_ctrl_t [ENTRIES-1:0]      entry_ctrl;
   logic [ENTRIES-1:0]          forward_line_eq;
+  logic [ENTRIES-1:0]          s2_set_eq;
+  logic [ENTRIES-1:0]          s2_line_eq;
   logic        forward_beat;
   logic [63:0] forward_data;
   logic [7:0]  forward_bytes;
@@ -451,6 +453,8 @@ module catmint_l2
     .lb_wmask          (lb_wmask),
     .entry_ctrl        (entry_ctrl),
     .forward_line_eq   (forward_line_eq),
+    .s2_set_eq         (s2_set_eq),
+    .s2_line_eq        (s2_line_eq),
     .forward_beat      (forward_beat),
     .forward_data      (forward_data),
     .forward_bytes     (forward_bytes),
@@ -534,6 +538,8 @@ module catmint_l2
     .hold_open     (hold_open),
     .s2_slot       (s2_slot),
     .s3_slot       (s3_slot),
+    .s2_set_eq     (s2_set_eq),
+    .s2_line_eq    (s2_line_eq),
     .s3_beat       (s3_beat),
     .forward_line_eq (forward_line_eq),
     .forward_beat  (forward_beat),
