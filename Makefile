@@ -29,7 +29,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 KIT_TCL := flow/kit.tcl
 
-.PHONY: all views synth floorplan pdn global_place place image ci-flow check-floorplan check-floorplan-bad check-copies check-copies-bad ci model clean
+.PHONY: all views synth floorplan scan_swap scan_stitch pdn global_place place image ci-flow check-floorplan check-floorplan-bad check-copies check-copies-bad ci model clean
 .DELETE_ON_ERROR:
 
 all: place image
@@ -74,11 +74,33 @@ $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/stamps/floorplan $(OUT_DIR)/synth.v $(VIE
 
 floorplan: $(OUT_DIR)/2_floorplan.odb
 
-# power grid
-$(OUT_DIR)/stamps/pdn: $(OUT_DIR)/2_floorplan.odb FORCE
-	$(call stamp,flow/pdn.tcl $(KIT_TCL) $(OUT_DIR)/2_floorplan.odb,)
+# scan flops
+# Every flop is swapped for its scan twin on the floorplan, and the chains are
+# stitched by location after global placement, ahead of repair and
+# legalisation.
+$(OUT_DIR)/stamps/scan_swap: $(OUT_DIR)/2_floorplan.odb FORCE
+	$(call stamp,flow/scan_swap.tcl flow/scan_enable_tree.tcl $(KIT_TCL) $(OUT_DIR)/2_floorplan.odb,)
 
-$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/stamps/pdn $(OUT_DIR)/2_floorplan.odb
+$(OUT_DIR)/2_1_scan_swap.odb: $(OUT_DIR)/stamps/scan_swap $(OUT_DIR)/2_floorplan.odb
+	$(OPENROAD) -log $(OUT_DIR)/scan_swap.log flow/scan_swap.tcl > /dev/null
+	@grep "^scan_swap:\\|^scan_enable_tree:" $(OUT_DIR)/scan_swap.log
+
+scan_swap: $(OUT_DIR)/2_1_scan_swap.odb
+
+$(OUT_DIR)/stamps/scan_stitch: $(OUT_DIR)/4_1_global_place.odb FORCE
+	$(call stamp,flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(KIT_TCL) $(OUT_DIR)/4_1_global_place.odb,)
+
+$(OUT_DIR)/4_2_scan_stitch.odb: $(OUT_DIR)/stamps/scan_stitch $(OUT_DIR)/4_1_global_place.odb
+	$(OPENROAD) -log $(OUT_DIR)/scan_stitch.log flow/scan_stitch.tcl > /dev/null
+	@grep "^scan_stitch:\\|^scan_enable_tree:" $(OUT_DIR)/scan_stitch.log
+
+scan_stitch: $(OUT_DIR)/4_2_scan_stitch.odb
+
+# power grid
+$(OUT_DIR)/stamps/pdn: $(OUT_DIR)/2_1_scan_swap.odb FORCE
+	$(call stamp,flow/pdn.tcl $(KIT_TCL) $(OUT_DIR)/2_1_scan_swap.odb,)
+
+$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/stamps/pdn $(OUT_DIR)/2_1_scan_swap.odb
 	$(OPENROAD) -log $(OUT_DIR)/pdn.log flow/pdn.tcl > /dev/null
 
 pdn: $(OUT_DIR)/3_pdn.odb
@@ -92,10 +114,10 @@ $(OUT_DIR)/4_1_global_place.odb: $(OUT_DIR)/stamps/global_place $(OUT_DIR)/3_pdn
 
 global_place: $(OUT_DIR)/4_1_global_place.odb
 
-$(OUT_DIR)/stamps/place: $(OUT_DIR)/4_1_global_place.odb FORCE
-	$(call stamp,flow/place.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/4_1_global_place.odb,)
+$(OUT_DIR)/stamps/place: $(OUT_DIR)/4_2_scan_stitch.odb FORCE
+	$(call stamp,flow/place.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/4_2_scan_stitch.odb,)
 
-$(OUT_DIR)/4_place.odb: $(OUT_DIR)/stamps/place $(OUT_DIR)/4_1_global_place.odb
+$(OUT_DIR)/4_place.odb: $(OUT_DIR)/stamps/place $(OUT_DIR)/4_2_scan_stitch.odb
 	$(OPENROAD) -log $(OUT_DIR)/place.log flow/place.tcl > /dev/null
 	@grep -A12 "^tns\|^worst slack\|Design area" $(OUT_DIR)/place.log | grep -v "^--" || true
 

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
-read_db $::env(OUT_DIR)/2_floorplan.odb
+read_db $::env(OUT_DIR)/2_1_scan_swap.odb
 apply_kit_settings
 
 # supply nets

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
-read_db $::env(OUT_DIR)/4_1_global_place.odb
+read_db $::env(OUT_DIR)/4_2_scan_stitch.odb
 read_flow_sdc
 apply_kit_settings
 set report_dir $::env(OUT_DIR)/reports
