@@ -24,11 +24,17 @@ set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
 set tap_pitch [expr {2 * 14.0}]
 set tap_share [expr {[$tap_master getWidth] / double($dbu) / $tap_pitch}]
 
+# Each flop counts at the area of its scan twin (sdfrtp_1 for dfrtp_1), which
+# replaces it in the next stage.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set twin [[ord::get_db] findMaster [regsub {^sky130_fd_sc_hd__(e?df)} [$master getName] {sky130_fd_sc_hd__s\1}]]
+  if {[regexp {^sky130_fd_sc_hd__e?df} [$master getName]] && $twin ne "NULL"} {
+    set master $twin
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
