@@ -130,9 +130,9 @@ $(OUT_DIR)/reports/place.png: $(OUT_DIR)/4_place.odb flow/image.tcl
 
 image: $(OUT_DIR)/reports/place.png
 
-# CI: the flow through global placement, held to its constraints, macros,
-# supplies and floorplan targets
-ci-flow: $(OUT_DIR)/4_1_global_place.odb
+# CI: the flow through global placement and scan stitching, held to its
+# constraints, macros, supplies, floorplan and scan targets
+ci-flow: $(OUT_DIR)/4_2_scan_stitch.odb
 	CHECK_DB=$< $(OPENROAD) -log $(OUT_DIR)/ci_checks.log flow/ci_checks.tcl > /dev/null || \
 	  { grep "CI FAIL" $(OUT_DIR)/ci_checks.log; exit 1; }
 	@grep "CI PASS" $(OUT_DIR)/ci_checks.log
@@ -142,12 +142,21 @@ CHECK_DB ?= $(OUT_DIR)/4_place.odb
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a floorplan with a turned tag macro and a moved pin.
-check-floorplan-bad: $(OUT_DIR)/4_1_global_place.odb
+# The check must fail on a floorplan with a turned tag macro and a moved pin,
+# and on chains that are cut, cross a clock, are out of balance or end on a
+# synchroniser. Each chain fault must show under its own item.
+check-floorplan-bad: $(OUT_DIR)/4_2_scan_stitch.odb
 	CHECK_DB=$< BAD_DB=$(OUT_DIR)/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad.tcl > $(OUT_DIR)/floorplan_bad.log
 	if CHECK_DB=$(OUT_DIR)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT_DIR)/check_floorplan_bad.log; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep "^FAIL" $(OUT_DIR)/check_floorplan_bad.log
+	CHECK_DB=$< SCAN_CHAINS=$(OUT_DIR)/scan_chains.txt BAD_DB=$(OUT_DIR)/chains_bad.odb \
+	  $(OPENROAD) tests/cases/chains_bad.tcl > $(OUT_DIR)/chains_bad.log
+	if CHECK_DB=$(OUT_DIR)/chains_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT_DIR)/check_chains_bad.log; then \
+	  echo "check_floorplan passed bad scan chains"; exit 1; fi
+	grep "^FAIL" $(OUT_DIR)/check_chains_bad.log
+	@for item in scan_chain/2 scan_clock/0 scan_clock/8 scan_balance scan_synchronisers scan_coverage; do \
+	  grep -q "^FAIL $$item:" $(OUT_DIR)/check_chains_bad.log || { echo "check_floorplan missed $$item"; exit 1; }; done
 
 # The three copies of every redundant register and line buffer entry must
 # survive synthesis as separate instances with their flops.

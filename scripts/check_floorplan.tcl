@@ -195,6 +195,175 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] pins above met4"
 
+# scan chains
+# Each chain is traced from scan_in through buffers, one SCD at a time, to
+# scan_out. A net that reaches no SCD or port, or more than one, breaks it.
+proc is_buffer {inst} {
+  return [regexp {__(clk)?buf_\d+$|__dlygate|__clkdlybuf} [[$inst getMaster] getName]]
+}
+
+proc is_scan_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
+}
+
+proc scan_loads {net} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_buffer $inst]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[scan_loads $output]
+      }
+    } elseif {$pin eq "SCD" && [is_scan_flop $inst]} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+# source port and number of inversions of a clock or enable net
+proc source_of {net} {
+  global source_cache
+  if {[info exists source_cache($net)]} {
+    return $source_cache($net)
+  }
+  set source {none 0}
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    set source [list [[lindex $bterms 0] getName] 0]
+  } elseif {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_buffer $inst]} {
+      set input [[$inst findITerm A] getNet]
+      set invert 0
+    } elseif {[regexp {__(clk)?inv_} $master]} {
+      set input [[$inst findITerm A] getNet]
+      set invert 1
+    } elseif {[regexp {__s?dlclkp_} $master]} {
+      set input [[$inst findITerm CLK] getNet]
+      set invert 0
+    } else {
+      set input NULL
+      set source [list $master 0]
+    }
+    if {$input ne "NULL"} {
+      lassign [source_of $input] port inverted
+      set source [list $port [expr {$inverted ^ $invert}]]
+    }
+  }
+  set source_cache($net) $source
+  return $source
+}
+
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+  } elseif {[regexp {__e?df\w+_\d+$} [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+verdict scan_flops [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops without scan"
+
+set chain_clock {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 pclk}
+set chained {}
+set lengths {}
+set ends {}
+set successor {}
+dict for {chain clock} $chain_clock {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set members {}
+  set end "nothing"
+  set previous ""
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] scan loads after [llength $members] flops"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[string match scan_out* $load]} {
+      set end $load
+      break
+    }
+    if {[dict exists $chained $load]} {
+      set end "a loop at [$load getName]"
+      break
+    }
+    dict set chained $load $chain
+    if {$previous ne ""} {
+      dict set successor $previous $load
+    }
+    set previous $load
+    lappend members $load
+    set net [[$load findITerm Q] getNet]
+  }
+  verdict scan_chain/$chain [expr {$end eq "scan_out\[$chain\]"}] "[llength $members] flops from scan_in\[$chain\] to $end"
+  dict set lengths $chain [llength $members]
+  dict set ends $chain $previous
+
+  # one clock, rising edge, and scan_en on every SCE
+  set wrong {}
+  foreach inst $members {
+    lassign [source_of [[$inst findITerm CLK] getNet]] port inverted
+    if {$port ne $clock || $inverted || [regexp {n_\d+$} [[$inst getMaster] getName]]} {
+      lappend wrong "[$inst getName] on [expr {$inverted ? "falling" : "rising"}] $port"
+    }
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL" || [lindex [source_of $enable] 0] ne "scan_en" || [lindex [source_of $enable] 1]} {
+      lappend wrong "[$inst getName] shifts without scan_en"
+    }
+  }
+  verdict scan_clock/$chain [expr {[llength $members] && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? "[llength $wrong] flops off $clock or scan_en: [join [lrange $wrong 0 4] {; }]" : "every flop on the rising edge of $clock with scan_en"}]
+}
+verdict scan_coverage [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops on the nine chains"
+
+# clk chains within two flops of each other
+set clk_lengths [lmap chain {0 1 2 3 4 5 6 7} {dict get $lengths $chain}]
+set shortest [tcl::mathfunc::min {*}$clk_lengths]
+set longest [tcl::mathfunc::max {*}$clk_lengths]
+verdict scan_balance [expr {$shortest > 0 && $longest - $shortest <= 2}] \
+  "clk chains of $shortest to $longest flops ([join $clk_lengths { }]), pclk chain of [dict get $lengths 8]"
+
+# A synchroniser's first stage (the stage register of l2_sync) shifts straight
+# into its second stage and never ends a chain.
+set stages 0
+set misplaced {}
+foreach inst [$block getInsts] {
+  if {![regexp {[./]stage_reg$} [$inst getName]]} {
+    continue
+  }
+  incr stages
+  set second {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend second [$iterm getInst]
+    }
+  }
+  if {[$inst getName] in [lmap last [dict values $ends] {expr {$last eq "" ? "" : [$last getName]}}]} {
+    lappend misplaced "[$inst getName] ends a chain"
+  } elseif {![dict exists $successor $inst] || [llength $second] != 1 || [dict get $successor $inst] ne [lindex $second 0]} {
+    lappend misplaced "[$inst getName] does not shift into its second stage"
+  }
+}
+verdict scan_synchronisers [expr {$stages > 0 && ![llength $misplaced]}] \
+  [expr {[llength $misplaced] ? [join $misplaced "; "] : "$stages first stages, each followed by its second stage"}]
+
 if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1
