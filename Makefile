@@ -29,7 +29,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 KIT_TCL := flow/kit.tcl
 
-.PHONY: all views synth floorplan scan_swap scan_stitch pdn global_place place image ci-flow check-floorplan check-floorplan-bad check-copies check-copies-bad ci model clean
+.PHONY: all views synth floorplan scan_swap scan_stitch pdn global_place place image ci-flow check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-copies check-copies-bad ci model clean
 .DELETE_ON_ERROR:
 
 all: place image
@@ -167,6 +167,27 @@ check-copies-bad: $(OUT_DIR)/synth.v
 	sed -f tests/cases/merged_copies.sed $< > $(OUT_DIR)/synth_merged.v
 	if python3 scripts/count_copies.py $(OUT_DIR)/synth_merged.v $(LB_ENTRIES); then \
 	  echo "count_copies passed a netlist with a merged copy"; exit 1; fi
+
+# scan shift simulation
+# Every chain shifts a pattern through every flop of the netlist, and a netlist
+# with a cut chain and two flops out of order must fail on those chains alone.
+SCAN_DB ?= $(OUT_DIR)/4_place.odb
+SCAN_DIR := $(OUT_DIR)/scan_shift
+
+scan-sim: $(SCAN_DB) $(OUT_DIR)/4_2_scan_stitch.odb
+	@mkdir -p $(SCAN_DIR)
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_DIR)/netlist.v $(OPENROAD) -log $(SCAN_DIR)/netlist.log flow/scan_netlist.tcl > /dev/null
+	tclsh scripts/scan_shift.tcl $(SCAN_DIR)/netlist.v $(OUT_DIR)/scan_chains.txt $(SCAN_DIR)/good
+
+scan-sim-bad: $(SCAN_DB) $(OUT_DIR)/4_2_scan_stitch.odb
+	@mkdir -p $(SCAN_DIR)
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(OUT_DIR)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/bad.v \
+	  $(OPENROAD) -log $(SCAN_DIR)/bad_netlist.log tests/cases/scan_shift_bad.tcl > /dev/null
+	if tclsh scripts/scan_shift.tcl $(SCAN_DIR)/bad.v $(OUT_DIR)/scan_chains.txt $(SCAN_DIR)/bad > $(SCAN_DIR)/bad.log; then \
+	  echo "scan_shift passed a netlist with a cut chain and two flops out of order"; exit 1; fi
+	grep "^FAIL\|^SCAN" $(SCAN_DIR)/bad.log
+	grep -q "^FAIL chain 4 " $(SCAN_DIR)/bad.log && grep -q "^FAIL chain 6 " $(SCAN_DIR)/bad.log
+	test "$$(grep -c '^FAIL chain' $(SCAN_DIR)/bad.log)" -eq 2
 
 # The landing checks, as CI runs them
 ci:

@@ -1,0 +1,3 @@
+# Netlist for the scan shift simulation
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
