@@ -53,9 +53,9 @@ proc build_enable_tree {root_net ordered_loads} {
     set master [$db findMaster [lindex {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8} [expr {min($level, 1)}]]]
     set next {}
     for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
-      set name scan_en_tree_${level}_[llength $next]
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set name ${level}_[llength $next]
+      set buffer [odb::dbInst_create $block $master scan_en_buffer_$name]
+      set net [odb::dbNet_create $block scan_en_$name]
       [$buffer findITerm X] connect $net
       set x 0
       set y 0
