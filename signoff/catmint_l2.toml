@@ -33,6 +33,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# resets in shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "shift mode bypasses the reset synchronisers and the tester holds rst_n and presetn inactive while it shifts"
+
 # ports that the specification gives no budget: clocks, resets and test controls
 [[timing.port]]
 name = "clk"
