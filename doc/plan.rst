@@ -579,10 +579,82 @@ every register lives on ``clk`` and is reset by ``rst_n`` only. A reset of
 The modes are ``func`` and ``shift`` (scan shift, both clocks at 50 ns).
 ``scan_mode`` holds every clock gate open through the gate's test enable
 and bypasses both reset synchronisers, and ``scan_en`` selects the shift
-path. There are nine chains. Chains 0 to 7 are on ``clk`` and chain 8 on
-``pclk``, so no chain crosses a clock domain and no lockup latch is
-needed. The macros are not in the chains. The flow inserts and stitches
-the scan flops after synthesis, and the RTL ties ``scan_out`` low.
+path. The macros are not in the chains. The RTL ties ``scan_out`` low, and
+the flow inserts and stitches the scan flops after synthesis.
+
+Scan chains
+-----------
+
+Every flip-flop is a scan flop. Right after the floorplan, the flow
+replaces each flop by the kit's scan twin of the same drive (``sdfrtp_1``
+in place of ``dfrtp_1``, ``sedfxtp_1`` in place of ``edfxtp_1``, and so
+on). The twin keeps the flop's name, and its SCE pin joins ``scan_en``.
+The floorplan already counts every flop at its twin's area, so the swap
+leaves the starting utilization at 46%. The chains are stitched after
+global placement and before repair and legalisation, so that each hop
+follows the placed flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - chain
+     - clock
+     - flops
+     - holds
+   * - 0 to 7
+     - ``clk``
+     - 1,302 or 1,303
+     - every ``clk`` flop, cut into eight chains of equal length
+   * - 8
+     - ``pclk``
+     - 70
+     - every ``pclk`` flop (the APB response registers, the handshake
+       source side, the ``apb_irq`` and ``presetn`` synchronisers)
+
+Chain ``K`` runs from ``scan_in[K]`` to ``scan_out[K]``. The flops of one
+clock are ordered by a greedy walk that starts at the scan pins on the west
+edge and always takes the nearest flop not yet visited. The ``clk`` walk is
+then cut into eight parts. A load or unload of the longest chain takes
+1,303 shift cycles, 65 us at 20 MHz. The flop counts follow the netlist
+(12 line buffer entries), and they are given here as an example.
+
+Flops behind a clock gate stay in the chains of their clock, because with
+``scan_mode`` high the gate passes every edge. Every flop takes the rising
+edge and no chain changes clock, so no lockup latch is needed. The skew
+between a free and a gated branch of ``clk`` is left to hold repair, which
+sees the shift paths because the flow keeps ``scan_en`` and ``scan_mode``
+free.
+
+A synchroniser's first stage must not end a chain, and it must feed its
+second stage and nothing else. The stitch therefore keeps the two stages
+of every ``l2_sync`` instance together, first stage first. There are five
+of them: the two reset synchronisers, both handshake synchronisers and the
+``apb_irq`` synchroniser.
+
+``scan_en`` reaches about 10,500 SCE pins. Left to the repair step, it got
+a chain of slew buffers 45 deep and arrived 11 ns late at the functional
+clock. Both scan stages therefore build its tree themselves, 24 pins to a
+leaf buffer and 16 buffers to each buffer above. The leaves take the flops
+in name order on the floorplan, where nothing is placed yet, and in chain
+order once the chains are stitched, so that each leaf serves neighbouring
+flops.
+
+The placed design is held to these rules:
+
+- Every flip-flop is a scan flop and lies on one chain only.
+- Each chain reaches its own ``scan_out`` through buffers, with one SCD
+  load at every hop.
+- Every flop of chains 0 to 7 takes the rising edge of ``clk``, every flop
+  of chain 8 that of ``pclk``, and every SCE pin is driven from
+  ``scan_en``.
+- Chains 0 to 7 differ in length by two flops at most.
+- Every synchroniser first stage shifts into its own second stage.
+
+A shift simulation of the netlist loads a random pattern into every chain
+at 50 ns, compares each flop with the bit that should have reached it, and
+compares the pattern as it leaves at ``scan_out``. It uses the kit's cell
+and SRAM models and checks shift only, not capture.
 
 
 Floorplan
