@@ -109,11 +109,10 @@ proc walk {units start} {
     lassign [split $key ,] bx by
     set rings [expr {max($rings, abs($bx), abs($by))}]
   }
-  incr rings [expr {$rings + 2}]
+  set rings [expr {2 * $rings + 2}]
 
   lassign $start x y
   set order {}
-  set length 0
   for {set step 0} {$step < [llength $units]} {incr step} {
     set cx [expr {$x / $bin}]
     set cy [expr {$y / $bin}]
@@ -158,7 +157,6 @@ proc walk {units start} {
     lappend order [lindex $units $best]
     set x [lindex $points [expr {2 * $best}]]
     set y [lindex $points [expr {2 * $best + 1}]]
-    incr length $best_distance
   }
   return $order
 }
