@@ -29,7 +29,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 KIT_TCL := flow/kit.tcl
 
-.PHONY: all views synth floorplan pdn global_place place image ci-flow check-floorplan check-floorplan-bad check-copies check-copies-bad ci model clean
+.PHONY: all views synth floorplan scan_swap scan_stitch pdn global_place place image ci-flow check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-copies check-copies-bad ci model clean
 .DELETE_ON_ERROR:
 
 all: place image
@@ -74,11 +74,33 @@ $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/stamps/floorplan $(OUT_DIR)/synth.v $(VIE
 
 floorplan: $(OUT_DIR)/2_floorplan.odb
 
-# power grid
-$(OUT_DIR)/stamps/pdn: $(OUT_DIR)/2_floorplan.odb FORCE
-	$(call stamp,flow/pdn.tcl $(KIT_TCL) $(OUT_DIR)/2_floorplan.odb,)
+# scan flops
+# Every flop is swapped for its scan twin on the floorplan, and the chains are
+# stitched by location after global placement, ahead of repair and
+# legalisation.
+$(OUT_DIR)/stamps/scan_swap: $(OUT_DIR)/2_floorplan.odb FORCE
+	$(call stamp,flow/scan_swap.tcl flow/scan_enable_tree.tcl $(KIT_TCL) $(OUT_DIR)/2_floorplan.odb,)
 
-$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/stamps/pdn $(OUT_DIR)/2_floorplan.odb
+$(OUT_DIR)/2_1_scan_swap.odb: $(OUT_DIR)/stamps/scan_swap $(OUT_DIR)/2_floorplan.odb
+	$(OPENROAD) -log $(OUT_DIR)/scan_swap.log flow/scan_swap.tcl > /dev/null
+	@grep "^scan_swap:\\|^scan_enable_tree:" $(OUT_DIR)/scan_swap.log
+
+scan_swap: $(OUT_DIR)/2_1_scan_swap.odb
+
+$(OUT_DIR)/stamps/scan_stitch: $(OUT_DIR)/4_1_global_place.odb FORCE
+	$(call stamp,flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(KIT_TCL) $(OUT_DIR)/4_1_global_place.odb,)
+
+$(OUT_DIR)/4_2_scan_stitch.odb: $(OUT_DIR)/stamps/scan_stitch $(OUT_DIR)/4_1_global_place.odb
+	$(OPENROAD) -log $(OUT_DIR)/scan_stitch.log flow/scan_stitch.tcl > /dev/null
+	@grep "^scan_stitch:\\|^scan_enable_tree:" $(OUT_DIR)/scan_stitch.log
+
+scan_stitch: $(OUT_DIR)/4_2_scan_stitch.odb
+
+# power grid
+$(OUT_DIR)/stamps/pdn: $(OUT_DIR)/2_1_scan_swap.odb FORCE
+	$(call stamp,flow/pdn.tcl $(KIT_TCL) $(OUT_DIR)/2_1_scan_swap.odb,)
+
+$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/stamps/pdn $(OUT_DIR)/2_1_scan_swap.odb
 	$(OPENROAD) -log $(OUT_DIR)/pdn.log flow/pdn.tcl > /dev/null
 
 pdn: $(OUT_DIR)/3_pdn.odb
@@ -92,10 +114,10 @@ $(OUT_DIR)/4_1_global_place.odb: $(OUT_DIR)/stamps/global_place $(OUT_DIR)/3_pdn
 
 global_place: $(OUT_DIR)/4_1_global_place.odb
 
-$(OUT_DIR)/stamps/place: $(OUT_DIR)/4_1_global_place.odb FORCE
-	$(call stamp,flow/place.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/4_1_global_place.odb,)
+$(OUT_DIR)/stamps/place: $(OUT_DIR)/4_2_scan_stitch.odb FORCE
+	$(call stamp,flow/place.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/4_2_scan_stitch.odb,)
 
-$(OUT_DIR)/4_place.odb: $(OUT_DIR)/stamps/place $(OUT_DIR)/4_1_global_place.odb
+$(OUT_DIR)/4_place.odb: $(OUT_DIR)/stamps/place $(OUT_DIR)/4_2_scan_stitch.odb
 	$(OPENROAD) -log $(OUT_DIR)/place.log flow/place.tcl > /dev/null
 	@grep -A12 "^tns\|^worst slack\|Design area" $(OUT_DIR)/place.log | grep -v "^--" || true
 
@@ -108,9 +130,9 @@ $(OUT_DIR)/reports/place.png: $(OUT_DIR)/4_place.odb flow/image.tcl
 
 image: $(OUT_DIR)/reports/place.png
 
-# CI: the flow through global placement, held to its constraints, macros,
-# supplies and floorplan targets
-ci-flow: $(OUT_DIR)/4_1_global_place.odb
+# CI: the flow through global placement and scan stitching, held to its
+# constraints, macros, supplies, floorplan and scan targets
+ci-flow: $(OUT_DIR)/4_2_scan_stitch.odb
 	CHECK_DB=$< $(OPENROAD) -log $(OUT_DIR)/ci_checks.log flow/ci_checks.tcl > /dev/null || \
 	  { grep "CI FAIL" $(OUT_DIR)/ci_checks.log; exit 1; }
 	@grep "CI PASS" $(OUT_DIR)/ci_checks.log
@@ -120,12 +142,21 @@ CHECK_DB ?= $(OUT_DIR)/4_place.odb
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a floorplan with a turned tag macro and a moved pin.
-check-floorplan-bad: $(OUT_DIR)/4_1_global_place.odb
+# The check must fail on a floorplan with a turned tag macro and a moved pin,
+# and on chains that are cut, cross a clock, are out of balance or end on a
+# synchroniser. Each chain fault must show under its own item.
+check-floorplan-bad: $(OUT_DIR)/4_2_scan_stitch.odb
 	CHECK_DB=$< BAD_DB=$(OUT_DIR)/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad.tcl > $(OUT_DIR)/floorplan_bad.log
 	if CHECK_DB=$(OUT_DIR)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT_DIR)/check_floorplan_bad.log; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep "^FAIL" $(OUT_DIR)/check_floorplan_bad.log
+	CHECK_DB=$< SCAN_CHAINS=$(OUT_DIR)/scan_chains.txt BAD_DB=$(OUT_DIR)/chains_bad.odb \
+	  $(OPENROAD) tests/cases/chains_bad.tcl > $(OUT_DIR)/chains_bad.log
+	if CHECK_DB=$(OUT_DIR)/chains_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT_DIR)/check_chains_bad.log; then \
+	  echo "check_floorplan passed bad scan chains"; exit 1; fi
+	grep "^FAIL" $(OUT_DIR)/check_chains_bad.log
+	@for item in scan_chain/2 scan_clock/0 scan_clock/8 scan_balance scan_synchronisers scan_coverage; do \
+	  grep -q "^FAIL $$item:" $(OUT_DIR)/check_chains_bad.log || { echo "check_floorplan missed $$item"; exit 1; }; done
 
 # The three copies of every redundant register and line buffer entry must
 # survive synthesis as separate instances with their flops.
@@ -136,6 +167,27 @@ check-copies-bad: $(OUT_DIR)/synth.v
 	sed -f tests/cases/merged_copies.sed $< > $(OUT_DIR)/synth_merged.v
 	if python3 scripts/count_copies.py $(OUT_DIR)/synth_merged.v $(LB_ENTRIES); then \
 	  echo "count_copies passed a netlist with a merged copy"; exit 1; fi
+
+# scan shift simulation
+# Every chain shifts a pattern through every flop of the netlist, and a netlist
+# with a cut chain and two flops out of order must fail on those chains alone.
+SCAN_DB ?= $(OUT_DIR)/4_place.odb
+SCAN_DIR := $(OUT_DIR)/scan_shift
+
+scan-sim: $(SCAN_DB) $(OUT_DIR)/4_2_scan_stitch.odb
+	@mkdir -p $(SCAN_DIR)
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_DIR)/netlist.v $(OPENROAD) -log $(SCAN_DIR)/netlist.log flow/scan_netlist.tcl > /dev/null
+	tclsh scripts/scan_shift.tcl $(SCAN_DIR)/netlist.v $(OUT_DIR)/scan_chains.txt $(SCAN_DIR)/good
+
+scan-sim-bad: $(SCAN_DB) $(OUT_DIR)/4_2_scan_stitch.odb
+	@mkdir -p $(SCAN_DIR)
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(OUT_DIR)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/bad.v \
+	  $(OPENROAD) -log $(SCAN_DIR)/bad_netlist.log tests/cases/scan_shift_bad.tcl > /dev/null
+	if tclsh scripts/scan_shift.tcl $(SCAN_DIR)/bad.v $(OUT_DIR)/scan_chains.txt $(SCAN_DIR)/bad > $(SCAN_DIR)/bad.log; then \
+	  echo "scan_shift passed a netlist with a cut chain and two flops out of order"; exit 1; fi
+	grep "^FAIL\|^SCAN" $(SCAN_DIR)/bad.log
+	grep -q "^FAIL chain 4 " $(SCAN_DIR)/bad.log && grep -q "^FAIL chain 6 " $(SCAN_DIR)/bad.log
+	test "$$(grep -c '^FAIL chain' $(SCAN_DIR)/bad.log)" -eq 2
 
 # The landing checks, as CI runs them
 ci:
