@@ -1,7 +1,7 @@
 DESIGN ?= catmint_l2
 BUILD_DIR ?= build
 NUM_THREADS ?= 4
-LB_ENTRIES ?= 12
+LB_ENTRIES ?= 11
 CLOCK_PERIOD := 12.0
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

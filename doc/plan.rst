@@ -115,8 +115,12 @@ eviction data is triplicated (rule 4 below).
 Line buffer
 -----------
 
-The line buffer has ``LB_ENTRIES`` entries (12 planned, 8 to 16 allowed
-after trial synthesis). An entry is one of three kinds:
+The line buffer has ``LB_ENTRIES`` entries, 11 in this design. Twelve were
+planned and 8 to 16 are allowed. The synthesis of the restructured RTL (with
+the line buffer kept as one module) gave 32,014 cells at 10 entries, 33,803 at
+11 and 37,053 at 12, so 11 comes nearest the planned 34,000. Each entry costs
+about 1,800 to 3,250 cells, most of them its three copies and their voters.
+An entry is one of three kinds:
 
 fill
    holds a line being read from memory, with any store bytes merged into

@@ -3,7 +3,7 @@
 module catmint_l2
   import l2_pkg::*;
 #(
-  parameter int LB_ENTRIES = 12
+  parameter int LB_ENTRIES = 11
 ) (
   input  logic        clk,
   input  logic        rst_n,
