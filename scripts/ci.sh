@@ -37,7 +37,7 @@ step "redundant copies in the netlist" make check-copies
 step "copy count fails on merged copies" make check-copies-bad
 step "no control output unknown after reset" make xcheck
 step "reset check fails on a flop out of reset" make xcheck-bad
-step "signoff early on the placed database" signoff_step --early build/catmint_l2/4_1_global_place.odb -j "$threads"
+step "signoff early on the stitched database" signoff_step --early build/catmint_l2/4_2_scan_stitch.odb -j "$threads"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
