@@ -720,20 +720,22 @@ Outline
      - 1.707 mm\ :sup:`2`
    * - tag macros, 3 x 479.78 x 397.50 um
      - 0.572 mm\ :sup:`2`
-   * - standard cells, about 34,000 at 11.2 um\ :sup:`2` mean
-     - 0.38 mm\ :sup:`2`
+   * - standard cells after synthesis, each flop at its scan twin's area
+     - 0.54 mm\ :sup:`2`
    * - total
-     - 2.66 mm\ :sup:`2`
+     - 2.82 mm\ :sup:`2`
    * - core at 46% utilization
-     - 5.78 mm\ :sup:`2`
+     - 6.26 mm\ :sup:`2`
    * - core at 3:2
-     - 2950 x 1960 um
-   * - die, 10 um margin for pins
-     - 2970 x 1980 um
+     - 3065.90 x 2042.72 um
+   * - die, with a margin of 22 sites and 4 rows for the pins
+     - 3086.14 x 2064.48 um
 
 Utilization is cells plus macros over the core, as the floorplan tool and
-sign-off count it. Tap and tie cells add about one point. The core is sized
-again from the first synthesis. Coordinates below are in the core, from its
+sign-off count it. Tap and tie cells add about one point. The floorplan
+script sizes the core from the synthesised netlist at every run, counting
+each flop at the area of the scan flop that replaces it. The figures here
+are those of run 13 (11 entries). Coordinates below are in the core, from its
 southwest corner, and the scripts snap them to the site grid.
 
 Macro placement
@@ -756,24 +758,29 @@ horizontal channel with its pin edge.
      - faces
    * - ``u_data.u_copyK_lo``
      - MX
-     - 20.0
-     - 760.7, 1503.8, 2246.9
+     - 21.9
+     - 876.9, 1620.2, 2362.7
      - data channel (north)
    * - ``u_data.u_copyK_hi``
      - R0
-     - 636.5
-     - 760.7, 1503.8, 2246.9
+     - 740.0
+     - 876.9, 1620.2, 2362.7
      - data channel (south)
    * - ``u_tag.u_copyK``
      - R180
-     - 1203.1
-     - 760.7, 1300.5, 1840.3
+     - 1407.7
+     - 1182.1, 1721.2, 2261.2
      - port 1 to tag channel, port 0 to north strip
 
-Macros stand 60 um apart sideways. Copy ``K`` of every memory is in one
-column, and one particle track cannot reach two copies. Tag macros are
-turned R180 so that port 1 (way 1, the way-select compare) faces the tag
-channel.
+Macros stand 60 um apart sideways, and each row's top edge is raised to
+0.8 um above a multiple of 6.9 um, which leaves the router whole tracks
+above it. Tag macros are turned R180 so that port 1 (way 1, the way-select
+compare) faces the tag channel. The tag row is centred over the data rows.
+Its compare then lies over the middle of the six data address pins that it
+drives, and a strip about 300 um wide opens west of it for the traffic
+between the AHB ports, the line buffer and the two channels. With the tag
+row flush with the field's west edge, that traffic met in the 40 um beside
+tag copy 0 and overflowed global routing there (runs 10 and 11).
 
 .. code-block:: text
 
@@ -801,23 +808,26 @@ Channels and keep-outs
    * - region
      - size
      - holds
-   * - west column
-     - 760 x 1600 um
-     - line buffer and miss control (south), scrub, interlock, lookup
-       control, APB and CDC (north)
+   * - line buffer region (west column)
+     - 817 x 1785 um
+     - the whole line buffer (entries, voters, read ports, write
+       registers), with other cells free to share it
+   * - strip west of the tag row
+     - 305 x 638 um
+     - lookup control, arbiter, scrub and interlock, the routes between
+       the north strip, the line buffer and the channels
    * - north strip
-     - 2320 x 359 um
-     - AHB front-ends below their pins, arbiter, S1 address drivers,
+     - 3066 x 237 um
+     - AHB front-ends below their pins, S1 address drivers,
        way 0 tag vote and compare (tag port 0 faces north)
    * - AXI region
-     - 630 x 907 um
-     - AXI front-end registers west of their pins, in the southern part
-       to keep the clock route short
+     - 325 x 875 um
+     - AXI front-end registers west of their pins
    * - tag channel
-     - 150 um tall
+     - 250 um tall
      - tag votes, compares, way select
    * - data channel
-     - 200 um tall
+     - 300 um tall
      - data votes, S3 beat register, three write registers
    * - gaps between columns
      - 60 um wide
@@ -826,8 +836,17 @@ Channels and keep-outs
      - 20 um
      - tap rows and the port 1 tie-offs on the macros' far faces
 
-Every macro has a 10 um placement halo. The channels hold a placement
-density of at most 60% to leave routing tracks. The data channel's mouth
+Synthesis keeps ``l2_line_buffer`` as one module, and the floorplan puts
+every cell of it in the line buffer region, which ends 40 um west of the
+macro field. Only the unit's ports then leave the region. Holding only the
+entry copies there let the placer draw the flattened voters and read ports
+towards their loads, so three wires a bit crossed to the channels instead
+of one, and global routing overflowed by about 300,000 (runs 08 and 09).
+Global placement aims at a density of 0.42.
+
+Every macro has a 5 um halo with no rows inside it. Soft blockages keep
+the global placer off the 60 um gaps between macros and off the west mouths
+of both channels. The data channel's mouth
 at the west column carries the 216 write register inputs, the 64-bit voted
 read beat, the forwarding port's 12 line compares and 72 returned nets,
 and about 40 address and control nets, about 410 nets against about 470
@@ -969,7 +988,10 @@ Core and utilization
 2.66 mm\ :sup:`2`. At 46% the core is 5.78 mm\ :sup:`2`, and at 3:2 it is
 2950 x 1960 um (46.0%). The macro field takes 2170 x 1580 um, which leaves
 a 760 um west column, a 359 um north strip and a 630 um wide region
-east of the tag macros for the logic.
+east of the tag macros for the logic. The wider channels of the final
+floorplan (300 and 250 um) and the synthesised area (0.54 mm\ :sup:`2`
+with scan flops) give the 3065.90 x 2042.72 um core of the Outline table,
+with a 877 um west column and a 237 um north strip.
 
 S2 timing budget
 ----------------
