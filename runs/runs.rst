@@ -7,7 +7,11 @@ ss_100C_1v60 with estimated parasitics and ideal clocks, as the placement
 report gives them, so they are estimates until the tree and extraction exist.
 Hold, routing DRC and IR drop need a clock tree and routing, which no run has
 reached yet. Cell area counts standard cells after placement, taps included.
-Runs 01 to 06 used four threads and run 07 eight.
+Runs 01 to 06 and 08 to 13 used four threads, run 07 eight and run 14
+three. Runs 08 to 12 and 14 are floorplan and RTL trials on commits of
+their own, which the main line took up in the integration of run 13, all
+but the lane of run 14. Runs 08 to 12 and 14 had 12 entries and no scan,
+run 13 has 11 entries and full scan.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +104,80 @@ Runs 01 to 06 used four threads and run 07 eight.
      - not reached
      - 0.71
      - `07_entry_flags.rst <07_entry_flags.rst>`_
+   * - 08
+     - 2ccd520
+     - detailed placement
+     - 35,497
+     - -0.92
+     - -18.9
+     - not reached
+     - 303,114
+     - not reached
+     - 0.69
+     - `08_read_ports.rst <08_read_ports.rst>`_
+   * - 09
+     - e1ac707
+     - detailed placement
+     - 36,783
+     - -0.44
+     - -2.06
+     - not reached
+     - 38,806
+     - not reached
+     - 0.66
+     - `09_line_buffer_whole.rst <09_line_buffer_whole.rst>`_
+   * - 10
+     - 8feb06c
+     - detailed placement
+     - 37,053
+     - -0.19
+     - -0.71
+     - not reached
+     - 54,083
+     - not reached
+     - 0.67
+     - `10_compare.rst <10_compare.rst>`_
+   * - 11
+     - ecc677b
+     - detailed placement
+     - 37,053
+     - -0.27
+     - -2.94
+     - not reached
+     - 35,668
+     - not reached
+     - 0.66
+     - `11_tag_row.rst <11_tag_row.rst>`_
+   * - 12
+     - b08dd56
+     - detailed placement
+     - 37,053
+     - -0.13
+     - -0.33
+     - not reached
+     - 24,834
+     - not reached
+     - 0.67
+     - `12_density.rst <12_density.rst>`_
+   * - 13
+     - 07bf9e0
+     - detailed placement, with scan
+     - 33,488
+     - -0.29
+     - -0.45
+     - not reached
+     - 26,457
+     - not reached
+     - 0.69
+     - `13_integrated.rst <13_integrated.rst>`_
+   * - 14
+     - 893ff12
+     - detailed placement
+     - 37,053
+     - -0.31
+     - -1.52
+     - not reached
+     - 23,158
+     - not reached
+     - 0.67
+     - `12_density.rst <12_density.rst>`_
