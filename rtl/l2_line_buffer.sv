@@ -154,6 +154,9 @@ module l2_line_buffer
   logic [ENTRIES-1:0] pending_beat_q;
   logic [ENTRIES-1:0] pending_last_q;
   logic [ENTRIES-1:0] granted_q;
+  logic [ENTRIES-1:0] op_fill;
+  logic [ENTRIES-1:0] op_evict;
+  logic [ENTRIES-1:0] op_store;
   logic [1:0][ENTRIES-1:0] outcome_select;
   logic [1:0]         outcome_valid;
   logic [ENTRIES-1:0] at_or_above;
@@ -620,6 +623,14 @@ module l2_line_buffer
   // from the entry after the last grant. The grant of the presented slot arrives late, so both
   // outcomes are picked in parallel and the grant only chooses between them (outcome 1 is the
   // granted one, which leaves the granted entry out and counts a granted eviction read as busy).
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      op_fill[e] = (pending_op_q[e] == OP_FILL_DATA) || (pending_op_q[e] == OP_FILL_TAG);
+      op_evict[e] = (pending_op_q[e] == OP_EVICT_READ);
+      op_store[e] = (pending_op_q[e] == OP_DRAIN_DATA) || (pending_op_q[e] == OP_DRAIN_TAG);
+    end
+  end
+
   for (genvar g = 0; g < 2; g++) begin : g_outcome
     logic [ENTRIES-1:0] candidate;
     logic [ENTRIES-1:0] class_fill;
@@ -638,9 +649,9 @@ module l2_line_buffer
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
         candidate[e] = pending_q[e] && !granted_q[e] && !(g == 1 && slot_select[e]);
-        class_fill[e] = candidate[e] && (pending_op_q[e] == OP_FILL_DATA || pending_op_q[e] == OP_FILL_TAG);
-        class_evict[e] = candidate[e] && (pending_op_q[e] == OP_EVICT_READ) && evict_free;
-        class_store[e] = candidate[e] && (pending_op_q[e] == OP_DRAIN_DATA || pending_op_q[e] == OP_DRAIN_TAG);
+        class_fill[e] = candidate[e] && op_fill[e];
+        class_evict[e] = candidate[e] && op_evict[e] && evict_free;
+        class_store[e] = candidate[e] && op_store[e];
       end
     end
 
