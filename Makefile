@@ -29,7 +29,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 KIT_TCL := flow/kit.tcl
 
-.PHONY: all views synth floorplan pdn global_place place image ci-flow check-floorplan check-floorplan-bad check-copies check-copies-bad ci model clean
+.PHONY: all views synth floorplan pdn global_place place cts global_route detail_route finish gds handoff check-clocks check-clocks-bad signoff image ci-flow check-floorplan check-floorplan-bad check-copies check-copies-bad ci model clean
 .DELETE_ON_ERROR:
 
 all: place image
@@ -100,6 +100,128 @@ $(OUT_DIR)/4_place.odb: $(OUT_DIR)/stamps/place $(OUT_DIR)/4_1_global_place.odb
 	@grep -A12 "^tns\|^worst slack\|Design area" $(OUT_DIR)/place.log | grep -v "^--" || true
 
 place: $(OUT_DIR)/4_place.odb
+
+# Stages after placement
+# Their stamps also hold the thread count, because the tree builder, the
+# repair and the routers give the same result only at the same count.
+
+# clock tree
+$(OUT_DIR)/stamps/cts: $(OUT_DIR)/4_place.odb FORCE
+	$(call stamp,flow/cts.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/4_place.odb,$(NUM_THREADS))
+
+$(OUT_DIR)/5_1_cts.odb: $(OUT_DIR)/stamps/cts $(OUT_DIR)/4_place.odb
+	$(OPENROAD) -log $(OUT_DIR)/cts.log flow/cts.tcl > /dev/null
+	@grep "^cts:" $(OUT_DIR)/cts.log
+	@cat $(OUT_DIR)/reports/cts_summary.rpt
+
+cts: $(OUT_DIR)/5_1_cts.odb
+
+# global routing
+$(OUT_DIR)/stamps/global_route: $(OUT_DIR)/5_1_cts.odb FORCE
+	$(call stamp,flow/global_route.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_1_cts.odb,$(NUM_THREADS))
+
+$(OUT_DIR)/5_2_grt.odb: $(OUT_DIR)/stamps/global_route $(OUT_DIR)/5_1_cts.odb
+	$(OPENROAD) -log $(OUT_DIR)/global_route.log flow/global_route.tcl > /dev/null
+	@sed -n '/Final congestion report/,/^Total/p' $(OUT_DIR)/global_route.log | tail -9
+	@cat $(OUT_DIR)/reports/grt_summary.rpt
+
+global_route: $(OUT_DIR)/5_2_grt.odb
+
+# detailed routing
+# It starts only from a global route without overflow. The figure is the
+# last total of the global routing log, and a log without one stops the stage.
+$(OUT_DIR)/stamps/detail_route: $(OUT_DIR)/5_2_grt.odb FORCE
+	$(call stamp,flow/detail_route.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_2_grt.odb,$(NUM_THREADS))
+
+$(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route $(OUT_DIR)/5_2_grt.odb
+	@overflow=$$(sed -n '/Final congestion report/,/^Total/p' $(OUT_DIR)/global_route.log | awk '/^Total/ {value = $$NF} END {print value}'); \
+	  if [ -z "$$overflow" ]; then echo "no overflow figure in global_route.log"; exit 1; fi; \
+	  if [ "$$overflow" != 0 ]; then echo "global routing overflows by $$overflow; detailed routing not started"; exit 1; fi
+	$(OPENROAD) -log $(OUT_DIR)/detail_route.log flow/detail_route.tcl > /dev/null
+	@grep "^detail_route:\|Total number of violations" $(OUT_DIR)/detail_route.log | tail -3
+
+detail_route: $(OUT_DIR)/5_3_drt.odb
+
+# fill, final database, netlist, parasitics and constraints
+HANDOFF_DIR := $(OUT_DIR)/handoff
+
+$(OUT_DIR)/stamps/finish: $(OUT_DIR)/5_3_drt.odb FORCE
+	$(call stamp,flow/finish.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS))
+
+$(OUT_DIR)/final.odb: $(OUT_DIR)/stamps/finish $(OUT_DIR)/5_3_drt.odb
+	$(OPENROAD) -log $(OUT_DIR)/finish.log flow/finish.tcl > /dev/null
+	@cat $(OUT_DIR)/reports/final_summary.rpt
+
+$(OUT_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN).sdc: $(OUT_DIR)/final.odb
+	@test -s $@
+
+finish: $(OUT_DIR)/final.odb
+
+# GDS
+export PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach macro,$(SRAM_NAMES),$(VIEW_DIR)/$(macro).lef)
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach macro,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+
+$(OUT_DIR)/final.gds: $(OUT_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ $(DESIGN) $(PLATFORM_DIR)/sky130hd.lyt $(GDS_LEFS) -- $(GDS_CELLS) > $(OUT_DIR)/gds.log
+	@tail -1 $(OUT_DIR)/gds.log
+
+gds: $(OUT_DIR)/final.gds
+
+# hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(OUT_DIR)/final.gds
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(OUT_DIR)/final.odb flow/abstract.tcl
+	$(OPENROAD) -log $(OUT_DIR)/abstract.log flow/abstract.tcl > /dev/null
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(OUT_DIR)/final.odb $(HANDOFF_DIR)/$(DESIGN).spef flow/timing_model.tcl
+	HANDOFF_CORNER=$* $(OPENROAD) -log $(OUT_DIR)/timing_model_$*.log flow/timing_model.tcl > /dev/null
+
+handoff: $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef .sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+# clock insertion delay and skew at every corner
+# Limits in ns: insertion delay, skew, skew among the 12 used macro clock pins.
+CLOCK_LIMITS := 3.5 0.7 0.15
+CLOCK_DB ?= $(OUT_DIR)/final.odb
+CLOCK_SPEF ?= $(HANDOFF_DIR)/$(DESIGN).spef
+CLOCK_LOG ?= $(OUT_DIR)/clock_tree
+
+check-clocks:
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+	    $(OPENROAD) -log $(CLOCK_LOG)_$$corner.log scripts/clock_tree.tcl > /dev/null || failed=1; \
+	  grep -E "^(corner|$$corner|FAIL|CLOCK TREE|Error)" $(CLOCK_LOG)_$$corner.log; \
+	  grep -q "^CLOCK TREE PASS" $(CLOCK_LOG)_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# The check must fail on limits that the tree misses.
+check-clocks-bad:
+	if $(MAKE) --no-print-directory check-clocks CLOCK_LIMITS="1.0 0.1 0.01" CLOCK_LOG=$(OUT_DIR)/clock_tree_bad; then \
+	  echo "check-clocks passed limits of 1.0, 0.1 and 0.01 ns"; exit 1; fi
+	grep -h "^FAIL" $(OUT_DIR)/clock_tree_bad_*.log
+
+# sign-off
+# Every result is rebuilt first. The sign-off command and each of the
+# project's own checks run even when an earlier one fails, and the target
+# fails at the end if any did. The scan shift and four-state simulations join
+# SIGNOFF_CHECKS as targets of their own.
+SIGNOFF_CHECKS := check-clocks
+
+signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.odb $(OUT_DIR)/final.gds handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/full || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 $(OUT_DIR)/reports/place.png: $(OUT_DIR)/4_place.odb flow/image.tcl
 	IMAGE_DB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl > $(OUT_DIR)/image.log 2>&1

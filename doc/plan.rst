@@ -756,51 +756,146 @@ logic.
 Clock tree
 ==========
 
-The tree starts at ``clk`` in the southwest corner. The specification
-allows 3.5 ns of insertion delay and 0.7 ns of skew at every corner, macro
-clock pins included. At ss a clkbuf_16 trunk costs about 0.53 ns per mm,
-and a gated leaf adds about 0.9 ns. Route lengths are Manhattan, because
-the trunk cannot cross a macro.
+The tree starts at ``clk`` in the southwest corner and is built by the
+flow's own script in three layers: a trunk of repeater chains along the
+channels, taps that each serve one tile of registers or one group of macro
+pins, and leaf trees that the tree builder makes below each tap. The
+specification allows 3.5 ns of insertion delay and 0.7 ns of skew at every
+corner, macro clock pins included. The project's clock check measures both
+at ss, tt and ff on the final layout.
+
+Taps
+----
+
+Registers are sorted by where they were placed into the west column, the
+north strip, the AXI region, the data channel and the tag channel, and
+each region is cut into tiles of 400 x 400 um. A tile of fewer than 50
+registers joins its nearest neighbour, which leaves about 20 register
+taps. Each register tap (a buf_16) stands at the centre of its registers,
+and the tree builder makes a tree of clkbuf_8 and clkbuf_16 below it in
+clusters of up to 30 registers within 120 um. The builder skips any net
+that one of its own cells already drives, which is why the taps are buf_16.
+
+The 36 line buffer entry gates share one tap, which drives their clock pins
+directly, and each gate's output gets a tree of its own. The gates are
+swapped from sdlclkp_1 to sdlclkp_4 (same pins), because the small cell
+took 0.85 ns at ss to drive the first buffer of its tree.
+
+Macro clock pins
+----------------
+
+Each of the 18 macro clock pins has a clkbuf_8 beside it. The drivers are
+grouped by the gap or edge that they stand in (the west edge of the field,
+the two 60 um gaps, the east edge, and the tag row's lower and upper
+faces), and each of the six groups has a clkbuf_16 column driver that takes
+its own trunk chain, like a register tap. Every macro pin is thus two equal
+stages below its chain, and the twelve active pins (six data ``clk0``,
+three tag ``clk0`` and three tag ``clk1``) are balanced among themselves by
+the same step that balances the taps. The data macros' idle ``clk1`` pins
+also take ``clk``, because a clock pin tied low leaves that port's input
+registers unclocked in timing analysis. The S2 path runs from the tag
+macros' falling-edge data to the data macros' address setup, so any skew
+between the two groups comes straight out of its margin.
+
+Trunk
+-----
+
+Every tap has a chain of its own from a clkbuf_16 root beside the pin. The
+chains run up the west column to the line buffer and the north strip, along
+the data channel and up the nearest gap to the macro field, and through the
+gap between data columns 1 and 2 and along the tag channel to the AXI
+region, since no trunk can cross a macro. A clkbuf_16 repeater stands every
+1200 um of route, and the last one on each chain is the tap itself. Chains
+share no buffer, because a buffer that drives two long wires is slower
+than two buffers.
+
+At ss a clkbuf_16 stage costs about 0.5 ns over 1000 um of met3, and its
+own delay is most of that. Over 2000 um its output slew reached 0.6 ns and
+slowed the next stage by as much as the longer step saved.
+
+Balance
+-------
+
+After the leaf trees are built, the script measures the mean late arrival
+at each tap's registers (for the gates' tap, at the gated registers; for a
+column driver, at its macro pins) at ss. The latest tap sets the target,
+and clkbuf_8 delay stages of about 0.28 ns are added in front of every
+earlier tap, in three rounds that each measure again. The taps then lie
+within about 0.1 ns of each other.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 18 34
+   :widths: 40 20 20 20
 
-   * - sinks
+   * - taps (ss, estimated parasitics)
      - route
-     - insertion (est.)
-     - note
-   * - line buffer, miss control
-     - 0.5 - 1.3 mm
-     - 2.8 ns
-     - about three quarters of the flops, behind entry clock gates
-   * - lookup, scrub, APB and CDC
-     - 1.0 - 2.3 mm
-     - 2.8 ns
-     - west column
-   * - AHB front-ends
-     - 1.8 - 3.9 mm
-     - 3.0 ns
-     - north strip, trunk along the strip
-   * - AXI front-end
-     - 3.4 - 4.5 mm
-     - 3.2 ns
-     - the farthest group; its flops are ungated
-   * - 12 macro clock pins
+     - mean before balance
+     - mean after
+   * - AXI region
+     - 4.3 mm
+     - 4.76 ns
+     - 4.74 ns
+   * - line buffer gates (gated registers)
+     - 1.8 mm
+     - 4.51 ns
+     - 4.72 ns
+   * - north strip, eight taps
+     - 2.1 - 3.7 mm
+     - 2.98 - 3.97 ns
+     - 4.68 - 4.79 ns
+   * - data and tag channels, six taps
+     - 1.7 - 3.6 mm
+     - 2.93 - 4.54 ns
+     - 4.65 - 4.83 ns
+   * - west column, two taps
+     - 0.3 - 0.6 mm
+     - 1.88 - 2.30 ns
+     - 4.69 - 4.70 ns
+   * - macro column drivers, six groups
      - 1.2 - 3.9 mm
-     - 2.6 - 2.8 ns
-     - one subtree, balanced within 0.15 ns
+     - 2.31 - 3.74 ns
+     - 4.69 - 4.81 ns
 
-All twelve active macro clock pins (six data ``clk0``, three tag ``clk0``
-and three tag ``clk1``) hang on one subtree balanced among themselves. The
-data macros' idle ``clk1`` pins also take ``clk``, because a clock pin tied
-low leaves that port's input registers unclocked in timing analysis. The S2
-path runs from the tag macros' falling-edge data to the data macros'
-address setup. Any skew between the two groups comes straight out of
-its margin. The subtree is also balanced to arrive no later than the
-channel registers that drive the macros' inputs, to keep fast-corner hold
-at the macro pins. The ``pclk`` tree is local to the APB block in the
-west column.
+The insertion delay is therefore set by the AXI region and the line buffer,
+and at ss it lies about 1.3 ns over the specification's 3.5 ns. The trunk
+costs what was planned (0.53 ns per mm), but the leaf trees below a tap take
+three levels of about 0.45 ns each, where the plan assumed 0.9 ns, and a
+gated register sits behind the tap, the gate (0.63 ns) and four levels of
+its own tree. Meeting the limit needs shallower leaves (fewer registers a
+tap and clusters placed closer to their registers), which is open.
+
+The gates arrive about 2.4 ns before the registers that they clock, so the
+enable paths into them lose that much of the cycle. That is the price of a
+gate ahead of a deep tree, and it is the worst setup path after the tree.
+
+The ``pclk`` tree is local to the APB block in the west column and is built
+by the tree builder from the pin.
+
+Repair after the tree
+---------------------
+
+Once the tree is built, the flow sets ``::clock_tree_built`` and reads the
+constraints again, so that port budgets count from the mean clock arrival.
+It repairs slew, setup and hold at both corners (ss_100C_1v60 and
+ff_n40C_1v95), hold with a margin of 0.08 ns over the 40 ps uncertainty.
+
+
+Routing
+=======
+
+Signals and clocks route on met1 to met4 (clocks on met3 and met4), and
+met5 carries only the grid. Global routing uses the same layer adjustments
+as the congestion estimate at placement (0.45 on met1 and met2, 0.35 on
+met3 and 0.1 on met4), so that the two overflow figures compare, and it
+runs at most 30 congestion iterations. Detailed routing starts only from a
+global route without overflow.
+
+The SRAM views carry a gate area of 0.06 um\ :sup:`2` on every input pin,
+so antenna repair sees the nets into the macros as well. Diodes are
+inserted after global routing with a ratio margin of 30%, and after
+detailed routing up to three more rounds follow, each with another routing
+pass. The finished layout gets plain fill cells only, because decap cells
+placed after routing can break spacing to the wires already there.
 
 
 Power grid

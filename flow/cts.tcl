@@ -1,0 +1,439 @@
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(OUT_DIR)/4_place.odb
+read_flow_sdc
+apply_kit_settings
+set report_dir $::env(OUT_DIR)/reports
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# macro field
+# The channels are found from the placed macros: the data channel lies
+# between the lower (MX) and upper (R0) data rows, the tag channel between the
+# upper data row and the tag row.
+set macros {}
+set field_x0 1e9
+set field_top 0
+set lower_top 0
+set upper_bottom 1e9
+set upper_top 0
+set tag_bottom 1e9
+set tag_east 0
+set data_columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set box [$inst getBBox]
+  set field_x0 [expr {min($field_x0, [microns [$box xMin]])}]
+  set field_top [expr {max($field_top, [microns [$box yMax]])}]
+  if {[string match *32x256* [[$inst getMaster] getName]]} {
+    set tag_bottom [expr {min($tag_bottom, [microns [$box yMin]])}]
+    set tag_east [expr {max($tag_east, [microns [$box xMax]])}]
+  } elseif {[$inst getOrient] eq "MX"} {
+    set lower_top [expr {max($lower_top, [microns [$box yMax]])}]
+    lappend data_columns [list [microns [$box xMin]] [microns [$box xMax]]]
+  } else {
+    set upper_bottom [expr {min($upper_bottom, [microns [$box yMin]])}]
+    set upper_top [expr {max($upper_top, [microns [$box yMax]])}]
+  }
+}
+set data_channel_y [expr {($lower_top + $upper_bottom) / 2}]
+set tag_channel_y [expr {($upper_top + $tag_bottom) / 2}]
+set data_columns [lsort -real -index 0 $data_columns]
+set east_gap_x [expr {([lindex $data_columns 1 1] + [lindex $data_columns 2 0]) / 2}]
+puts [format "cts: data channel at y %.1f, tag channel at y %.1f, east gap at x %.1f" \
+  $data_channel_y $tag_channel_y $east_gap_x]
+
+# A point inside a macro or its halo is moved to the nearest free edge, so
+# that the legaliser has rows close by.
+proc free_point {x y} {
+  set margin 12.0
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    set x0 [expr {[microns [$box xMin]] - $margin}]
+    set y0 [expr {[microns [$box yMin]] - $margin}]
+    set x1 [expr {[microns [$box xMax]] + $margin}]
+    set y1 [expr {[microns [$box yMax]] + $margin}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+# sinks
+# Macro clock pins get a subtree of their own and the line buffer entries'
+# clock gates one tap. Other registers go by region and by tiles of 400 um,
+# so that each tap's tree stays local and shallow.
+set tile_width 400.0
+set register_taps {}
+set macro_pins {}
+set gate_pins {}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set x [microns $x]
+  set y [microns $y]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins [list $pin $x $y [[$iterm getMTerm] getName] [[$inst getMaster] getName]]
+    continue
+  }
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend gate_pins [list $pin $x $y]
+    continue
+  }
+  if {$y >= $field_top} {
+    set region north
+  } elseif {$x < $field_x0} {
+    set region west
+  } elseif {$x >= $tag_east && $y >= $upper_top} {
+    set region east
+  } elseif {$y < $upper_top} {
+    set region data
+  } else {
+    set region tag
+  }
+  set tile ${region}_[expr {int($x / $tile_width)}]_[expr {int($y / $tile_width)}]
+  if {$tile ni $register_taps} {
+    lappend register_taps $tile
+    set sinks($tile) {}
+  }
+  lappend sinks($tile) [list $pin $x $y]
+}
+
+proc centre_of {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
+  }
+  return [free_point [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# A tile of fewer than 50 registers joins the nearest larger one.
+set register_taps [lsort $register_taps]
+foreach tile $register_taps {
+  if {[llength $sinks($tile)] >= 50} {
+    continue
+  }
+  lassign [centre_of $sinks($tile)] x y
+  set nearest ""
+  set best 1e9
+  foreach other $register_taps {
+    if {$other eq $tile || [llength $sinks($other)] < 50} {
+      continue
+    }
+    lassign [centre_of $sinks($other)] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $other
+    }
+  }
+  lappend sinks($nearest) {*}$sinks($tile)
+  set register_taps [lsearch -all -inline -not -exact $register_taps $tile]
+}
+
+proc pins_of {points} {
+  set pins {}
+  foreach point $points {
+    lappend pins [lindex $point 0]
+  }
+  return $pins
+}
+
+foreach name $register_taps {
+  set centre($name) [centre_of $sinks($name)]
+  puts [format "cts: tap %-8s %5d registers at %.0f %.0f" $name [llength $sinks($name)] {*}$centre($name)]
+}
+set sinks(gates) $gate_pins
+set centre(gates) [centre_of $gate_pins]
+puts [format "cts: tap gates    %5d clock gates at %.0f %.0f" [llength $gate_pins] {*}$centre(gates)]
+if {[llength $macro_pins] != 18} {
+  error "cts: [llength $macro_pins] macro clock pins on clk, not 18"
+}
+
+# insert_buffer puts each new buffer between the loads named and their net.
+# It may append a number to the names given, so the new buffer is found from
+# its load.
+proc insert_stage {cell loads location name} {
+  insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+    -buffer_name $name -net_name $name
+  set new_net [get_nets -of_objects [lindex $loads 0]]
+  set driver [get_pins -of_objects $new_net -filter "direction == output"]
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
+# macro subtree
+# Every macro clock pin has its own driver beside the pin. The drivers are
+# grouped by the gap or edge that they stand in, and each group has a column
+# driver that takes a trunk chain of its own, like a register tap. Every pin
+# is thus two equal stages below its chain.
+set data_columns [lsort -real -index 0 $data_columns]
+set column_edges [list [lindex $data_columns 0 0]]
+for {set i 1} {$i < [llength $data_columns]} {incr i} {
+  lappend column_edges [expr {([lindex $data_columns [expr {$i - 1}] 1] + [lindex $data_columns $i 0]) / 2}]
+}
+lappend column_edges [lindex $data_columns end 1]
+set macro_groups {}
+foreach entry $macro_pins {
+  lassign $entry pin x y port master
+  if {[string match *32x256* $master]} {
+    set group [expr {$port eq "clk0" ? "tag_top" : "tag_bottom"}]
+  } else {
+    set nearest 1e9
+    foreach edge $column_edges index [lsearch -all $column_edges *] {
+      if {abs($x - $edge) < $nearest} {
+        set nearest [expr {abs($x - $edge)}]
+        set group edge_$index
+      }
+    }
+  }
+  set driver [insert_stage sky130_fd_sc_hd__clkbuf_8 $pin [free_point $x $y] clk_macro_pin]
+  dict lappend macro_groups $group [list [get_pins $driver/A] {*}[free_point $x $y]]
+}
+set macro_columns {}
+dict for {group drivers} $macro_groups {
+  set centre($group) [centre_of $drivers]
+  set tap($group) [insert_stage sky130_fd_sc_hd__clkbuf_16 [pins_of $drivers] $centre($group) clk_macro_$group]
+  lappend macro_columns $group
+  set leaves($group) {}
+  foreach driver [pins_of $drivers] {
+    lappend leaves($group) {*}[get_pins -of_objects [get_nets -of_objects \
+      [get_pins [get_full_name [get_cells -of_objects $driver]]/X]] -filter "direction == input"]
+  }
+  puts [format "cts: macro group %-10s %d pins, driver at %.0f %.0f" $group [llength $drivers] {*}$centre($group)]
+}
+
+# The kit's sdlclkp_1 takes 0.85 ns at ss to drive the first buffer of its
+# tree. The entry gates are swapped for the same cell at size 4, which has
+# the same pins.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach entry $gate_pins {
+  [sta::sta_to_db_inst [get_cells -of_objects [lindex $entry 0]]] swapMaster $gate_master
+}
+
+# register and gate taps
+# The tree builder skips a net that one of its own buffer cells drives, so
+# the register taps are buf_16, which it does not use. The gates' tap drives
+# the 36 gates directly.
+set leaf_nets {}
+foreach name $register_taps {
+  set tap($name) [insert_stage sky130_fd_sc_hd__buf_16 [pins_of $sinks($name)] $centre($name) clk_tap_$name]
+  lappend leaf_nets [[[sta::sta_to_db_pin [get_pins $tap($name)/X]] getNet] getName]
+  set leaves($name) [pins_of $sinks($name)]
+}
+set tap(gates) [insert_stage sky130_fd_sc_hd__clkbuf_16 [pins_of $gate_pins] $centre(gates) clk_tap_gates]
+set leaves(gates) {}
+foreach entry $gate_pins {
+  set gate [get_cells -of_objects [lindex $entry 0]]
+  set gated [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+  lappend leaves(gates) {*}[get_pins -of_objects $gated -filter "direction == input"]
+  lappend leaf_nets [[[sta::sta_to_db_pin [get_pins [get_full_name $gate]/GCLK]] getNet] getName]
+}
+lappend leaf_nets pclk
+set taps [concat $macro_columns gates $register_taps]
+
+# trunk
+# Every tap has a chain of its own from the root by the channels, since no
+# trunk can cross a macro. The west column and the north strip are reached up
+# the column, the macro field along the data channel and up the nearest gap,
+# and the AXI region through the gap between data columns 1 and 2 and the
+# tag channel. Chains share no buffer, because a shared buffer would drive
+# several long wires and be slower than two.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set root_x [expr {[microns [[$block getCoreArea] xMin]] + 8.0}]
+set root_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set column_x [expr {$field_x0 - 60.0}]
+set gap_xs [concat $column_x [lrange $column_edges 1 end-1]]
+
+proc via_points {name} {
+  global centre root_x root_y column_x data_channel_y tag_channel_y gap_xs
+  lassign $centre($name) x y
+  if {$name eq "gates" || [string match west_* $name] || [string match north_* $name]} {
+    return [list [list $root_x $y] [list $x $y]]
+  }
+  if {[string match east_* $name]} {
+    set gap_x [lindex $gap_xs end]
+    return [list [list $column_x $root_y] [list $column_x $data_channel_y] [list $gap_x $data_channel_y] \
+      [list $gap_x $tag_channel_y] [list $x $tag_channel_y] [list $x $y]]
+  }
+  set gap_x $column_x
+  foreach candidate $gap_xs {
+    if {abs($candidate - $x) < abs($gap_x - $x)} {
+      set gap_x $candidate
+    }
+  }
+  return [list [list $column_x $root_y] [list $column_x $data_channel_y] [list $gap_x $data_channel_y] \
+    [list $gap_x $y] [list $x $y]]
+}
+
+# A chain's buffers stand every repeater_spacing of route length from the
+# root, and the last one is the tap, so that the tree builder's own first
+# buffer takes the place of a repeater at the sinks' centre. A clkbuf_16
+# costs about 0.5 ns at ss over 1000 um of met3. Over 2000 um its output slew
+# reaches 0.6 ns and slows the next stage by as much as the longer step saves.
+set repeater_spacing 1200.0
+proc chain_points {name} {
+  set points [concat [list [list $::root_x $::root_y]] [via_points $name]]
+  set placed [list [lindex $points 0]]
+  set travelled 0.0
+  set next $::repeater_spacing
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set size [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next < $travelled + $size} {
+      set fraction [expr {($next - $travelled) / $size}]
+      lappend placed [free_point [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+      set next [expr {$next + $::repeater_spacing}]
+    }
+    set travelled [expr {$travelled + $size}]
+  }
+  return [list $travelled $placed]
+}
+
+proc place_buffer {master name location} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  lassign $location x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x * $::dbu) - $width / 2}] [expr {round($y * $::dbu) - $height / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+set root [place_buffer sky130_fd_sc_hd__clkbuf_16 clk_root [list $root_x $root_y]]
+[$root findITerm A] connect [$block findNet clk]
+set repeaters 0
+foreach name $taps {
+  lassign [chain_points $name] length points
+  set parent [[$root findITerm X] getNet]
+  foreach point [lrange $points 0 end-1] {
+    set inst [place_buffer sky130_fd_sc_hd__clkbuf_16 clk_trunk_${name}_[incr repeaters] $point]
+    [$inst findITerm A] connect $parent
+    set parent [[$inst findITerm X] getNet]
+  }
+  set tap_inst [sta::sta_to_db_inst [get_cells $tap($name)]]
+  lassign [lindex $points end] x y
+  $tap_inst setLocation [expr {round($x * $dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $dbu) - [[$tap_inst getMaster] getHeight] / 2}]
+  set centre($name) [lindex $points end]
+  set input [$tap_inst findITerm A]
+  $input disconnect
+  $input connect $parent
+  puts [format "cts: trunk %-10s %5.0f um, %d repeaters" $name $length [expr {[llength $points] - 1}]]
+}
+
+# leaf trees
+# Only the register taps' nets, the gated nets and pclk are listed, so the
+# tree builder leaves the trunk and the macro subtree alone. The names go in
+# as one plain string, because the builder splits it on spaces and a Tcl list
+# would escape the gates' net names. Clusters of 30 within 120 um keep the
+# trees shallow, since every level costs about 0.4 ns at ss.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 120 \
+  -repair_clock_nets -apply_ndr none
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# balance
+# Every tap's sinks arrive with their own mean latency at the slow corner.
+# The latest tap sets the target, and clkbuf_8 stages of about 0.28 ns go in
+# front of each earlier tap, in three rounds that each measure again.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc tap_means {names} {
+  set means {}
+  foreach name $names {
+    dict set means $name [mean_arrival $::leaves($name)]
+  }
+  return $means
+}
+
+proc balance {names} {
+  set means [tap_means $names]
+  set before $means
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  foreach round {1 2 3} {
+    foreach name $names {
+      set gap [expr {$target - [dict get $means $name]}]
+      if {$gap < 0.12} {
+        continue
+      }
+      for {set stage 0} {$stage < max(1, round($gap / 0.28))} {incr stage} {
+        insert_stage sky130_fd_sc_hd__clkbuf_8 [get_pins $::tap($name)/A] $::centre($name) clk_delay_$name
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+    set means [tap_means $names]
+  }
+  dict for {name mean} $means {
+    puts [format "cts: %-10s %.3f ns before, %.3f ns after, target %.3f ns" $name [dict get $before $name] $mean $target]
+  }
+  puts "cts: $added delay stages"
+}
+balance $taps
+detailed_placement
+
+# repair after the tree
+# Port budgets now count from the mean clock arrival, so the constraints are
+# read again with the tree in place.
+set ::clock_tree_built 1
+read_flow_sdc
+set_max_transition 1.0 [current_design]
+estimate_parasitics -placement
+puts "cts: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+repair_design
+# Setup repair stops after 100 passes over a tenth of the failing
+# endpoints, because the clock gates' enables miss by more than repair can
+# recover on this RTL (see the clock tree section of the plan).
+repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_passes 100
+repair_timing -hold -hold_margin 0.08
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $::env(OUT_DIR)/5_1_cts.odb
+
+# reports
+estimate_parasitics -placement
+tee -file $report_dir/cts_summary.rpt {report_design_area}
+foreach corner {slow fast} {
+  tee -file $report_dir/cts_summary.rpt -append "puts \"corner $corner\""
+  tee -file $report_dir/cts_summary.rpt -append "report_worst_slack -max -corner $corner -digits 3"
+  tee -file $report_dir/cts_summary.rpt -append "report_worst_slack -min -corner $corner -digits 3"
+  tee -file $report_dir/cts_summary.rpt -append "report_tns -digits 3"
+}
+tee -file $report_dir/cts_summary.rpt -append {report_clock_latency -clocks {clk pclk}}
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_dir/cts_hold.rpt
