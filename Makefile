@@ -110,6 +110,7 @@ $(OUT_DIR)/stamps/cts: $(OUT_DIR)/4_place.odb FORCE
 	$(call stamp,flow/cts.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/4_place.odb,$(NUM_THREADS))
 
 $(OUT_DIR)/5_1_cts.odb: $(OUT_DIR)/stamps/cts $(OUT_DIR)/4_place.odb
+	@mkdir -p $(OUT_DIR)/reports
 	$(OPENROAD) -log $(OUT_DIR)/cts.log flow/cts.tcl > /dev/null
 	@grep "^cts:" $(OUT_DIR)/cts.log
 	@cat $(OUT_DIR)/reports/cts_summary.rpt
@@ -121,6 +122,7 @@ $(OUT_DIR)/stamps/global_route: $(OUT_DIR)/5_1_cts.odb FORCE
 	$(call stamp,flow/global_route.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_1_cts.odb,$(NUM_THREADS))
 
 $(OUT_DIR)/5_2_grt.odb: $(OUT_DIR)/stamps/global_route $(OUT_DIR)/5_1_cts.odb
+	@mkdir -p $(OUT_DIR)/reports
 	$(OPENROAD) -log $(OUT_DIR)/global_route.log flow/global_route.tcl > /dev/null
 	@sed -n '/Final congestion report/,/^Total/p' $(OUT_DIR)/global_route.log | tail -9
 	@cat $(OUT_DIR)/reports/grt_summary.rpt
@@ -217,7 +219,7 @@ SIGNOFF_CHECKS := check-clocks
 
 signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.odb $(OUT_DIR)/final.gds handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/full || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \

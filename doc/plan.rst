@@ -770,7 +770,7 @@ Taps
 Registers are sorted by where they were placed into the west column, the
 north strip, the AXI region, the data channel and the tag channel, and
 each region is cut into tiles of 400 x 400 um. A tile of fewer than 50
-registers joins its nearest neighbour, which leaves about 20 register
+registers joins its nearest neighbour, which leaves about 25 register
 taps. Each register tap (a buf_16) stands at the centre of its registers,
 and the tree builder makes a tree of clkbuf_8 and clkbuf_16 below it in
 clusters of up to 30 registers within 120 um. The builder skips any net
@@ -819,54 +819,58 @@ Balance
 After the leaf trees are built, the script measures the mean late arrival
 at each tap's registers (for the gates' tap, at the gated registers; for a
 column driver, at its macro pins) at ss. The latest tap sets the target,
-and clkbuf_8 delay stages of about 0.28 ns are added in front of every
-earlier tap, in three rounds that each measure again. The taps then lie
-within about 0.1 ns of each other.
+and clkbuf_8 delay stages of about 0.2 ns are added in front of every
+earlier tap, in four rounds that each measure again, until every tap lies
+within 0.08 ns below the target.
+
+The figures below are from the placed database of run 09, at ss with
+parasitics estimated from placement.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - taps (ss, estimated parasitics)
+   * - taps
      - route
      - mean before balance
      - mean after
-   * - AXI region
-     - 4.3 mm
-     - 4.76 ns
-     - 4.74 ns
    * - line buffer gates (gated registers)
-     - 1.8 mm
-     - 4.51 ns
-     - 4.72 ns
-   * - north strip, eight taps
-     - 2.1 - 3.7 mm
-     - 2.98 - 3.97 ns
-     - 4.68 - 4.79 ns
-   * - data and tag channels, six taps
-     - 1.7 - 3.6 mm
-     - 2.93 - 4.54 ns
-     - 4.65 - 4.83 ns
-   * - west column, two taps
-     - 0.3 - 0.6 mm
-     - 1.88 - 2.30 ns
-     - 4.69 - 4.70 ns
-   * - macro column drivers, six groups
-     - 1.2 - 3.9 mm
-     - 2.31 - 3.74 ns
-     - 4.69 - 4.81 ns
+     - 1.7 mm
+     - 4.74 ns
+     - 4.78 ns
+   * - north strip, 8 taps
+     - 2.2 - 3.7 mm
+     - 3.40 - 4.20 ns
+     - 4.68 - 4.83 ns
+   * - tag channel and AXI side, 4 taps
+     - 2.2 - 3.8 mm
+     - 3.21 - 4.77 ns
+     - 4.68 - 4.81 ns
+   * - data channel, 1 tap
+     - 1.7 mm
+     - 3.49 ns
+     - 4.69 ns
+   * - west column, 13 taps
+     - 0.9 - 2.5 mm
+     - 2.13 - 3.56 ns
+     - 4.65 - 4.82 ns
+   * - macro column drivers, 6 groups
+     - 1.4 - 3.6 mm
+     - 2.60 - 4.19 ns
+     - 4.62 - 4.83 ns
 
-The insertion delay is therefore set by the AXI region and the line buffer,
-and at ss it lies about 1.3 ns over the specification's 3.5 ns. The trunk
-costs what was planned (0.53 ns per mm), but the leaf trees below a tap take
-three levels of about 0.45 ns each, where the plan assumed 0.9 ns, and a
-gated register sits behind the tap, the gate (0.63 ns) and four levels of
-its own tree. Meeting the limit needs shallower leaves (fewer registers a
-tap and clusters placed closer to their registers), which is open.
+The insertion delay is therefore set by the line buffer and the farthest
+tag channel tile, and at ss it lies about 1.3 ns over the specification's
+3.5 ns. The trunk costs what was planned (about 0.5 ns per mm), but the
+leaf trees below a tap take three levels of about 0.45 ns each, where the
+plan assumed 0.9 ns for the whole leaf, and a gated register sits behind
+the tap, the gate (0.63 ns) and four levels of its own tree. Meeting the
+limit needs shallower leaves (fewer registers a tap, and line buffer
+entries whose registers are placed closer to their gate), which is open.
 
 The gates arrive about 2.4 ns before the registers that they clock, so the
 enable paths into them lose that much of the cycle. That is the price of a
-gate ahead of a deep tree, and it is the worst setup path after the tree.
+gate ahead of a deep tree.
 
 The ``pclk`` tree is local to the APB block in the west column and is built
 by the tree builder from the pin.

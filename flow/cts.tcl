@@ -355,8 +355,9 @@ estimate_parasitics -placement
 
 # balance
 # Every tap's sinks arrive with their own mean latency at the slow corner.
-# The latest tap sets the target, and clkbuf_8 stages of about 0.28 ns go in
-# front of each earlier tap, in three rounds that each measure again.
+# The latest tap sets the target, and clkbuf_8 stages of about 0.2 ns go in
+# front of each earlier tap, in four rounds that each measure again, until
+# every tap lies within 0.08 ns below the target.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -378,13 +379,13 @@ proc balance {names} {
   set before $means
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
-  foreach round {1 2 3} {
+  foreach round {1 2 3 4} {
     foreach name $names {
       set gap [expr {$target - [dict get $means $name]}]
-      if {$gap < 0.12} {
+      if {$gap < 0.08} {
         continue
       }
-      for {set stage 0} {$stage < max(1, round($gap / 0.28))} {incr stage} {
+      for {set stage 0} {$stage < max(1, int($gap / 0.2))} {incr stage} {
         insert_stage sky130_fd_sc_hd__clkbuf_8 [get_pins $::tap($name)/A] $::centre($name) clk_delay_$name
         incr added
       }
@@ -426,14 +427,11 @@ write_db $::env(OUT_DIR)/5_1_cts.odb
 # reports
 estimate_parasitics -placement
 tee -file $report_dir/cts_summary.rpt {report_design_area}
-foreach corner {slow fast} {
-  tee -file $report_dir/cts_summary.rpt -append "puts \"corner $corner\""
-  tee -file $report_dir/cts_summary.rpt -append "report_worst_slack -max -corner $corner -digits 3"
-  tee -file $report_dir/cts_summary.rpt -append "report_worst_slack -min -corner $corner -digits 3"
-  tee -file $report_dir/cts_summary.rpt -append "report_tns -digits 3"
-}
+tee -file $report_dir/cts_summary.rpt -append {report_worst_slack -max -digits 3}
+tee -file $report_dir/cts_summary.rpt -append {report_worst_slack -min -digits 3}
+tee -file $report_dir/cts_summary.rpt -append {report_tns -digits 3}
 tee -file $report_dir/cts_summary.rpt -append {report_clock_latency -clocks {clk pclk}}
-report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/cts_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/cts_hold.rpt

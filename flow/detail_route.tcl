@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(OUT_DIR)/5_2_grt.odb
+set ::clock_tree_built 1
+read_flow_sdc
+apply_kit_settings
+set report_dir $::env(OUT_DIR)/reports
+
+if {![grt::have_routes]} {
+  error "detail_route: 5_2_grt.odb holds no global routes"
+}
+
+# The router stops after DRT_END_ITERATION passes and DRT_ANTENNA_ROUNDS
+# rounds of diodes. The flow leaves them at the tool's 64 and at 3, and a
+# capped trial run sets them lower.
+set end_iteration 64
+if {[info exists ::env(DRT_END_ITERATION)] && $::env(DRT_END_ITERATION) ne ""} {
+  set end_iteration $::env(DRT_END_ITERATION)
+}
+set antenna_rounds 3
+if {[info exists ::env(DRT_ANTENNA_ROUNDS)] && $::env(DRT_ANTENNA_ROUNDS) ne ""} {
+  set antenna_rounds $::env(DRT_ANTENNA_ROUNDS)
+}
+detailed_route -output_drc $report_dir/drt_violations.rpt -droute_end_iter $end_iteration \
+  -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+# antennas
+# Each round of diodes needs another routing pass.
+set round 0
+while {[check_antennas -report_file $report_dir/drt_antennas.rpt] && $round < $antenna_rounds} {
+  incr round
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $report_dir/drt_violations.rpt -droute_end_iter $end_iteration \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+puts "detail_route: $round rounds of antenna repair"
+
+global_connect
+write_db $::env(OUT_DIR)/5_3_drt.odb

@@ -1,0 +1,41 @@
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(OUT_DIR)/5_3_drt.odb
+set ::clock_tree_built 1
+read_flow_sdc
+apply_kit_settings
+set report_dir $::env(OUT_DIR)/reports
+set handoff_dir $::env(OUT_DIR)/handoff
+file mkdir $handoff_dir
+
+# fill
+# Plain fill cells only. Decap cells placed after routing can break spacing
+# to the wires already there.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# final database
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $::env(OUT_DIR)/final.odb
+write_def $::env(OUT_DIR)/final.def
+
+# netlist, without fill and taps, which have no function
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $handoff_dir/$::env(DESIGN).v
+write_verilog -include_pwr_gnd -remove_cells {sky130_fd_sc_hd__fill_*} $handoff_dir/$::env(DESIGN)_power.v
+
+# parasitics and constraints
+# The kit's extraction rules hold one nominal corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $handoff_dir/$::env(DESIGN).spef
+write_sdc -no_timestamp $handoff_dir/$::env(DESIGN).sdc
+
+# reports
+read_spef $handoff_dir/$::env(DESIGN).spef
+tee -file $report_dir/final_summary.rpt {report_design_area}
+tee -file $report_dir/final_summary.rpt -append {report_worst_slack -max -digits 3}
+tee -file $report_dir/final_summary.rpt -append {report_worst_slack -min -digits 3}
+tee -file $report_dir/final_summary.rpt -append {report_tns -digits 3}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+check_antennas -report_file $report_dir/final_antennas.rpt
