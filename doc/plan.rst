@@ -819,9 +819,11 @@ Balance
 After the leaf trees are built, the script measures the mean late arrival
 at each tap's registers (for the gates' tap, at the gated registers; for a
 column driver, at its macro pins) at ss. The latest tap sets the target,
-and clkbuf_8 delay stages of about 0.2 ns are added in front of every
-earlier tap, in four rounds that each measure again, until every tap lies
-within 0.08 ns below the target.
+and clkbuf_8 delay stages are added in front of every earlier tap, in five
+rounds that each measure again, until every tap lies within 0.08 ns below
+the target. The first stage in front of a tap takes over the long wire into
+it and costs 0.4 to 0.6 ns, so the first round adds one stage only, and the
+later rounds count about 0.2 ns a stage.
 
 The figures below are from the placed database of run 09, at ss with
 parasitics estimated from placement.
@@ -837,31 +839,63 @@ parasitics estimated from placement.
    * - line buffer gates (gated registers)
      - 1.7 mm
      - 4.74 ns
-     - 4.78 ns
+     - 4.58 ns
    * - north strip, 8 taps
      - 2.2 - 3.7 mm
      - 3.40 - 4.20 ns
-     - 4.68 - 4.83 ns
+     - 4.41 - 4.58 ns
    * - tag channel and AXI side, 4 taps
      - 2.2 - 3.8 mm
      - 3.21 - 4.77 ns
-     - 4.68 - 4.81 ns
+     - 4.41 - 4.56 ns
    * - data channel, 1 tap
      - 1.7 mm
      - 3.49 ns
-     - 4.69 ns
+     - 4.49 ns
    * - west column, 13 taps
      - 0.9 - 2.5 mm
      - 2.13 - 3.56 ns
-     - 4.65 - 4.82 ns
+     - 4.42 - 4.59 ns
    * - macro column drivers, 6 groups
      - 1.4 - 3.6 mm
      - 2.60 - 4.19 ns
-     - 4.62 - 4.83 ns
+     - 4.42 - 4.56 ns
 
-The insertion delay is therefore set by the line buffer and the farthest
-tag channel tile, and at ss it lies about 1.3 ns over the specification's
-3.5 ns. The trunk costs what was planned (about 0.5 ns per mm), but the
+Every change to the tree moves the others a little, so after five rounds
+the taps' means spread over 0.18 ns. The clock check on the same database
+(parasitics estimated from placement) gives the following. Insertion is the
+latest late arrival, and a sink's latency for skew is taken midway between
+its early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - corner
+     - insertion
+     - skew
+     - 12 macro pins
+     - line buffer mean
+   * - ss_100C_1v60
+     - 4.87 ns
+     - 0.70 ns
+     - 0.24 ns
+     - 4.38 ns
+   * - tt_025C_1v80
+     - 2.77 ns
+     - 0.38 ns
+     - 0.12 ns
+     - 2.53 ns
+   * - ff_n40C_1v95
+     - 1.91 ns
+     - 0.29 ns
+     - 0.09 ns
+     - 1.74 ns
+
+At ss both the insertion delay and the macro pin skew miss their limits.
+The insertion delay is set by the line buffer and the farthest tag channel
+tile, and at ss it lies about 1.4 ns over the specification's 3.5 ns. The
+trunk costs what was planned (about 0.5 ns per mm), but the
 leaf trees below a tap take three levels of about 0.45 ns each, where the
 plan assumed 0.9 ns for the whole leaf, and a gated register sits behind
 the tap, the gate (0.63 ns) and four levels of its own tree. Meeting the
@@ -882,6 +916,25 @@ Once the tree is built, the flow sets ``::clock_tree_built`` and reads the
 constraints again, so that port budgets count from the mean clock arrival.
 It repairs slew, setup and hold at both corners (ss_100C_1v60 and
 ff_n40C_1v95), hold with a margin of 0.08 ns over the 40 ps uncertainty.
+Setup repair stops after 100 passes over a tenth of the failing endpoints.
+On run 09's placement, with parasitics estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - after the tree
+     - WNS (setup)
+     - TNS (setup)
+     - worst hold
+   * - before repair
+     - -1.20 ns
+     - -53.1 ns
+     - -0.33 ns
+   * - after repair (280 hold buffers)
+     - -0.18 ns
+     - -0.26 ns
+     - +0.08 ns
 
 
 Routing
@@ -891,8 +944,10 @@ Signals and clocks route on met1 to met4 (clocks on met3 and met4), and
 met5 carries only the grid. Global routing uses the same layer adjustments
 as the congestion estimate at placement (0.45 on met1 and met2, 0.35 on
 met3 and 0.1 on met4), so that the two overflow figures compare, and it
-runs at most 30 congestion iterations. Detailed routing starts only from a
-global route without overflow.
+runs at most 30 congestion iterations. Pin access is left to detailed
+routing, because ahead of global routing it ran for over ten minutes on one
+thread at the SRAM pins. Detailed routing starts only from a global route
+without overflow.
 
 The SRAM views carry a gate area of 0.06 um\ :sup:`2` on every input pin,
 so antenna repair sees the nets into the macros as well. Diodes are

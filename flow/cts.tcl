@@ -355,9 +355,13 @@ estimate_parasitics -placement
 
 # balance
 # Every tap's sinks arrive with their own mean latency at the slow corner.
-# The latest tap sets the target, and clkbuf_8 stages of about 0.2 ns go in
-# front of each earlier tap, in four rounds that each measure again, until
-# every tap lies within 0.08 ns below the target.
+# The latest tap sets the target, and clkbuf_8 stages go in front of each
+# earlier tap, in five rounds that each measure again, until every tap lies
+# within 0.08 ns below the target. Every change moves the Steiner trees of
+# the root net a little, so the target is taken again after each round. The
+# first stage in front of a tap takes over the long input wire and costs 0.4
+# to 0.6 ns, so round one adds one stage only, and later rounds count about
+# 0.2 ns a stage.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -379,19 +383,21 @@ proc balance {names} {
   set before $means
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
-  foreach round {1 2 3 4} {
+  foreach round {1 2 3 4 5} {
     foreach name $names {
       set gap [expr {$target - [dict get $means $name]}]
       if {$gap < 0.08} {
         continue
       }
-      for {set stage 0} {$stage < max(1, int($gap / 0.2))} {incr stage} {
+      set stages [expr {$round == 1 ? 1 : max(1, int($gap / 0.2))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
         insert_stage sky130_fd_sc_hd__clkbuf_8 [get_pins $::tap($name)/A] $::centre($name) clk_delay_$name
         incr added
       }
     }
     estimate_parasitics -placement
     set means [tap_means $names]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
   }
   dict for {name mean} $means {
     puts [format "cts: %-10s %.3f ns before, %.3f ns after, target %.3f ns" $name [dict get $before $name] $mean $target]
