@@ -956,6 +956,10 @@ detailed routing up to three more rounds follow, each with another routing
 pass. The finished layout gets plain fill cells only, because decap cells
 placed after routing can break spacing to the wires already there.
 
+On run 09's placement, with the tree in place, global routing was still in
+the router's congestion iterations after 40 minutes and was stopped, so no
+overflow figure, detailed routing, final database or GDS exists yet.
+
 
 Power grid
 ==========
