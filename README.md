@@ -7,107 +7,118 @@ sweeper rewrites outvoted copies, and line buffers keep dirty data in three copi
 through 64-bit AHB-Lite slaves, misses go to the memory controller through a 64-bit AXI4 master, and scrub control and
 correction counters sit behind an APB slave on its own clock.
 
-![Placed layout, run 07](runs/07_place.png)
+![Placed layout, run 11](runs/11_place.png)
 
-Placed layout of run 07: the tag row on top and the two data rows below it in the southeast, the line buffer in the
-west column beside the clock pin, the ports and lookup control along the north edge.
+Placed layout of run 11 (the floorplan of the current design): the tag row centred over the two data rows in the
+southeast, the whole line buffer in the west column beside the clock pin, the ports along the north edge.
 
 ## Status
 
-Catmint-L2 is not signed off. The RTL of every unit is written at full size with all nine macros, its testbench passes
-all twelve runs and the mutant and coverage bars, and the flow reaches detailed placement. Placed setup timing misses the
-bound of -0.6 ns (5% of the period) set for this stage by 1.13 ns, and global routing at placement still overflows, so no clock
-tree, routing, GDS or whole sign-off run exists yet. `LB_ENTRIES` is 12.
+Catmint-L2 is not signed off, and no `signoff run` of every check has been made yet. The flow now runs from synthesis
+through full scan, placement and the clock tree on the current RTL (commit f91f392, run 16 and run 17), and its
+routing, finishing and GDS stages are written but have not yet produced a routed database.
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
-- the bench on the RTL: hit latency 5 and beat interval 1, mutants 26 of 30 and 15 of 20, coverage passing;
-- constraints for `func` and `shift` that pass `signoff --early` on the placed database, and the floorplan held to its
-  targets by `scripts/check_floorplan.tcl`;
-- the three copies of every redundant register counted in the netlist (`scripts/count_copies.py`).
+- the RTL of every unit at full size with all nine macros, and the bench on it: hit latency 5 and beat interval 1,
+  all twelve runs passing at 8, 11, 12 and 16 entries, coverage passing;
+- `LB_ENTRIES` = 11, the size nearest the planned 34,000 cells (33,506 cells after synthesis, run 16);
+- placed setup timing within the stage's bound of -0.6 ns: WNS -0.26 ns at ss (run 16, estimate), and -0.19 ns after
+  the clock tree and its repair (run 17, estimate), with hold +0.08 ns;
+- full scan: every flop swapped for its scan twin, nine chains stitched by location (eight of 1,234 or 1,235 flops on
+  `clk`, one of 70 on `pclk`), held by `scripts/check_floorplan.tcl`, and shifted through every chain by
+  `make scan-sim` on the placed netlist;
+- the four-state reset check under Icarus (`make xcheck`): no control output unknown in or after reset, on the
+  synthesised netlist;
+- constraints for `func` and `shift` that pass `signoff --early` on the stitched database, and the floorplan held to its
+  targets (utilization, outline, macro orientation, keep-outs, pin sides, chains, layers).
 
 What is open:
-- placed WNS -1.73 ns at ss (run 07). The worst paths run from an entry's control state through the AW and AR picks into
-  the AXI address registers, and from one entry's valid bit into another entry's control.
-- global routing overflow at placement (run 07: 379,164; best, run 03: 168,966). The demand is in the long nets between
-  the line buffer and the macro channels (runs 03 to 07), and neither a lower density (run 04) nor a shorter line buffer
-  region (run 06, where the router's estimate stopped with GRT-0229) helped. The floorplan's data flow needs redesign
-  before detailed routing.
-- `LB_ENTRIES` stays at 12 (36,030 cells), where 11 came nearer to the 34,000 estimate in the trial synthesis (33,890). The bench's
-  entry sweeps assume 12 entries and fail at 11 (`axi_error`), so the change waits for the bench to follow the parameter.
-- scan insertion, the clock tree, routing, the hand-off views and the flight-model ECO. Every sign-off check that needs a
-  routed database is listed in `signoff/pending`.
-- the pipeline model decides a lookup at S2, one edge earlier than the RTL, which decides at S3 (see the specification's
-  verification section); the RTL's replay of a lookup to a set that the previous lookup just allocated is not modelled.
+- the clock tree misses its limits at ss: insertion 4.72 ns (limit 3.5), skew 0.758 ns (limit 0.7) and 0.209 ns among
+  the twelve macro clock pins (plan 0.15), run 17. It passes at tt and ff. The slowest branch is the line buffer's
+  gated clocks, whose 33 entry clock gates each drive flops spread over the whole line buffer region;
+- global routing: the estimate at placement still overflows (34,323 in run 16), and the global routing stage had not
+  converged when this landing was made (see `runs/runs.rst`), so detailed routing, antennas, fill, GDS, the hand-off
+  views and `make signoff` have not run;
+- every sign-off check that needs a routed database, listed in `signoff/pending` with the reason;
+- the flight-model ECO;
+- the pipeline model decides a lookup at S2, one edge earlier than the RTL, which decides at S3 (see the
+  specification's verification section); the RTL's replay of a lookup to a set that the previous lookup just
+  allocated is not modelled.
 
-Known limits of the verification, found while writing and mutating the bench:
+RTL freeze is not yet declared, because the tree and routing may still call for RTL changes (for example more clock
+gates per line buffer entry).
+
+Known limits of the verification:
 - upsets are injected only into the SRAM models, never into line buffer copies or triplicated registers;
 - racing stores from several ports to one byte accept any of the racing values, and a lock is checked for atomicity,
   not for holding off the other ports cycle by cycle;
 - exact latency is checked only in the workload's quiet phase, and `apb_irq` within 4 `pclk` cycles where the
   specification gives 3;
-- counter saturation, an event in the same cycle as a clearing write, and an address phase completed by another slave's
-  `hready` during the tag sweep are never driven;
-- Verilator is two-state, so unknown control outputs are not seen in the bench;
-- surviving mutants: the line buffer's slot round robin (order left free by the specification), `lock_hold` without
-  reset, an APB address bit lost on the hold path (invisible at 25 MHz `pclk`), the S2 data address without reset,
-  the interlock's fill-or-evict cancel (reachable with timed misses, not yet written), counter saturation, one store
-  data copy loading on wrong cycles (outvoted), and two single-copy control terms of the line buffer.
+- Verilator is two-state, so unknown control outputs are seen only by `make xcheck`, which runs idle traffic only;
+- the scan simulation checks shift, not capture;
+- surviving mutants that no test derived from the specification can see are listed with their reasons in the
+  specification's verification section.
 
 ## Targets and results
 
-Figures name the commit and run that produced them. Timing figures are at ss_100C_1v60 with ideal clocks and estimated
-parasitics, and rest on the SRAMs' typical-only Liberty with a 10% derate, so they are estimates.
+Figures name the commit and run that produced them. Timing figures are at ss_100C_1v60 with estimated parasitics and
+rest on the SRAMs' typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | placed WNS -1.73 ns, TNS -1,082 ns (estimate) | af89e8c, run 07 |
-| placed timing for this stage | WNS no worse than -0.6 ns | -1.73 ns: **open** | af89e8c, run 07 |
-| hit latency | at most 8 cycles | 5 | af89e8c, `signoff --only bench` |
-| beat interval of a hitting burst | 1 | 1 | af89e8c, `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 75.0% | af89e8c, `signoff --only mutants` |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | af89e8c, `signoff --only coverage` |
-| cells | about 34,000 | 36,030 at `LB_ENTRIES` = 12 | af89e8c, run 07 |
-| starting utilization | 46% | 46% at the floorplan, 47.3% after global placement | f62278d, `make ci` |
-| outline | about 3:2 | core 3046.6 x 2031.8 um (1.499) | f62278d, `make ci` |
-| max transition | 1.5 ns | 1.39 ns worst after placement repair (estimate) | af89e8c, run 07 |
-| setup and hold uncertainty, port budgets, derates | 0.3 ns, 0.04 ns, AHB 6.0, AXI 4.5, APB 16 ns | in the SDCs; `signoff --early` passes sdc, constrained and exceptions | 6b4fbc7, run 03 database |
-| signal layers | met1 to met4 | flow setting, held by `check_floorplan` | f62278d, `make ci` |
-| global routing overflow | none before detailed routing | 379,164: **open** | af89e8c, run 07 |
-| clock insertion, skew | at most 3.5 ns, 0.7 ns | not measured: no tree yet | |
-| hold at ss and ff | 40 ps uncertainty | not measured: no tree yet | |
+| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | WNS -0.187 ns, TNS -0.86 ns after the tree (estimate) | 9ae9f9e, run 17 |
+| placed timing for the trial netlist | WNS no worse than -0.6 ns | -0.257 ns (estimate, ideal clocks) | f91f392, run 16 |
+| hold at ss and ff | 40 ps uncertainty | worst +0.080 ns after the tree (estimate) | 9ae9f9e, run 17 |
+| hit latency | at most 8 cycles | 5 | f91f392, `signoff --only bench` |
+| beat interval of a hitting burst | 1 | 1 | f91f392, `signoff --only bench` |
+| mutants caught | 85% of 30, 70% of 20 in control | see `runs/runs.rst` | |
+| coverage | 90% of lines and branches | passing | 9d46439, `signoff --only coverage` |
+| cells | about 34,000 | 33,506 at `LB_ENTRIES` = 11 | f91f392, run 16 |
+| starting utilization | 46% | 46% at the floorplan, 47.2% after stitching | 07bf9e0, run 13 |
+| outline | about 3:2 | core 3065.9 x 2042.7 um (1.501), die 3086.1 x 2064.5 um | 07bf9e0, run 13 |
+| clock insertion | at most 3.5 ns | ss 4.72, tt 2.69, ff 1.89 ns: **open** | 9ae9f9e, run 17 |
+| clock skew | at most 0.7 ns | ss 0.758, tt 0.400, ff 0.309 ns: **open** | 9ae9f9e, run 17 |
+| skew among the 12 macro clock pins | about 0.15 ns (plan) | ss 0.209, tt 0.117, ff 0.111 ns | 9ae9f9e, run 17 |
+| max transition | 1.5 ns | repaired to 1.0 ns in the flow; not yet measured after routing | |
+| port budgets, uncertainty, derates | AHB 6.0, AXI 4.5, APB 16 ns; 0.3 and 0.04 ns; 5% | in the SDCs; `signoff --early` passes sdc, constrained and exceptions | 07bf9e0, run 13 database |
+| signal layers | met1 to met4 | flow setting, held by `check_floorplan` | 07bf9e0, run 13 |
+| global routing overflow | none before detailed routing | 34,323 in the estimate at placement: **open** | f91f392, run 16 |
 | static IR drop | under 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not reached | |
 
-With one flat level, flat timing is the sign-off timing itself. The run table and the record of each decisive run are in
-`runs/runs.rst`.
+With one flat level, flat timing is the sign-off timing itself.
 
-The LB_ENTRIES trial synthesis (commit 6b4fbc7, before the RTL timing pass) gave these counts:
+Cells after synthesis of the current RTL, with the line buffer kept as one module:
 
-| `LB_ENTRIES` | 8 | 10 | 11 | 12 |
-| --- | --- | --- | --- | --- |
-| cells | 26,873 | 31,678 | 33,890 | 36,190 |
+| `LB_ENTRIES` | 10 | 11 | 12 |
+| --- | --- | --- | --- |
+| cells | 32,014 | 33,803 | 37,053 |
 
-After the RTL timing work, 12 entries give 36,030 cells (run 07).
+These come from commit 8feb06c. The final RTL gives 33,506 cells at 11 entries (run 16). The first trial synthesis
+(commit 6b4fbc7) gave 26,873, 31,678, 33,890 and 36,190 cells at 8, 10, 11 and 12 entries.
 
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
 | `make ci` | the landing checks that CI runs (`.ci/run` installs the packages and calls it) |
-| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `image` | one flow stage each, with a database saved after each; a stage runs again when the content of its inputs changes |
-| `make check-floorplan`, `check-copies` | the floorplan, pin and macro targets on the placed database, and the three copies of every redundant register in the netlist |
+| `make synth`, `floorplan`, `scan_swap`, `pdn`, `global_place`, `scan_stitch`, `place` | one flow stage each, with a database saved after each; a stage runs again when the content of its inputs changes |
+| `make cts`, `global_route`, `detail_route`, `finish`, `gds`, `handoff` | the clock tree, routing, final database and GDS, and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make check-floorplan`, `check-copies`, `check-clocks` | floorplan, pin, macro and scan targets; the three copies of every redundant register; clock insertion and skew at every corner |
+| `make scan-sim`, `xcheck` | the scan shift simulation through every chain and the four-state reset check |
+| `make signoff` | rebuilds every result and runs `signoff run signoff/catmint_l2.toml` and the project's own checks |
 | `make model` | the Murphi models of the ordering rules (outside CI, needs the `rumur` package) |
-| `signoff run signoff/catmint_l2.toml` | sign-off, every check (needs a routed database, which the flow does not build yet) |
 
 The test command is `make ci`. It needs these tools on the path: `signoff` (the project's sign-off), `yosys` with
-`read_slang`, `openroad`, `verilator`, `python3` and the sky130A PDK under `$PDK_ROOT` with `sky130_fd_sc_hd` and
-`sky130_sram_macros`. `make model` also needs `rumur` and a C compiler. The build folder is `build/`.
+`read_slang`, `openroad`, `verilator`, `iverilog`, `python3` and the sky130A PDK under `$PDK_ROOT` with
+`sky130_fd_sc_hd` and `sky130_sram_macros`. `make model` also needs `rumur` and a C compiler, and `make gds` the
+`klayout` Python module. The build folder is `build/`.
 
 | folder | contents |
 | --- | --- |
 | `rtl/` | the RTL, one module per file |
-| `tb/`, `model/l2_ref_pkg.sv` | the self-checking testbench, its SRAM simulation models and the reference model |
+| `tb/`, `model/l2_ref_pkg.sv` | the self-checking testbench, its SRAM simulation models and the reference model; `tb/xcheck/` holds the four-state check |
 | `model/` | Murphi models of the message protocol and the lookup pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
