@@ -68,7 +68,7 @@
       "+test=collide",
       "+test=lb_full",
       "+test=axi_error",
-      "+test=apb_counters",
+      "+test=apb_counters +clk_ns=25",
       "+test=scrub",
       "+test=reset_clk",
       "+test=reset_apb",

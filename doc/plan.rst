@@ -1146,6 +1146,16 @@ model fails any ID at or above the count, and any moment with more of the
 slice's transactions outstanding than entries. All twelve runs pass with
 ``LB_ENTRIES`` at 8, 11, 12 and 16.
 
+The ``+test=apb_counters`` run drives ``clk`` at 25 ns instead of 12 ns.
+The slice is timed at 12 ns, so it works at any longer period, and the APB
+handshake holds its request word until the acknowledge whatever the ratio
+of the two clocks. At 12 ns the ``clk`` side always captures the word
+within three ``clk`` cycles (36 ns) of its load, before the next ``pclk``
+edge at 40 ns, and a request word that did not hold would never be seen.
+At 25 ns the capture comes after that edge, so the run's reads of every
+register alias would return the wrong response. Every other run keeps both
+clocks at their nominal periods.
+
 Mutants that no run catches
 ---------------------------
 
@@ -1168,9 +1178,6 @@ rather than answered with a test.
      - the arbiter's lock record is reset, and a new lock sets
        ``lock_hold`` when its first transfer is accepted, so the stale value
        is never used
-   * - one bit of the APB request word lost on its hold path
-     - the ``clk`` side captures the word within three ``clk`` cycles
-       (36 ns) of its load, before the next ``pclk`` edge at 40 ns
    * - the S2 data address without reset
      - it is loaded every cycle, so a stale value reaches the data macros
        only in cycles in which they are not selected

@@ -253,6 +253,10 @@ module catmint_l2_tb;
     if ($value$plusargs("period_ns=%f", value)) begin
       clk_period = value;
     end
+    // A run may slow clk below its timed rate to change the clock ratio at the APB crossing.
+    if ($value$plusargs("clk_ns=%f", value)) begin
+      clk_period = value;
+    end
     if ($value$plusargs("pclk_ns=%f", value)) begin
       pclk_period = value;
     end
