@@ -1091,7 +1091,8 @@ models gave led to the rule named below and has a testbench case.
        to the set opens a second eviction of the same line
      - a miss whose victim line is held by an eviction entry waits for
        its write response (ordering rule 3)
-     - ``+test=axi_error``: second miss at once after a failed fill; one
+     - ``+test=axi_error``: second miss at once after a failed fill, also
+       with the eviction in the top entry and free entries below it; one
        AW per line in flight
    * - a store's dirty-bit write lands between a scrub read and its tag
        rewrite, which restores the clean word
@@ -1172,8 +1173,15 @@ rather than answered with a test.
    * - the line buffer's slot round robin pointer stuck, so the lowest
        pending entry always wins
      - it changes only the order of macro slots among entries, which the
-       specification leaves free, and no entry starves because every
+       port interface leaves free, and no entry starves because every
        entry's work is bounded
+   * - the line buffer's slot pick in the cycle after a grant taking store
+       writes level with eviction reads
+     - it changes only whether an eviction read or a store write of another
+       line gets the next macro slot. An eviction of a line already waits
+       for that line's store entries by itself (ordering rule 4), and the
+       port interface bounds neither an eviction's AW nor a store's macro
+       write in time, so the order is free at the ports.
    * - a port's ``lock_hold`` without reset
      - the arbiter's lock record is reset, and a new lock sets
        ``lock_hold`` when its first transfer is accepted, so the stale value

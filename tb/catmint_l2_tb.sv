@@ -747,6 +747,7 @@ module catmint_l2_tb;
       STORES_BY_ENTRY: steps::stores_by_entry();
       FAILED_FILL_BY_ENTRY: steps::failed_fill_by_entry();
       FAILED_FILL_HIGH: steps::failed_fill_high();
+      FAILED_FILL_TOP: steps::failed_fill_top();
       STROBES: begin
         logic [31:0] line;
         line = c.address;

@@ -73,6 +73,7 @@ package l2_bench_pkg;
   localparam int RELEASE_LINE = 45;
   localparam int MORE_EXPECTED = 46;
   localparam int VICTIM_STORE_BY_ENTRY = 47;
+  localparam int FAILED_FILL_TOP = 48;
 
   logic [63:0] racing_values [4];
 
@@ -1078,6 +1079,7 @@ package l2_bench_pkg;
 
       call(FAILED_FILL_BY_ENTRY);
       call(FAILED_FILL_HIGH);
+      call(FAILED_FILL_TOP);
 
       // Failing responses whose IDs name entries that wait on the other
       // channel: a BRESP on every fill and R beats on every writeback. They
@@ -1191,6 +1193,48 @@ package l2_bench_pkg;
       call(LINE_READS, "miss shadowed by a failing BRESP", line_address(164, 70), 1);
       call(LINE_READS, "miss shadowed by a failing BRESP", line_address(165, 71), 1);
       read(3, line_address(158, 59) + 8);
+      wait_ports();
+      quiet();
+      clear_error();
+    endfunction
+
+    // The failed fill with a dirty victim once more, now with the fill and
+    // the eviction in the two top entries. The slow fills that hold the
+    // entries below return long before the victim's BRESP, so the second
+    // miss to the set finds two free entries and must still wait for that
+    // BRESP. A second writeback of the victim before it fails the run.
+    static function void failed_fill_top();
+      logic [31:0] failing;
+      if (!counted()) begin
+        return;
+      end
+      failing = line_address(177, 29);
+      memory(3, 6, 3, 6, 100, 1'b0, 1'b0);
+      write(2, line_address(175, 29), 3);
+      write(2, line_address(176, 29) + 8, 3);
+      wait_ports(4);
+
+      // clean lines in the filler sets, so that each filler takes one entry
+      for (int set = 0; set < entries - 2; set++) begin
+        read(set % 4, line_address(173, set));
+        read(set % 4, line_address(174, set));
+      end
+      wait_ports();
+      quiet();
+
+      set_fill_error(failing, SLVERR);
+      memory(3, 6, 400, 440, 100, 1'b0, 1'b0);
+      for (int set = 0; set < entries - 2; set++) begin
+        call(SLOW_LINE, "", line_address(178, set), 150);
+        write(2, line_address(178, set) + 4, 2);
+      end
+      wait_ports(4);
+      read(0, failing);
+      wait_ports(1);
+      read(1, line_address(179, 29), 3, INCR, 2);
+      wait_ports(2);
+      read(3, line_address(175, 29), 3, INCR, 2);
+      read(3, line_address(176, 29) + 8);
       wait_ports();
       quiet();
       clear_error();
