@@ -473,6 +473,15 @@ module l2_axi_memory (
           end
           l2_ref_pkg::note_axi_error(line, 1'b1, l2_ref_pkg::write_error[line]);
           l2_ref_pkg::writeback_failed(line, bytes);
+          // A read accepted before this response waits for the writeback and
+          // then fetches the line, so it may return the memory's bytes too.
+          foreach (l2_ref_pkg::reads[r]) begin
+            if (l2_ref_pkg::line_of(l2_ref_pkg::reads[r].address) == line) begin
+              for (int i = 0; i < l2_ref_pkg::reads[r].count; i++) begin
+                l2_ref_pkg::reads[r].candidates[i][bytes[l2_ref_pkg::reads[r].address[3:0] + 4'(i)]] = 1'b1;
+              end
+            end
+          end
         end
         b_queue.delete(write_current);
         write_current = -1;
