@@ -1175,8 +1175,8 @@ rather than answered with a test.
      - it changes only the order of macro slots among entries, which the
        port interface leaves free, and no entry starves because every
        entry's work is bounded
-   * - the line buffer's slot pick in the cycle after a grant taking store
-       writes level with eviction reads
+   * - the line buffer's slot pick taking store writes level with
+       eviction reads
      - it changes only whether an eviction read or a store write of another
        line gets the next macro slot. An eviction of a line already waits
        for that line's store entries by itself (ordering rule 4), and the
