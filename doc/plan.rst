@@ -1271,7 +1271,8 @@ models gave led to the rule named below and has a testbench case.
        to the set opens a second eviction of the same line
      - a miss whose victim line is held by an eviction entry waits for
        its write response (ordering rule 3)
-     - ``+test=axi_error``: second miss at once after a failed fill; one
+     - ``+test=axi_error``: second miss at once after a failed fill, also
+       with the eviction in the top entry and free entries below it; one
        AW per line in flight
    * - a store's dirty-bit write lands between a scrub read and its tag
        rewrite, which restores the clean word
@@ -1326,6 +1327,16 @@ model fails any ID at or above the count, and any moment with more of the
 slice's transactions outstanding than entries. All twelve runs pass with
 ``LB_ENTRIES`` at 8, 11, 12 and 16.
 
+The ``+test=apb_counters`` run drives ``clk`` at 25 ns instead of 12 ns.
+The slice is timed at 12 ns, so it works at any longer period, and the APB
+handshake holds its request word until the acknowledge whatever the ratio
+of the two clocks. At 12 ns the ``clk`` side always captures the word
+within three ``clk`` cycles (36 ns) of its load, before the next ``pclk``
+edge at 40 ns, and a request word that did not hold would never be seen.
+At 25 ns the capture comes after that edge, so the run's reads of every
+register alias would return the wrong response. Every other run keeps both
+clocks at their nominal periods.
+
 Mutants that no run catches
 ---------------------------
 
@@ -1342,15 +1353,19 @@ rather than answered with a test.
    * - the line buffer's slot round robin pointer stuck, so the lowest
        pending entry always wins
      - it changes only the order of macro slots among entries, which the
-       specification leaves free, and no entry starves because every
+       port interface leaves free, and no entry starves because every
        entry's work is bounded
+   * - the line buffer's slot pick taking store writes level with
+       eviction reads
+     - it changes only whether an eviction read or a store write of another
+       line gets the next macro slot. An eviction of a line already waits
+       for that line's store entries by itself (ordering rule 4), and the
+       port interface bounds neither an eviction's AW nor a store's macro
+       write in time, so the order is free at the ports.
    * - a port's ``lock_hold`` without reset
      - the arbiter's lock record is reset, and a new lock sets
        ``lock_hold`` when its first transfer is accepted, so the stale value
        is never used
-   * - one bit of the APB request word lost on its hold path
-     - the ``clk`` side captures the word within three ``clk`` cycles
-       (36 ns) of its load, before the next ``pclk`` edge at 40 ns
    * - the S2 data address without reset
      - it is loaded every cycle, so a stale value reaches the data macros
        only in cycles in which they are not selected

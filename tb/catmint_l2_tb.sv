@@ -253,6 +253,10 @@ module catmint_l2_tb;
     if ($value$plusargs("period_ns=%f", value)) begin
       clk_period = value;
     end
+    // A run may slow clk below its timed rate to change the clock ratio at the APB crossing.
+    if ($value$plusargs("clk_ns=%f", value)) begin
+      clk_period = value;
+    end
     if ($value$plusargs("pclk_ns=%f", value)) begin
       pclk_period = value;
     end
@@ -743,6 +747,7 @@ module catmint_l2_tb;
       STORES_BY_ENTRY: steps::stores_by_entry();
       FAILED_FILL_BY_ENTRY: steps::failed_fill_by_entry();
       FAILED_FILL_HIGH: steps::failed_fill_high();
+      FAILED_FILL_TOP: steps::failed_fill_top();
       STROBES: begin
         logic [31:0] line;
         line = c.address;
