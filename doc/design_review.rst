@@ -214,3 +214,61 @@ Fault-tolerance review
      - medium
      - the scrub reads every tag word; the sweep writes whole words
      - ``+test=scrub``, ``+test=random``
+
+Review of the later changes
+===========================
+
+The architecture changes made after the first two reviews were worked
+through in the same way. They are the line buffer's read ports and its S2
+line compare, the registered AXI picks, the line buffer held whole in the
+west column with the wider channels and the centred tag row, full scan, and
+the way-1 compare built from kit cells. Two faults could be shown. Their
+fixes are proposed here and are not yet in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Address bit 1 of the data macros lies 85.7 um from each macro's
+       west edge (x 962.6, 1705.9 and 2448.4 um), so the six pins centre on
+       x 1706 um, while tag copy 1's way-1 bits lie at x 1930 to 2060 um and
+       each voter takes two copies from 540 um away. Tag copy 0 to data
+       copy 0 low is 0.54 mm into the voter and 2.0 mm on through the gap
+       at x 1590 um, where the budget has 1.6 mm, so its 0.75 to 1.25 ns
+       margin becomes -0.7 to +0.1 ns. Runs 11 and 13 give -0.27 and
+       -0.29 ns with ideal clocks, before the measured 0.24 ns of macro
+       skew.
+     - high
+     - Mirror data copy 0 (MY above, R180 below), which puts its address
+       bit 1 at x 1474 um, 85.7 um from a gap like the other five, and
+       keeps every leg under 1.5 mm. Rewrite the S2 budget with the voter
+       wires and the real pin positions. It then leaves about 0.1 to
+       0.8 ns with 0.15 ns of macro skew, so the macro subtree must reach
+       that figure. Copy 0's longest S3 vote wire grows from 0.74 to
+       1.12 mm, which S3's margin covers.
+     - open: no routed run yet, then the S2 paths in sign-off timing
+   * - C2
+     - Holding every cell of ``l2_line_buffer`` in the west column puts
+       the three write registers west of the data channel's mouth, so
+       their 192 outputs cross it with the 24 mask bits instead of one
+       64-bit beat. The plan counts about 410 nets there against about
+       470 tracks (87%), where B-b allowed 60%, and runs 12 and 14 still
+       overflow in the lane beside the upper data row, just north of that
+       mouth. The channel table still shows the write registers in the
+       data channel, and the read ports alone return about 230 nets, not
+       150.
+     - high
+     - Leave the write register copies (``g_write_copy``) out of the line
+       buffer group, so that each is placed in the data channel beside its
+       own macro copy. Only the 64-bit write beat and its load then cross,
+       about 280 nets (60%). The load is decoded from the S1 grant, which
+       already reaches the line buffer late, so its path must be checked
+       after the move.
+     - open: global routing overflow in the routing run record, which no
+       run has finished yet
