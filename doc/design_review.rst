@@ -222,8 +222,8 @@ The architecture changes made after the first two reviews were worked
 through in the same way. They are the line buffer's read ports and its S2
 line compare, the registered AXI picks, the line buffer held whole in the
 west column with the wider channels and the centred tag row, full scan, and
-the way-1 compare built from kit cells. Two faults could be shown. Their
-fixes are proposed here and are not yet in the plan.
+the way-1 compare built from kit cells. Two faults could be shown. The fix
+of C2 is in the floorplan. C1's fix is proposed and not yet made.
 
 .. list-table::
    :header-rows: 1
@@ -270,5 +270,6 @@ fixes are proposed here and are not yet in the plan.
        about 280 nets (60%). The load is decoded from the S1 grant, which
        already reaches the line buffer late, so its path must be checked
        after the move.
-     - open: global routing overflow in the routing run record, which no
-       run has finished yet
+     - run 19: the overflow of the estimate at placement fell from 34,323
+       to 22,956 and WNS went from -0.257 to -0.229 ns; the global routing
+       stage on it is in the run table
