@@ -810,8 +810,8 @@ Channels and keep-outs
      - holds
    * - line buffer region (west column)
      - 817 x 1785 um
-     - the whole line buffer (entries, voters, read ports, write
-       registers), with other cells free to share it
+     - the line buffer's entries, voters, read ports and slot logic, with
+       other cells free to share it
    * - strip west of the tag row
      - 305 x 638 um
      - lookup control, arbiter, scrub and interlock, the routes between
@@ -838,7 +838,9 @@ Channels and keep-outs
 
 Synthesis keeps ``l2_line_buffer`` as one module, and the floorplan puts
 every cell of it in the line buffer region, which ends 40 um west of the
-macro field. Only the unit's ports then leave the region. Holding only the
+macro field, except the three write registers. Only the unit's ports and the
+voted write beat then leave the region, and each write register sits in the
+data channel beside its own copy's two macros (run 19). Holding only the
 entry copies there let the placer draw the flattened voters and read ports
 towards their loads, so three wires a bit crossed to the channels instead
 of one, and global routing overflowed by about 300,000 (runs 08 and 09).
