@@ -244,29 +244,32 @@ lappend leaf_nets pclk
 set taps [concat $macro_columns gates $register_taps]
 
 # trunk
-# Every tap has a chain of its own from the root by the channels, since no
-# trunk can cross a macro. The west column and the north strip are reached up
-# the column, the macro field along the data channel and up the nearest gap,
-# and the AXI region through the gap between data columns 1 and 2 and the
-# tag channel. Chains share no buffer, because a shared buffer would drive
-# several long wires and be slower than two.
+# The taps share one tree of repeaters from the root. Each tap has a route
+# by the channels, since no trunk can cross a macro: up the west edge for the
+# west column and the gates, up the west edge and along the north strip for
+# the north strip and the tag row's north face, and east along the south edge
+# and up beside the field to the data or tag channel for the rest. Where
+# routes part, each branch that still serves several taps gets a buffer of
+# its own, so that no buffer drives two long wires.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set root_x [expr {[microns [[$block getCoreArea] xMin]] + 8.0}]
 set root_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set column_x [expr {$field_x0 - 60.0}]
+set north_y [expr {($field_top + [microns [[$block getCoreArea] yMax]]) / 2}]
 set gap_xs [concat $column_x [lrange $column_edges 1 end-1]]
 
 proc via_points {name} {
-  global centre root_x root_y column_x data_channel_y tag_channel_y gap_xs
+  global centre root_x root_y column_x data_channel_y tag_channel_y gap_xs north_y
   lassign $centre($name) x y
-  if {$name eq "gates" || [string match west_* $name] || [string match north_* $name]} {
+  if {$name eq "gates" || [string match west_* $name]} {
     return [list [list $root_x $y] [list $x $y]]
   }
-  if {[string match east_* $name]} {
-    set gap_x [lindex $gap_xs end]
-    return [list [list $column_x $root_y] [list $column_x $data_channel_y] [list $gap_x $data_channel_y] \
-      [list $gap_x $tag_channel_y] [list $x $tag_channel_y] [list $x $y]]
+  if {[string match north_* $name] || $name eq "tag_top"} {
+    return [list [list $root_x $north_y] [list $x $north_y] [list $x $y]]
+  }
+  if {[string match east_* $name] || [string match tag_* $name]} {
+    return [list [list $column_x $root_y] [list $column_x $tag_channel_y] [list $x $tag_channel_y] [list $x $y]]
   }
   set gap_x $column_x
   foreach candidate $gap_xs {
@@ -278,34 +281,34 @@ proc via_points {name} {
     [list $gap_x $y] [list $x $y]]
 }
 
-# A chain's buffers stand every repeater_spacing of route length from the
-# root, and the last one is the tap, so that the tree builder's own first
-# buffer takes the place of a repeater at the sinks' centre. A clkbuf_16
-# costs about 0.5 ns at ss over 1000 um of met3. Over 2000 um its output slew
-# reaches 0.6 ns and slows the next stage by as much as the longer step saves.
-set repeater_spacing 1200.0
-proc chain_points {name} {
-  set points [concat [list [list $::root_x $::root_y]] [via_points $name]]
-  set placed [list [lindex $points 0]]
-  set travelled 0.0
-  set next $::repeater_spacing
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    lassign [lindex $points [expr {$i - 1}]] x0 y0
-    lassign [lindex $points $i] x1 y1
+# Routes are walked in steps of 10 um from the root. Two routes share a
+# point only while they have come the same way, so the shared points form a
+# tree.
+set route_step 10.0
+proc route_points {name} {
+  set corners [concat [list [list $::root_x $::root_y]] [via_points $name]]
+  set points [list [list $::root_x $::root_y]]
+  set carry 0.0
+  for {set i 1} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners [expr {$i - 1}]] x0 y0
+    lassign [lindex $corners $i] x1 y1
     set size [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    while {$next < $travelled + $size} {
-      set fraction [expr {($next - $travelled) / $size}]
-      lappend placed [free_point [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
-      set next [expr {$next + $::repeater_spacing}]
+    if {$size == 0} {
+      continue
     }
-    set travelled [expr {$travelled + $size}]
+    set dx [expr {($x1 - $x0) / $size}]
+    set dy [expr {($y1 - $y0) / $size}]
+    for {set along [expr {$::route_step - $carry}]} {$along <= $size} {set along [expr {$along + $::route_step}]} {
+      lappend points [list [format %.2f [expr {$x0 + $dx * $along}]] [format %.2f [expr {$y0 + $dy * $along}]]]
+    }
+    set carry [expr {$size - ($along - $::route_step)}]
   }
-  return [list $travelled $placed]
+  return $points
 }
 
 proc place_buffer {master name location} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  lassign $location x y
+  lassign [free_point {*}$location] x y
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   $inst setLocation [expr {round($x * $::dbu) - $width / 2}] [expr {round($y * $::dbu) - $height / 2}]
@@ -316,27 +319,109 @@ proc place_buffer {master name location} {
   return $inst
 }
 
-set root [place_buffer sky130_fd_sc_hd__clkbuf_16 clk_root [list $root_x $root_y]]
-[$root findITerm A] connect [$block findNet clk]
+set repeater_cell sky130_fd_sc_hd__clkbuf_16
 set repeaters 0
-foreach name $taps {
-  lassign [chain_points $name] length points
-  set parent [[$root findITerm X] getNet]
-  foreach point [lrange $points 0 end-1] {
-    set inst [place_buffer sky130_fd_sc_hd__clkbuf_16 clk_trunk_${name}_[incr repeaters] $point]
-    [$inst findITerm A] connect $parent
-    set parent [[$inst findITerm X] getNet]
+proc repeater {net location} {
+  set inst [place_buffer $::repeater_cell clk_trunk_[incr ::repeaters] $location]
+  [$inst findITerm A] connect $net
+  return [[$inst findITerm X] getNet]
+}
+
+# A clkbuf_16 costs about 0.5 ns at ss over 1000 um of met3. A tap that
+# ends a route of its own stands where less than one spacing is left, and
+# the tree builder's first buffer at the registers' centre takes the place of
+# the next repeater. Column drivers and the gates' tap stand at their loads,
+# and a branch of more than 300 um to them gets a repeater where it parts.
+set repeater_spacing 1200.0
+set stub_limit 300.0
+proc private_route {name index net depth} {
+  set points $::route($name)
+  set last [expr {[llength $points] - 1}]
+  set spacing_steps [expr {int($::repeater_spacing / $::route_step)}]
+  set here $index
+  if {$name in $::end_taps} {
+    if {($last - $here) * $::route_step > $::stub_limit} {
+      while {1} {
+        set net [repeater $net [lindex $points $here]]
+        incr depth
+        if {$last - $here <= $spacing_steps} {
+          break
+        }
+        incr here $spacing_steps
+      }
+    }
+    set here $last
+  } else {
+    while {$last - $here > $spacing_steps} {
+      set net [repeater $net [lindex $points $here]]
+      incr depth
+      incr here $spacing_steps
+    }
   }
-  set tap_inst [sta::sta_to_db_inst [get_cells $tap($name)]]
-  lassign [lindex $points end] x y
-  $tap_inst setLocation [expr {round($x * $dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
-    [expr {round($y * $dbu) - [[$tap_inst getMaster] getHeight] / 2}]
-  set centre($name) [lindex $points end]
+  set tap_inst [sta::sta_to_db_inst [get_cells $::tap($name)]]
+  lassign [free_point {*}[lindex $points $here]] x y
+  $tap_inst setLocation [expr {round($x * $::dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $::dbu) - [[$tap_inst getMaster] getHeight] / 2}]
+  set ::centre($name) [list $x $y]
   set input [$tap_inst findITerm A]
   $input disconnect
-  $input connect $parent
-  puts [format "cts: trunk %-10s %5.0f um, %d repeaters" $name $length [expr {[llength $points] - 1}]]
+  $input connect $net
+  puts [format "cts: trunk %-10s %5.0f um, %d buffers above the tap, tap at %.0f %.0f" \
+    $name [expr {$last * $::route_step}] $depth $x $y]
 }
+
+proc grow {index names net distance depth} {
+  while {1} {
+    set ending {}
+    set next {}
+    foreach name $names {
+      set points $::route($name)
+      if {$index + 1 >= [llength $points]} {
+        lappend ending $name
+      } else {
+        dict lappend next [lindex $points [expr {$index + 1}]] $name
+      }
+    }
+    if {[llength $ending] || [dict size $next] != 1} {
+      break
+    }
+    incr index
+    set distance [expr {$distance + $::route_step}]
+    if {$distance >= $::repeater_spacing} {
+      set net [repeater $net [lindex $::route([lindex $names 0]) $index]]
+      incr depth
+      set distance 0.0
+    }
+  }
+  set branches $ending
+  foreach group [dict values $next] {
+    lappend branches $group
+  }
+  set shared 0
+  foreach group $branches {
+    if {[llength $group] > 1} {
+      incr shared
+    }
+  }
+  foreach group $branches {
+    if {[llength $group] == 1} {
+      private_route [lindex $group 0] $index $net $depth
+    } elseif {$shared > 1} {
+      grow $index $group [repeater $net [lindex $::route([lindex $group 0]) $index]] 0.0 [expr {$depth + 1}]
+    } else {
+      grow $index $group $net $distance $depth
+    }
+  }
+}
+
+set end_taps [concat $macro_columns gates]
+foreach name $taps {
+  set route($name) [route_points $name]
+}
+set root [place_buffer sky130_fd_sc_hd__clkbuf_16 clk_root [list $root_x $root_y]]
+[$root findITerm A] connect [$block findNet clk]
+grow 0 $taps [[$root findITerm X] getNet] 0.0 0
+puts "cts: $repeaters trunk repeaters"
 
 # leaf trees
 # Only the register taps' nets, the gated nets and pclk are listed, so the
@@ -349,6 +434,16 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 120 \
   -repair_clock_nets -apply_ndr none
+
+# The tree builder moves each register tap to the centre of its registers,
+# which leaves the wire into the tree on the trunk net. The taps go back to
+# their branch points, so that each tap drives that wire itself.
+foreach name $register_taps {
+  set tap_inst [sta::sta_to_db_inst [get_cells $tap($name)]]
+  lassign $centre($name) x y
+  $tap_inst setLocation [expr {round($x * $dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $dbu) - [[$tap_inst getMaster] getHeight] / 2}]
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
