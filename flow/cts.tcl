@@ -451,12 +451,11 @@ estimate_parasitics -placement
 # balance
 # Every tap's sinks arrive with their own mean latency at the slow corner.
 # The latest tap sets the target, and clkbuf_8 stages go in front of each
-# earlier tap, in five rounds that each measure again, until every tap lies
-# within 0.08 ns below the target. Every change moves the Steiner trees of
-# the root net a little, so the target is taken again after each round. The
-# first stage in front of a tap takes over the long input wire and costs 0.4
-# to 0.6 ns, so round one adds one stage only, and later rounds count about
-# 0.2 ns a stage.
+# earlier tap, in five rounds that each measure again. Every change moves the
+# Steiner trees of the trunk a little, so the target is taken again after
+# each round. A stage beside its tap costs about 0.22 ns at ss, and a stage
+# is added only where it leaves the tap at most 0.07 ns past the target.
+# Rounding up instead lifted the target by one overshoot in every round.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -481,10 +480,7 @@ proc balance {names} {
   foreach round {1 2 3 4 5} {
     foreach name $names {
       set gap [expr {$target - [dict get $means $name]}]
-      if {$gap < 0.08} {
-        continue
-      }
-      set stages [expr {$round == 1 ? 1 : max(1, int($gap / 0.2))}]
+      set stages [expr {int($gap / 0.22 + 0.3)}]
       for {set stage 0} {$stage < $stages} {incr stage} {
         insert_stage sky130_fd_sc_hd__clkbuf_8 [get_pins $::tap($name)/A] $::centre($name) clk_delay_$name
         incr added
