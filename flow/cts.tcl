@@ -246,11 +246,14 @@ set taps [concat $macro_columns gates $register_taps]
 # trunk
 # The taps share one tree of repeaters from the root. Each tap has a route
 # by the channels, since no trunk can cross a macro: up the west edge for the
-# west column and the gates, up the west edge and along the north strip for
-# the north strip and the tag row's north face, and east along the south edge
-# and up beside the field to the data or tag channel for the rest. Where
-# routes part, each branch that still serves several taps gets a buffer of
-# its own, so that no buffer drives two long wires.
+# west column, up the west edge and along the north strip for the north strip
+# and the tag row's north face, and east along the south edge and up beside
+# the field to the data or tag channel for the rest. Where routes part, each
+# branch that still serves several taps gets a buffer of its own, so that no
+# buffer drives two long wires. The line buffer's gates lead the deepest
+# subtree (gate and four levels), so their route leaves the root on a line of
+# its own and their tap gets a buffer at the root instead of hanging on the
+# west spine.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set root_x [expr {[microns [[$block getCoreArea] xMin]] + 8.0}]
@@ -262,7 +265,10 @@ set gap_xs [concat $column_x [lrange $column_edges 1 end-1]]
 proc via_points {name} {
   global centre root_x root_y column_x data_channel_y tag_channel_y gap_xs north_y
   lassign $centre($name) x y
-  if {$name eq "gates" || [string match west_* $name]} {
+  if {$name eq "gates"} {
+    return [list [list $x $y]]
+  }
+  if {[string match west_* $name]} {
     return [list [list $root_x $y] [list $x $y]]
   }
   if {[string match north_* $name] || $name eq "tag_top"} {
@@ -319,7 +325,9 @@ proc place_buffer {master name location} {
   return $inst
 }
 
-set repeater_cell sky130_fd_sc_hd__clkbuf_16
+# The trunk uses buf_16, whose delay at ss is about 0.06 ns below that of
+# clkbuf_16 at the same load.
+set repeater_cell sky130_fd_sc_hd__buf_16
 set repeaters 0
 proc repeater {net location} {
   set inst [place_buffer $::repeater_cell clk_trunk_[incr ::repeaters] $location]
@@ -327,12 +335,14 @@ proc repeater {net location} {
   return [[$inst findITerm X] getNet]
 }
 
-# A clkbuf_16 costs about 0.5 ns at ss over 1000 um of met3. A tap that
+# At ss a buf_16 stage over 1800 um of met3 costs about 0.45 ns a mm, with
+# an output slew of 0.63 ns, against 0.55 ns a mm for clkbuf_16 every 1200
+# um, because the intrinsic delay is spent fewer times. A tap that
 # ends a route of its own stands where less than one spacing is left, and
 # the tree builder's first buffer at the registers' centre takes the place of
 # the next repeater. Column drivers and the gates' tap stand at their loads,
 # and a branch of more than 300 um to them gets a repeater where it parts.
-set repeater_spacing 1200.0
+set repeater_spacing 1800.0
 set stub_limit 300.0
 proc private_route {name index net depth} {
   set points $::route($name)
@@ -418,7 +428,7 @@ set end_taps [concat $macro_columns gates]
 foreach name $taps {
   set route($name) [route_points $name]
 }
-set root [place_buffer sky130_fd_sc_hd__clkbuf_16 clk_root [list $root_x $root_y]]
+set root [place_buffer $repeater_cell clk_root [list $root_x $root_y]]
 [$root findITerm A] connect [$block findNet clk]
 grow 0 $taps [[$root findITerm X] getNet] 0.0 0
 puts "cts: $repeaters trunk repeaters"
