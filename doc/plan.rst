@@ -896,12 +896,13 @@ Clock tree
 ==========
 
 The tree starts at ``clk`` in the southwest corner and is built by the
-flow's own script in three layers: a trunk of repeater chains along the
-channels, taps that each serve one tile of registers or one group of macro
-pins, and leaf trees that the tree builder makes below each tap. The
-specification allows 3.5 ns of insertion delay and 0.7 ns of skew at every
-corner, macro clock pins included. The project's clock check measures both
-at ss, tt and ff on the final layout.
+flow's own script in three layers: a trunk of shared repeaters along the
+channels, taps that each serve one tile of registers, one group of macro
+pins or the line buffer's clock gates, and leaf trees that the tree
+builder makes below each tap. The specification allows 3.5 ns of insertion
+delay and 0.7 ns of skew at every corner, macro clock pins included, and the
+twelve used macro clock pins should lie within 0.15 ns of each other. The
+project's clock check measures all three at ss, tt and ff.
 
 Taps
 ----
@@ -909,15 +910,25 @@ Taps
 Registers are sorted by where they were placed into the west column, the
 north strip, the AXI region, the data channel and the tag channel, and
 each region is cut into tiles of 400 x 400 um. A tile of fewer than 50
-registers joins its nearest neighbour, which leaves about 25 register
-taps. Each register tap (a buf_16) stands at the centre of its registers,
-and the tree builder makes a tree of clkbuf_8 and clkbuf_16 below it in
-clusters of up to 30 registers within 120 um. The builder skips any net
-that one of its own cells already drives, which is why the taps are buf_16.
+registers joins its nearest neighbour, which leaves about 20 register
+taps. Each register tap is a buf_16, and the tree builder makes a tree of
+clkbuf_8 and clkbuf_16 below it in clusters of up to 30 registers within
+120 um. The builder skips any net that one of its own cells already
+drives, which is why the taps are buf_16.
 
-The 36 line buffer entry gates share one tap, which drives their clock pins
-directly, and each gate's output gets a tree of its own. The gates are
-swapped from sdlclkp_1 to sdlclkp_4 (same pins), because the small cell
+The builder moves each tap to the centre of its registers, which would
+leave the wire into the tree on the trunk net. The script therefore puts
+every register tap back where its route leaves the trunk, and the tap drives
+that wire itself into the builder's first buffer at the registers' centre.
+
+Each line buffer entry copy has its own clock gate, 33 at 11 entries. The
+flops behind one gate are spread over the whole line buffer region (about
+650 x 1500 um), so each gate's own tree is four levels deep. The gates
+share one clkbuf_16 tap at their centre, which drives their clock pins
+directly. Splitting it into one tap for each band of 600 um gave a later
+band (3.90 ns against 3.85 ns before balance), because the root then drove
+four buffers and the northern band's branch needed a repeater. The gates
+are swapped from sdlclkp_1 to sdlclkp_4 (same pins), because the small cell
 took 0.85 ns at ss to drive the first buffer of its tree.
 
 Macro clock pins
@@ -926,31 +937,91 @@ Macro clock pins
 Each of the 18 macro clock pins has a clkbuf_8 beside it. The drivers are
 grouped by the gap or edge that they stand in (the west edge of the field,
 the two 60 um gaps, the east edge, and the tag row's lower and upper
-faces), and each of the six groups has a clkbuf_16 column driver that takes
-its own trunk chain, like a register tap. Every macro pin is thus two equal
-stages below its chain, and the twelve active pins (six data ``clk0``,
-three tag ``clk0`` and three tag ``clk1``) are balanced among themselves by
-the same step that balances the taps. The data macros' idle ``clk1`` pins
-also take ``clk``, because a clock pin tied low leaves that port's input
-registers unclocked in timing analysis. The S2 path runs from the tag
-macros' falling-edge data to the data macros' address setup, so any skew
-between the two groups comes straight out of its margin.
+faces), and each of the six groups has a clkbuf_16 column driver, which is
+a tap like the others. Every macro pin is thus two equal stages below its
+tap, and the twelve active pins (six data ``clk0``, three tag ``clk0`` and
+three tag ``clk1``) are balanced among themselves by the same step that
+balances the taps. The data macros' idle ``clk1`` pins also take ``clk``,
+because a clock pin tied low leaves that port's input registers unclocked
+in timing analysis. The S2 path runs from the tag macros' falling-edge data
+to the data macros' address setup, so any skew between the two groups
+comes straight out of its margin.
 
 Trunk
 -----
 
-Every tap has a chain of its own from a clkbuf_16 root beside the pin. The
-chains run up the west column to the line buffer and the north strip, along
-the data channel and up the nearest gap to the macro field, and through the
-gap between data columns 1 and 2 and along the tag channel to the AXI
-region, since no trunk can cross a macro. A clkbuf_16 repeater stands every
-1200 um of route, and the last one on each chain is the tap itself. Chains
-share no buffer, because a buffer that drives two long wires is slower
-than two buffers.
+A buf_16 beside the pin (``clk_root``) drives three buffers beside it, one
+for each spine and one for the gates. Every tap has a route from the root,
+and no route crosses a macro.
 
-At ss a clkbuf_16 stage costs about 0.5 ns over 1000 um of met3, and its
-own delay is most of that. Over 2000 um its output slew reached 0.6 ns and
-slowed the next stage by as much as the longer step saved.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - taps
+     - route
+   * - west column
+     - up the west edge, then east to the tap
+   * - north strip, tag row's upper face
+     - up the west edge to the middle of the north strip, then east
+   * - tag channel, AXI region, tag row's lower face
+     - east along the south edge, up beside the field to the tag channel,
+       then east
+   * - data channel, data macro groups
+     - east along the south edge, up beside the field to the data
+       channel, then east to the nearest gap
+   * - line buffer gates
+     - straight from the root to the gates' centre
+
+The script walks every route in steps of 10 um. Two routes share their
+points while they have come the same way, so the shared points form a
+tree. A repeater stands every 1,800 um along it, and where routes part,
+each branch that still serves several taps gets a buffer of its own. A
+branch to one register tap ends in the tap, which stands where less than
+one spacing is left. Column drivers and the gates' tap stand at their
+loads, and a branch of more than 300 um to one of them gets a buffer where
+it parts.
+The gates get their own buffer at the root because their subtree is the
+deepest (tap, gate and four levels). Hung on the west spine, the gated
+registers arrived 0.6 ns later.
+
+The platform's clock wire is met3, at 0.157 ohm and 0.215 fF per um. At
+these lengths the wire's own RC adds less than 0.05 ns to a stage, so the
+load on the driver sets the cost, and a longer step spends the buffer's
+intrinsic delay fewer times. The table gives a chain of equal stages at ss,
+from the kit's Liberty tables and the platform's wire RC. On the database a
+clkbuf_16 stage over 1,200 um measured 0.69 ns (0.58 ns a mm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - repeater
+     - spacing
+     - delay at ss
+     - output slew
+   * - clkbuf_16
+     - 1200 um
+     - 0.55 ns a mm
+     - 0.42 ns
+   * - buf_16
+     - 1200 um
+     - 0.49 ns a mm
+     - 0.43 ns
+   * - buf_16
+     - 1800 um
+     - 0.45 ns a mm
+     - 0.63 ns
+   * - buf_16 on met4
+     - 1800 um
+     - 0.34 ns a mm
+     - 0.45 ns
+
+The trunk uses buf_16 every 1,800 um. Met4 has the same resistance as met3
+and 0.148 fF per um, but global routing picks the clock layer between met3
+and met4, and the flow's estimates and the clock check assume met3, so we
+don't count on it. A double-width rule would halve a resistance that hardly
+matters here and add capacitance.
 
 Balance
 -------
@@ -959,91 +1030,84 @@ After the leaf trees are built, the script measures the mean late arrival
 at each tap's registers (for the gates' tap, at the gated registers; for a
 column driver, at its macro pins) at ss. The latest tap sets the target,
 and clkbuf_8 delay stages are added in front of every earlier tap, in five
-rounds that each measure again, until every tap lies within 0.08 ns below
-the target. The first stage in front of a tap takes over the long wire into
-it and costs 0.4 to 0.6 ns, so the first round adds one stage only, and the
-later rounds count about 0.2 ns a stage.
+rounds that each measure again. A stage beside its tap costs about 0.22 ns
+at ss, and a stage is added only if it leaves the tap at most 0.07 ns past
+the target. Rounding the stage count up lifted the target by one overshoot
+in every round.
 
-The figures below are from the placed database of run 09, at ss with
-parasitics estimated from placement.
+Results
+-------
+
+The figures below are from the current placed database (run 13's
+netlist), with parasitics estimated from placement. Insertion is the latest
+late arrival, and a sink's latency for skew is taken midway between its
+early and late arrival. Each row adds one change to the row above it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 11 11 11 11 11 11
 
-   * - taps
-     - route
-     - mean before balance
-     - mean after
-   * - line buffer gates (gated registers)
-     - 1.7 mm
-     - 4.74 ns
+   * - tree
+     - insertion ss
+     - skew ss
+     - 12 macro pins ss
+     - insertion tt
+     - insertion ff
+     - line buffer mean ss
+   * - a chain per tap from the root, clkbuf_16 every 1,200 um
+     - 4.72 ns
+     - 0.76 ns
+     - 0.21 ns
+     - 2.69 ns
+     - 1.89 ns
+     - 4.14 ns
+   * - shared trunk, taps kept at their branch points
+     - 4.69 ns
+     - 0.66 ns
+     - 0.16 ns
+     - 2.69 ns
+     - 1.86 ns
+     - 4.21 ns
+   * - balance stages rounded against 0.22 ns
+     - 4.45 ns
+     - 0.64 ns
+     - 0.16 ns
+     - 2.56 ns
+     - 1.78 ns
+     - 4.00 ns
+   * - buf_16 every 1,800 um
      - 4.58 ns
-   * - north strip, 8 taps
-     - 2.2 - 3.7 mm
-     - 3.40 - 4.20 ns
-     - 4.41 - 4.58 ns
-   * - tag channel and AXI side, 4 taps
-     - 2.2 - 3.8 mm
-     - 3.21 - 4.77 ns
-     - 4.41 - 4.56 ns
-   * - data channel, 1 tap
-     - 1.7 mm
-     - 3.49 ns
-     - 4.49 ns
-   * - west column, 13 taps
-     - 0.9 - 2.5 mm
-     - 2.13 - 3.56 ns
-     - 4.42 - 4.59 ns
-   * - macro column drivers, 6 groups
-     - 1.4 - 3.6 mm
-     - 2.60 - 4.19 ns
-     - 4.42 - 4.56 ns
+     - 0.63 ns
+     - 0.15 ns
+     - 2.64 ns
+     - 1.83 ns
+     - 4.14 ns
+   * - the gates' own branch from the root
+     - 4.10 ns
+     - 0.62 ns
+     - 0.16 ns
+     - 2.38 ns
+     - 1.66 ns
+     - 3.68 ns
 
-Every change to the tree moves the others a little, so after five rounds
-the taps' means spread over 0.18 ns. The clock check on the same database
-(parasitics estimated from placement) gives the following. Insertion is the
-latest late arrival, and a sink's latency for skew is taken midway between
-its early and late arrival.
+Skew is 0.36 ns at tt and 0.27 ns at ff in the last row, and the macro pins
+lie within 0.07 ns at tt and 0.05 ns at ff.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 16 16 16 30
+At ss the insertion delay is still about 0.6 ns over the specification's
+3.5 ns, and the macro pin skew is about 0.01 ns over 0.15 ns. Before
+balance the gated registers are the latest taps (3.85 ns mean), followed
+by the large north strip tile (3.68 ns) and the tag row's upper face
+(3.60 ns), and balancing lifts the others to about 3.9 ns. The gated path
+is the root, the gate tap's branch buffer, the gate tap, the gate (0.48 ns)
+and four levels of the gate's tree (1.2 to 1.8 ns). The last part can only
+shrink if each entry copy's flops are placed closer to their gate, which
+is a placement change. The late derate of 1.05 puts every late arrival 5%
+above its nominal value, so the latest sink must arrive within 3.33 ns at
+ss before the derate.
 
-   * - corner
-     - insertion
-     - skew
-     - 12 macro pins
-     - line buffer mean
-   * - ss_100C_1v60
-     - 4.87 ns
-     - 0.70 ns
-     - 0.24 ns
-     - 4.38 ns
-   * - tt_025C_1v80
-     - 2.77 ns
-     - 0.38 ns
-     - 0.12 ns
-     - 2.53 ns
-   * - ff_n40C_1v95
-     - 1.91 ns
-     - 0.29 ns
-     - 0.09 ns
-     - 1.74 ns
-
-At ss both the insertion delay and the macro pin skew miss their limits.
-The insertion delay is set by the line buffer and the farthest tag channel
-tile, and at ss it lies about 1.4 ns over the specification's 3.5 ns. The
-trunk costs what was planned (about 0.5 ns per mm), but the
-leaf trees below a tap take three levels of about 0.45 ns each, where the
-plan assumed 0.9 ns for the whole leaf, and a gated register sits behind
-the tap, the gate (0.63 ns) and four levels of its own tree. Meeting the
-limit needs shallower leaves (fewer registers a tap, and line buffer
-entries whose registers are placed closer to their gate), which is open.
-
-The gates arrive about 2.4 ns before the registers that they clock, so the
-enable paths into them lose that much of the cycle. That is the price of a
-gate ahead of a deep tree.
+The gates arrive about 1.7 to 2.3 ns before the registers that they clock,
+so the enable paths into them lose that much of the cycle. That is the
+price of a gate ahead of a deep tree.
 
 The ``pclk`` tree is local to the APB block in the west column and is built
 by the tree builder from the pin.
@@ -1056,7 +1120,7 @@ constraints again, so that port budgets count from the mean clock arrival.
 It repairs slew, setup and hold at both corners (ss_100C_1v60 and
 ff_n40C_1v95), hold with a margin of 0.08 ns over the 40 ps uncertainty.
 Setup repair stops after 100 passes over a tenth of the failing endpoints.
-On run 09's placement, with parasitics estimated from placement:
+On the current placement, with parasitics estimated from placement:
 
 .. list-table::
    :header-rows: 1
@@ -1067,12 +1131,12 @@ On run 09's placement, with parasitics estimated from placement:
      - TNS (setup)
      - worst hold
    * - before repair
-     - -1.20 ns
-     - -53.1 ns
-     - -0.33 ns
-   * - after repair (280 hold buffers)
-     - -0.18 ns
-     - -0.26 ns
+     - -1.62 ns
+     - -31.4 ns
+     - -0.05 ns
+   * - after repair
+     - -0.19 ns
+     - -0.98 ns
      - +0.08 ns
 
 
