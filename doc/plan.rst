@@ -1038,10 +1038,10 @@ in every round.
 Results
 -------
 
-The figures below are from the current placed database (run 13's
-netlist), with parasitics estimated from placement. Insertion is the latest
-late arrival, and a sink's latency for skew is taken midway between its
-early and late arrival. Each row adds one change to the row above it.
+The figures below are from the current placed database (11 entries),
+with parasitics estimated from placement. Insertion is the latest late
+arrival, and a sink's latency for skew is taken midway between its early
+and late arrival. Each row adds one change to the row above it.
 
 .. list-table::
    :header-rows: 1

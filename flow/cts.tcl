@@ -337,11 +337,11 @@ proc repeater {net location} {
 
 # At ss a buf_16 stage over 1800 um of met3 costs about 0.45 ns a mm, with
 # an output slew of 0.63 ns, against 0.55 ns a mm for clkbuf_16 every 1200
-# um, because the intrinsic delay is spent fewer times. A tap that
-# ends a route of its own stands where less than one spacing is left, and
-# the tree builder's first buffer at the registers' centre takes the place of
-# the next repeater. Column drivers and the gates' tap stand at their loads,
-# and a branch of more than 300 um to them gets a repeater where it parts.
+# um, because the intrinsic delay is spent fewer times. A tap that ends a
+# route of its own stands where less than one spacing is left, and the tree
+# builder's first buffer at the registers' centre takes the place of the
+# next repeater. Column drivers and the gates' tap stand at their loads, and
+# a branch of more than 300 um to one of them gets a repeater where it parts.
 set repeater_spacing 1800.0
 set stub_limit 300.0
 proc private_route {name index net depth} {
