@@ -1146,10 +1146,12 @@ Routing
 =======
 
 Signals and clocks route on met1 to met4 (clocks on met3 and met4), and
-met5 carries only the grid. Global routing uses the same layer adjustments
-as the congestion estimate at placement (0.45 on met1 and met2, 0.35 on
-met3 and 0.1 on met4), so that the two overflow figures compare, and it
-runs at most 30 congestion iterations. Pin access is left to detailed
+met5 carries only the grid. Global routing takes the platform's layer
+adjustment of 0.2 on met1 to met3 and 0.1 on met4, and runs at most 60
+congestion iterations. The estimate at placement keeps its stricter 0.45 on
+met1 and met2 and 0.35 on met3, which with 30 iterations did not converge
+in 75 minutes (run 17), so its overflow is a relative figure for comparing
+placements. Pin access is left to detailed
 routing, because ahead of global routing it ran for over ten minutes on one
 thread at the SRAM pins. Detailed routing starts only from a global route
 without overflow.
@@ -1161,9 +1163,10 @@ detailed routing up to three more rounds follow, each with another routing
 pass. The finished layout gets plain fill cells only, because decap cells
 placed after routing can break spacing to the wires already there.
 
-On run 09's placement, with the tree in place, global routing was still in
-the router's congestion iterations after 40 minutes and was stopped, so no
-overflow figure, detailed routing, final database or GDS exists yet.
+On the current floorplan (run 22) global routing reaches zero overflow at
+its 30th iteration. Its parasitics show setup and hold misses that the tree
+stage's repair with placement estimates did not see, so a repair with
+routed parasitics belongs in this stage before detailed routing starts.
 
 
 Power grid

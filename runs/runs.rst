@@ -5,13 +5,18 @@ Catmint-L2 runs
 One row per flow run that decided something. WNS and TNS are setup figures at
 ss_100C_1v60 with estimated parasitics and ideal clocks, as the placement
 report gives them, so they are estimates until the tree and extraction exist.
-Hold, routing DRC and IR drop need a clock tree and routing, which no run has
-reached yet. Cell area counts standard cells after placement, taps included.
-Runs 01 to 06 and 08 to 13 used four threads, run 07 eight and run 14
-three. Runs 08 to 12 and 14 are floorplan and RTL trials on commits of
-their own, which the main line took up in the integration of run 13, all
-but the lane of run 14. Runs 08 to 12 and 14 had 12 entries and no scan,
-run 13 has 11 entries and full scan.
+From run 17 on, WNS, TNS and hold are read after the clock tree with
+propagated clocks, and from run 22 on also after global routing, with its
+parasitics. Routing DRC and IR drop need detailed routing, which no run has
+reached yet. Cell area counts standard cells at the last stage reached,
+taps and diodes included. Runs 15 and 21 were copies of other runs stopped
+for newer scripts and are not listed.
+Runs 01 to 06, 08 to 13, 16 and 19 used four threads, runs 07, 17, 18,
+20 and 22 eight, and run 14 three. Runs 08 to 12, 14 and 18 to 20 are
+trials on commits of their own, which the main line took up afterwards (all
+but the lane of run 14), and whose commits the main line's history keeps.
+Runs 08 to 12 and 14 had 12 entries and no scan, runs 13 on have 11
+entries and full scan.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +186,69 @@ run 13 has 11 entries and full scan.
      - not reached
      - 0.67
      - `12_density.rst <12_density.rst>`_
+   * - 16
+     - f91f392
+     - detailed placement, with scan
+     - 33,506
+     - -0.26
+     - -2.08
+     - not reached
+     - 34,323 (estimate)
+     - not reached
+     - 0.69
+     - `16_tree.rst <16_tree.rst>`_
+   * - 17
+     - 9ae9f9e
+     - clock tree; global routing stopped after 75 minutes
+     - 33,506
+     - -0.19
+     - -0.86
+     - +0.080
+     - not written
+     - not reached
+     - 0.74
+     - `16_tree.rst <16_tree.rst>`_
+   * - 18
+     - 87a04ba
+     - global routing, 30 iterations; stopped
+     - 33,506
+     - not written
+     - not written
+     - not written
+     - met2 17, rest not written
+     - not reached
+     - 0.74
+     - `20_global_route.rst <20_global_route.rst>`_
+   * - 19
+     - 9c56170
+     - detailed placement, with scan
+     - 33,506
+     - -0.23
+     - -1.29
+     - not reached
+     - 22,956 (estimate)
+     - not reached
+     - 0.69
+     - `19_write_registers.rst <19_write_registers.rst>`_
+   * - 20
+     - 442b341
+     - global routing, 60 iterations; stopped in antenna repair
+     - 33,506
+     - not written
+     - not written
+     - not written
+     - 0
+     - not reached
+     - 0.74
+     - `20_global_route.rst <20_global_route.rst>`_
+   * - 22
+     - fbe6ad6
+     - global routing and antenna repair
+     - 33,506
+     - -3.85 (-0.53 after the tree)
+     - -468 (-1.83 after the tree)
+     - -0.245 (+0.080 after the tree)
+     - 0
+     - not reached
+     - 0.77
+     - `22_shared_trunk.rst <22_shared_trunk.rst>`_

@@ -7,15 +7,15 @@ sweeper rewrites outvoted copies, and line buffers keep dirty data in three copi
 through 64-bit AHB-Lite slaves, misses go to the memory controller through a 64-bit AXI4 master, and scrub control and
 correction counters sit behind an APB slave on its own clock.
 
-![Placed layout, run 11](runs/11_place.png)
+![Placed layout, run 19](runs/19_place.png)
 
-Placed layout of run 11 (the floorplan of the current design): the tag row centred over the two data rows in the
-southeast, the whole line buffer in the west column beside the clock pin, the ports along the north edge.
+Placed layout of run 19, the current design: the tag row centred over the two data rows in the southeast, the line
+buffer in the west column beside the clock pin, the ports along the north edge.
 
 ## Status
 
 Catmint-L2 is not signed off, and no `signoff run` of every check has been made yet. The flow now runs from synthesis
-through full scan, placement and the clock tree on the current RTL (commit f91f392, run 16 and run 17), and its
+through full scan, placement, the clock tree and global routing on the current RTL (runs 19 to 22), and its detailed
 routing, finishing and GDS stages are written but have not yet produced a routed database.
 
 What is closed:
@@ -23,8 +23,8 @@ What is closed:
 - the RTL of every unit at full size with all nine macros, and the bench on it: hit latency 5 and beat interval 1,
   all twelve runs passing at 8, 11, 12 and 16 entries, coverage passing;
 - `LB_ENTRIES` = 11, the size nearest the planned 34,000 cells (33,506 cells after synthesis, run 16);
-- placed setup timing within the stage's bound of -0.6 ns: WNS -0.26 ns at ss (run 16, estimate), and -0.19 ns after
-  the clock tree and its repair (run 17, estimate), with hold +0.08 ns;
+- placed setup timing within the stage's bound of -0.6 ns: WNS -0.229 ns at ss with ideal clocks (run 19, estimate);
+- mutants 90% of 30 and 90% of 20 in control, coverage 100% of lines and 99.5% of branches (commit 69e10b4);
 - full scan: every flop swapped for its scan twin, nine chains stitched by location (eight of 1,234 or 1,235 flops on
   `clk`, one of 70 on `pclk`), held by `scripts/check_floorplan.tcl`, and shifted through every chain by
   `make scan-sim` on the placed netlist;
@@ -34,12 +34,15 @@ What is closed:
   targets (utilization, outline, macro orientation, keep-outs, pin sides, chains, layers).
 
 What is open:
-- the clock tree misses its limits at ss: insertion 4.72 ns (limit 3.5), skew 0.758 ns (limit 0.7) and 0.209 ns among
-  the twelve macro clock pins (plan 0.15), run 17. It passes at tt and ff. The slowest branch is the line buffer's
-  gated clocks, whose 33 entry clock gates each drive flops spread over the whole line buffer region;
-- global routing: the estimate at placement still overflows (34,323 in run 16), and the global routing stage had not
-  converged when this landing was made (see `runs/runs.rst`), so detailed routing, antennas, fill, GDS, the hand-off
-  views and `make signoff` have not run;
+- the clock tree misses its insertion limit at ss: 4.32 ns against 3.5 ns, and 0.184 ns of skew among the twelve
+  macro clock pins against the plan's 0.15 ns (run 22). Skew (0.589 ns) passes, and tt and ff pass every limit. The
+  slowest sinks are the line buffer's gated registers, because each of the 33 entry clock gates drives about 194 flops
+  spread over the whole line buffer region;
+- after the tree and its repair, setup WNS is -0.53 ns at the gating checks of those clock gates (run 22, estimate),
+  with hold +0.080 ns;
+- the S2 way select has less wire budget than the plan gave it (design review finding C1, fix proposed, not made);
+- global routing: GRT_STATUS, so detailed routing, antennas, fill, GDS, the hand-off views and `make signoff` have not
+  run;
 - every sign-off check that needs a routed database, listed in `signoff/pending` with the reason;
 - the flight-model ECO;
 - the pipeline model decides a lookup at S2, one edge earlier than the RTL, which decides at S3 (see the
@@ -67,23 +70,23 @@ rest on the SRAMs' typical-only Liberty with a 10% derate, so they are estimates
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | WNS -0.187 ns, TNS -0.86 ns after the tree (estimate) | 9ae9f9e, run 17 |
-| placed timing for the trial netlist | WNS no worse than -0.6 ns | -0.257 ns (estimate, ideal clocks) | f91f392, run 16 |
-| hold at ss and ff | 40 ps uncertainty | worst +0.080 ns after the tree (estimate) | 9ae9f9e, run 17 |
+| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | WNS -0.530 ns, TNS -1.83 ns after the tree (estimate) | fbe6ad6, run 22 |
+| placed timing for the trial netlist | WNS no worse than -0.6 ns | -0.229 ns (estimate, ideal clocks) | 9c56170, run 19 |
+| hold at ss and ff | 40 ps uncertainty | worst +0.080 ns after the tree (estimate) | fbe6ad6, run 22 |
 | hit latency | at most 8 cycles | 5 | f91f392, `signoff --only bench` |
 | beat interval of a hitting burst | 1 | 1 | f91f392, `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | see `runs/runs.rst` | |
-| coverage | 90% of lines and branches | passing | 9d46439, `signoff --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 69e10b4, `signoff --only mutants` |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | 69e10b4, `signoff --only coverage` |
 | cells | about 34,000 | 33,506 at `LB_ENTRIES` = 11 | f91f392, run 16 |
 | starting utilization | 46% | 46% at the floorplan, 47.2% after stitching | 07bf9e0, run 13 |
 | outline | about 3:2 | core 3065.9 x 2042.7 um (1.501), die 3086.1 x 2064.5 um | 07bf9e0, run 13 |
-| clock insertion | at most 3.5 ns | ss 4.72, tt 2.69, ff 1.89 ns: **open** | 9ae9f9e, run 17 |
-| clock skew | at most 0.7 ns | ss 0.758, tt 0.400, ff 0.309 ns: **open** | 9ae9f9e, run 17 |
-| skew among the 12 macro clock pins | about 0.15 ns (plan) | ss 0.209, tt 0.117, ff 0.111 ns | 9ae9f9e, run 17 |
+| clock insertion | at most 3.5 ns | ss 4.32, tt 2.51, ff 1.75 ns: **open** at ss | fbe6ad6, run 22 |
+| clock skew | at most 0.7 ns | ss 0.589, tt 0.371, ff 0.275 ns | fbe6ad6, run 22 |
+| skew among the 12 macro clock pins | about 0.15 ns (plan) | ss 0.184, tt 0.071, ff 0.050 ns | fbe6ad6, run 22 |
 | max transition | 1.5 ns | repaired to 1.0 ns in the flow; not yet measured after routing | |
 | port budgets, uncertainty, derates | AHB 6.0, AXI 4.5, APB 16 ns; 0.3 and 0.04 ns; 5% | in the SDCs; `signoff --early` passes sdc, constrained and exceptions | 07bf9e0, run 13 database |
 | signal layers | met1 to met4 | flow setting, held by `check_floorplan` | 07bf9e0, run 13 |
-| global routing overflow | none before detailed routing | 34,323 in the estimate at placement: **open** | f91f392, run 16 |
+| global routing overflow | none before detailed routing | GRT_ROW |
 | static IR drop | under 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not reached | |
 
