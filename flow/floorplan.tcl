@@ -85,8 +85,8 @@ set tag_height [expr {[[[ord::get_db] findMaster $tag_master] getHeight] / doubl
 
 set edge_channel 20.0
 set macro_spacing 60.0
-set data_channel 200.0
-set tag_channel 150.0
+set data_channel 300.0
+set tag_channel 250.0
 set field_width [expr {3 * $data_width + 2 * $macro_spacing}]
 set field_x0 [expr {$site_width * floor(($core_x1 - $edge_channel - $field_width - $core_x0) / $site_width) + $core_x0}]
 
