@@ -135,7 +135,7 @@ odb::dbBox_create $line_buffer [to_dbu [expr {$core_x0 + 20}]] [to_dbu [expr {$c
   [to_dbu [expr {$field_x0 - 40}]] [to_dbu $field_top]
 set entries [odb::dbGroup_create $line_buffer line_buffer]
 foreach inst [$block getInsts] {
-  if {[regexp {g_entry\\?\[\d+\\?\][./]g_copy} [$inst getName]]} {
+  if {[string match u_line_buffer/* [$inst getName]]} {
     $entries addInst $inst
   }
 }

@@ -20,6 +20,10 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# The line buffer stays one module, so that the floorplan can keep its voters
+# and read ports beside the entries and only its ports cross to the macros.
+setattr -mod -set keep_hierarchy 1 l2_line_buffer*
+
 # Modules marked keep_hierarchy (redundant register copies, line buffer entry
 # copies) stay separate, so that no pass can merge the copies.
 synth -top $design -flatten -noabc -run :fine
