@@ -24,21 +24,34 @@ def main():
     path, entries = sys.argv[1], int(sys.argv[2])
     text = open(path).read()
 
-    # flops in each module
+    # flops and kept instances in each module
     flops = {}
+    children = defaultdict(list)
     for match in re.finditer(r"^module\s+(\S+)\s*\((.*?)^endmodule", text, re.S | re.M):
-        flops[match.group(1).lstrip("\\")] = len(FLOP.findall(match.group(2)))
+        name, body = match.group(1).lstrip("\\"), match.group(2)
+        flops[name] = len(FLOP.findall(body))
+        for inst in re.finditer(r"^\s+\\?(l2_\w+\$\S+)\s+\\?(\S+)\s*\(", body, re.M):
+            children[name].append((inst.group(1), inst.group(2)))
 
-    # kept copies instantiated in the top
+    # kept copies by their path from the top, since a kept unit holds copies of its own
     copies = defaultdict(dict)
-    for match in re.finditer(r"^\s+\\?(l2_(?:copy_reg|lb_entry)\$\S+)\s+\\?(\S+)\s*\(", text, re.M):
-        module, instance = match.group(1), match.group(2)
-        index = COPY_INDEX.search(instance)
-        if not index:
-            print(f"FAIL kept instance without a copy index: {instance}")
-            return 1
-        group = instance[:index.start(2)] + "#" + instance[index.end(2):]
-        copies[group][int(index.group(2))] = flops.get(module, 0)
+    pending = [(top, "") for top in flops if top == "catmint_l2"]
+    if not pending:
+        print("FAIL no catmint_l2 module in the netlist")
+        return 1
+    while pending:
+        module, prefix = pending.pop()
+        for child, instance in children[module]:
+            path = prefix + instance
+            if child.startswith(("l2_copy_reg$", "l2_lb_entry$")):
+                index = COPY_INDEX.search(instance)
+                if not index:
+                    print(f"FAIL kept instance without a copy index: {path}")
+                    return 1
+                group = prefix + instance[:index.start(2)] + "#" + instance[index.end(2):]
+                copies[group][int(index.group(2))] = flops.get(child, 0)
+            else:
+                pending.append((child, path + "."))
 
     failures = 0
     for group, members in sorted(copies.items()):
