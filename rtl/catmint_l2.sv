@@ -157,6 +157,8 @@ module catmint_l2
 
   // line buffer
   lb_ctrl_t [ENTRIES-1:0]      entry_ctrl;
+  logic [ENTRIES-1:0]          s2_set_eq;
+  logic [ENTRIES-1:0]          s2_line_eq;
   logic [ENTRIES-1:0]          forward_select;
   logic [ENTRIES-1:0]          forward_whole;
   logic        forward_beat;
@@ -451,6 +453,8 @@ module catmint_l2
     .lb_tag_word       (lb_tag_word),
     .lb_wmask          (lb_wmask),
     .entry_ctrl        (entry_ctrl),
+    .s2_set_eq         (s2_set_eq),
+    .s2_line_eq        (s2_line_eq),
     .forward_select    (forward_select),
     .forward_whole     (forward_whole),
     .forward_beat      (forward_beat),
@@ -536,6 +540,8 @@ module catmint_l2
     .hold_open     (hold_open),
     .s2_slot       (s2_slot),
     .s3_slot       (s3_slot),
+    .s2_set_eq     (s2_set_eq),
+    .s2_line_eq    (s2_line_eq),
     .s3_beat       (s3_beat),
     .forward_select (forward_select),
     .forward_whole (forward_whole),

@@ -47,6 +47,10 @@ module l2_line_buffer
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0]                 s3_beat,
 
+  // S2 line compare
+  output logic [ENTRIES-1:0]          s2_set_eq,
+  output logic [ENTRIES-1:0]          s2_line_eq,
+
   // forwarding read port, S3
   input  logic [ENTRIES-1:0]          forward_select,
   input  logic [ENTRIES-1:0]          forward_whole,
@@ -714,6 +718,25 @@ module l2_line_buffer
 
   assign lb_tag_word = tag_word(slot_ctrl.line, (slot_ctrl.kind == KIND_STORE) || (|slot_mask), slot_ctrl.repl);
   assign lb_wmask = (lb_slot.op == OP_FILL_DATA) ? 8'hFF : slot_beat_mask;
+
+  // S2 line compare
+  // The entries are compared as they will stand in S3, so an entry that the pending command
+  // allocates is compared with its new line. The compare sits here so that only the match
+  // vectors, not every entry's line, travel to the lookup.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc_a_select[e]) begin
+        s2_set_eq[e] = (line_set(alloc_a_ctrl.line) == line_set(s2_slot.line));
+        s2_line_eq[e] = (alloc_a_ctrl.line == s2_slot.line);
+      end else if (alloc_b_select[e]) begin
+        s2_set_eq[e] = (line_set(alloc_b_ctrl.line) == line_set(s2_slot.line));
+        s2_line_eq[e] = (alloc_b_ctrl.line == s2_slot.line);
+      end else begin
+        s2_set_eq[e] = (line_set(entry_ctrl[e].line) == line_set(s2_slot.line));
+        s2_line_eq[e] = (entry_ctrl[e].line == s2_slot.line);
+      end
+    end
+  end
 
   // forwarding read port
   always_comb begin

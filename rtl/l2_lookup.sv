@@ -32,6 +32,8 @@ module l2_lookup
   input  logic [31:0]               lb_tag_word,
   input  logic [7:0]                lb_wmask,
   input  lb_ctrl_t [ENTRIES-1:0]    entry_ctrl,
+  input  logic [ENTRIES-1:0]        s2_set_eq,
+  input  logic [ENTRIES-1:0]        s2_line_eq,
   output logic [ENTRIES-1:0]        forward_select,
   output logic [ENTRIES-1:0]        forward_whole,
   output logic                      forward_beat,
@@ -126,12 +128,6 @@ module l2_lookup
   logic [1:0]  way1_half_match;
   logic [5:0]  fix_flags;
   logic [7:0]  fix_cancel;
-  logic [ENTRIES-1:0] set_eq;
-  logic [ENTRIES-1:0] line_eq;
-  logic        alloc_a_set_eq;
-  logic        alloc_a_line_eq;
-  logic        alloc_b_set_eq;
-  logic        alloc_b_line_eq;
 
   // S3
   slot_t       s3;
@@ -408,29 +404,6 @@ module l2_lookup
     endcase
   end
 
-  // line buffer compare
-  // The entries are compared as they will stand in S3, so an entry that the pending command
-  // allocates is compared with its new line.
-  assign alloc_a_set_eq = (line_set(alloc_a_ctrl.line) == line_set(s2.line));
-  assign alloc_a_line_eq = (alloc_a_ctrl.line == s2.line);
-  assign alloc_b_set_eq = (line_set(alloc_b_ctrl.line) == line_set(s2.line));
-  assign alloc_b_line_eq = (alloc_b_ctrl.line == s2.line);
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (alloc_a_select[e]) begin
-        set_eq[e] = alloc_a_set_eq;
-        line_eq[e] = alloc_a_line_eq;
-      end else if (alloc_b_select[e]) begin
-        set_eq[e] = alloc_b_set_eq;
-        line_eq[e] = alloc_b_line_eq;
-      end else begin
-        set_eq[e] = (line_set(entry_ctrl[e].line) == line_set(s2.line));
-        line_eq[e] = set_eq[e] && (entry_ctrl[e].line[27:9] == s2.line[27:9]) && (entry_ctrl[e].line[1:0] == s2.line[1:0]);
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3 <= '0;
@@ -447,8 +420,8 @@ module l2_lookup
       s3_hit1 <= hit1 && s2_lookup;
       s3_tag0_flags <= tag0_flags;
       s3_tag1_flags <= tag1_flags;
-      s3_set_eq <= set_eq;
-      s3_line_eq <= line_eq;
+      s3_set_eq <= s2_set_eq;
+      s3_line_eq <= s2_line_eq;
       s3_same_set_prev <= (line_set(s2.line) == line_set(s3.line));
     end
   end
