@@ -90,6 +90,14 @@ set tag_channel 250.0
 set field_width [expr {3 * $data_width + 2 * $macro_spacing}]
 set field_x0 [expr {$site_width * floor(($core_x1 - $edge_channel - $field_width - $core_x0) / $site_width) + $core_x0}]
 
+# The tag row is centred over the data rows. Its compare then lies over the
+# middle of the six data address pins that it drives, and the strip west of it
+# carries the traffic between the AHB ports, the line buffer and the channels,
+# which met at the tag row's west end when the row was flush with the field
+# (run 10).
+set tag_row_width [expr {3 * $tag_width + 2 * $macro_spacing}]
+set tag_x0 [expr {$site_width * round(($field_width - $tag_row_width) / 2 / $site_width) + $field_x0}]
+
 # A macro whose top edge lies 0.8 um above a multiple of 6.9 um leaves the
 # router whole tracks above it; 2.5 and 3.6 um overflowed. Each row is raised
 # to the next such edge.
@@ -116,7 +124,7 @@ foreach copy {0 1 2} {
   set x [expr {$field_x0 + $copy * ($data_width + $macro_spacing)}]
   place_one [find_macro $data_master "u_data\[./\]u_copy${copy}_lo\$"] $x $lower_y MX
   place_one [find_macro $data_master "u_data\[./\]u_copy${copy}_hi\$"] $x $upper_y R0
-  set x [expr {$field_x0 + $copy * ($tag_width + $macro_spacing)}]
+  set x [expr {$tag_x0 + $copy * ($tag_width + $macro_spacing)}]
   place_one [find_macro $tag_master "u_tag\[./\]u_copy${copy}\$"] $x $tag_y R180
 }
 
@@ -165,11 +173,11 @@ foreach copy {0 1} {
   set x [expr {$field_x0 + ($copy + 1) * $data_width + $copy * $macro_spacing}]
   soft_blockage $x $lower_y [expr {$x + $macro_spacing}] [expr {$lower_y + $data_height}]
   soft_blockage $x $upper_y [expr {$x + $macro_spacing}] [expr {$upper_y + $data_height}]
-  set x [expr {$field_x0 + ($copy + 1) * $tag_width + $copy * $macro_spacing}]
+  set x [expr {$tag_x0 + ($copy + 1) * $tag_width + $copy * $macro_spacing}]
   soft_blockage $x $tag_y [expr {$x + $macro_spacing}] [expr {$tag_y + $tag_height}]
 }
 soft_blockage $field_x0 [expr {$lower_y + $data_height}] [expr {$field_x0 + $mouth_width}] $upper_y
-soft_blockage $field_x0 [expr {$upper_y + $data_height}] [expr {$field_x0 + $mouth_width}] $tag_y
+soft_blockage $tag_x0 [expr {$upper_y + $data_height}] [expr {$tag_x0 + $mouth_width}] $tag_y
 
 # taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
