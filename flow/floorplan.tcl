@@ -137,10 +137,14 @@ foreach copy {0 1 2} {
 # the region. A region that stopped at the data rows packed the entries into
 # 0.8 mm2 and overflowed global routing along its top and east edges (run 03),
 # and on the later RTL its congestion estimate stopped the router (run 06).
+# The region ends 100 um short of the macro field. That lane carries the
+# vertical traffic between the data channel and the north strip past the
+# west side of the data rows, which overflowed when it was 40 um (run 12).
+set lane_width 100.0
 set line_buffer [odb::dbRegion_create $block line_buffer]
 $line_buffer setRegionType INCLUSIVE
 odb::dbBox_create $line_buffer [to_dbu [expr {$core_x0 + 20}]] [to_dbu [expr {$core_y0 + 20}]] \
-  [to_dbu [expr {$field_x0 - 40}]] [to_dbu $field_top]
+  [to_dbu [expr {$field_x0 - $lane_width}]] [to_dbu $field_top]
 set entries [odb::dbGroup_create $line_buffer line_buffer]
 foreach inst [$block getInsts] {
   if {[string match u_line_buffer/* [$inst getName]]} {
