@@ -148,8 +148,12 @@ $line_buffer setRegionType INCLUSIVE
 odb::dbBox_create $line_buffer [to_dbu [expr {$core_x0 + 20}]] [to_dbu [expr {$core_y0 + 20}]] \
   [to_dbu [expr {$field_x0 - 40}]] [to_dbu $field_top]
 set entries [odb::dbGroup_create $line_buffer line_buffer]
+# The three write registers stay out of the group. Each drives its own copy's
+# two data macros, so it belongs in the data channel, and only the voted beat
+# and its load then cross the channel's mouth instead of 216 register outputs.
 foreach inst [$block getInsts] {
-  if {[string match u_line_buffer/* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match u_line_buffer/* $name] && ![string match u_line_buffer/g_write_copy* $name]} {
     $entries addInst $inst
   }
 }
