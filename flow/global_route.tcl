@@ -6,11 +6,12 @@ apply_kit_settings
 set_max_transition 1.0 [current_design]
 set report_dir $::env(OUT_DIR)/reports
 
-# The same adjustments as the congestion estimate at placement, so that the
-# two overflow figures compare.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.35
+# The platform's adjustment of 0.2 on met1 to met3 and 0.1 on met4. The
+# estimate at placement reserves 45% of met1 and met2 for pin access, and its
+# overflow lies mostly on met2.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.1
 
 # The router's congestion iterations are capped at 30. A design that still
