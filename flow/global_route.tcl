@@ -14,13 +14,14 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.1
 
-# The router's congestion iterations are capped at 30. A design that still
+# The router's congestion iterations are capped at 60. With the platform's
+# adjustments, 30 left 17 edges over on met2 (run 18). A design that still
 # overflows after them needs a change of placement or RTL, not more passes,
 # and the stage then writes its database with the overflow on record so that
 # the report can be read. Pin access is left to detailed routing, because
 # ahead of global routing it ran for over ten minutes on one thread at the
 # SRAM pins.
-global_route -allow_congestion -verbose -congestion_iterations 30 \
+global_route -allow_congestion -verbose -congestion_iterations 60 \
   -congestion_report_file $report_dir/grt_congestion.rpt
 
 # antennas
