@@ -15,8 +15,8 @@ buffer in the west column beside the clock pin, the ports along the north edge.
 ## Status
 
 Catmint-L2 is not signed off, and no `signoff run` of every check has been made yet. The flow now runs from synthesis
-through full scan, placement, the clock tree and global routing on the current RTL (runs 19 to 22), and its detailed
-routing, finishing and GDS stages are written but have not yet produced a routed database.
+through full scan, placement, the clock tree and global routing without overflow on the current RTL (runs 19 to
+22), and its detailed routing, finishing and GDS stages are written but have not yet run.
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
@@ -41,8 +41,10 @@ What is open:
 - after the tree and its repair, setup WNS is -0.53 ns at the gating checks of those clock gates (run 22, estimate),
   with hold +0.080 ns;
 - the S2 way select has less wire budget than the plan gave it (design review finding C1, fix proposed, not made);
-- global routing: GRT_STATUS, so detailed routing, antennas, fill, GDS, the hand-off views and `make signoff` have not
-  run;
+- timing after global routing: the global route now converges without overflow (run 22), but with its parasitics
+  setup falls to -3.85 ns and hold to -0.245 ns, and 3,095 pins break the 1.0 ns slew target, because the stage does
+  not yet repair with routed parasitics. Detailed routing, fill, GDS, the hand-off views and `make signoff` have
+  therefore not run;
 - every sign-off check that needs a routed database, listed in `signoff/pending` with the reason;
 - the flight-model ECO;
 - the pipeline model decides a lookup at S2, one edge earlier than the RTL, which decides at S3 (see the
@@ -86,7 +88,7 @@ rest on the SRAMs' typical-only Liberty with a 10% derate, so they are estimates
 | max transition | 1.5 ns | repaired to 1.0 ns in the flow; not yet measured after routing | |
 | port budgets, uncertainty, derates | AHB 6.0, AXI 4.5, APB 16 ns; 0.3 and 0.04 ns; 5% | in the SDCs; `signoff --early` passes sdc, constrained and exceptions | 07bf9e0, run 13 database |
 | signal layers | met1 to met4 | flow setting, held by `check_floorplan` | 07bf9e0, run 13 |
-| global routing overflow | none before detailed routing | GRT_ROW |
+| global routing overflow | none before detailed routing | 0 after 30 congestion iterations | fbe6ad6, run 22 |
 | static IR drop | under 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not reached | |
 
