@@ -60,3 +60,22 @@ registers at a 2.7 ns slew, and the worst slews are long scan hops and the
 antenna diodes' nets. The stage had no repair with routed parasitics, so the
 next run adds one ahead of the antenna repair, rerouting only the nets that
 it changes. Detailed routing was not started, because timing is not close.
+
+Run 23 added that repair to the stage (commit 598b96d): ``repair_design``
+and ``repair_timing`` with global routing parasitics, each between
+``global_route -start_incremental`` and ``-end_incremental``::
+
+    [INFO RSZ-0034] Found 580 slew violations.
+    [INFO RSZ-0038] Inserted 553 buffers in 623 nets.
+        final |      53 |     458 |       81 |      5 |    97 |    +0.1% |   -0.754 |     -655.1 |      -14.4 |     69 | err_addr\[8\]_reg/D
+    [INFO RSZ-0032] Inserted 199 hold buffers.
+    [INFO GRT-0302] Inserted 2060 jumpers for 1550 nets.
+    [INFO GRT-0015] Inserted 7436 diodes.
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (13, 186) usage=65535 limit=3000
+
+The repair brought setup from -3.85 to -0.75 ns and fixed the hold misses,
+but the antenna repair that follows then found far more violations than in
+run 22 (7,436 diodes against 389) and its reroute stopped the stage with
+GRT-0228, so no database was written and the change is not in the main
+line. The next step is to find why the incremental reroute leaves so many
+long single-layer wires, before the antenna repair runs again.

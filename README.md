@@ -43,8 +43,9 @@ What is open:
 - the S2 way select has less wire budget than the plan gave it (design review finding C1, fix proposed, not made);
 - timing after global routing: the global route now converges without overflow (run 22), but with its parasitics
   setup falls to -3.85 ns and hold to -0.245 ns, and 3,095 pins break the 1.0 ns slew target, because the stage does
-  not yet repair with routed parasitics. Detailed routing, fill, GDS, the hand-off views and `make signoff` have
-  therefore not run;
+  not yet repair with routed parasitics. A trial of that repair (run 23) brought setup to -0.75 ns and fixed hold,
+  but the antenna repair after it stopped with GRT-0228. Detailed routing, fill, GDS, the hand-off views and
+  `make signoff` have therefore not run;
 - every sign-off check that needs a routed database, listed in `signoff/pending` with the reason;
 - the flight-model ECO;
 - the pipeline model decides a lookup at S2, one edge earlier than the RTL, which decides at S3 (see the
