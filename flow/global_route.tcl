@@ -24,6 +24,24 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -allow_congestion -verbose -congestion_iterations 60 \
   -congestion_report_file $report_dir/grt_congestion.rpt
 
+# repair with routed parasitics
+# The tree stage repaired with placement estimates. With the global routes'
+# detours, run 22 read -3.85 ns of setup and -0.245 ns of hold, and a 12:1 mux
+# in the error address path drove 0.61 pF at a 2.7 ns slew. Only the nets
+# that the repairs touch are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_passes 100
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
+
 # antennas
 # The SRAM views carry a gate area on every input, so the nets into the
 # macros are repaired here too. A margin of 30% covers the extra metal that
