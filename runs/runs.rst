@@ -12,7 +12,7 @@ reached yet. Cell area counts standard cells at the last stage reached,
 taps and diodes included. Runs 15 and 21 were copies of other runs stopped
 for newer scripts and are not listed.
 Runs 01 to 06, 08 to 13, 16 and 19 used four threads, runs 07, 17, 18,
-20 and 22 eight, and run 14 three. Runs 08 to 12, 14, 18 to 20 and 23 are
+20, 22 and 23 eight, and run 14 three. Runs 08 to 12, 14, 18 to 20 and 23 are
 trials on commits of their own, which the main line took up afterwards (all
 but the lane of run 14 and the repair of run 23), and whose commits the main line's history keeps.
 Runs 08 to 12 and 14 had 12 entries and no scan, runs 13 on have 11
