@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, flow through global placement, floorplan, copy and reset checks, early sign-off
+# Landing checks: function and coverage, flow through global placement, floorplan, copy and reset checks, early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,7 +30,7 @@ signoff_step() {
 }
 
 mkdir -p build
-step "signoff function" signoff_step --only lock,design,bench,mutants --out build/signoff/ci_function -j "$threads"
+step "signoff function" signoff_step --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j "$threads"
 step "flow through global placement" make ci-flow NUM_THREADS="$threads"
 step "floorplan check fails on a bad floorplan" make check-floorplan-bad NUM_THREADS="$threads"
 step "redundant copies in the netlist" make check-copies
