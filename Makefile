@@ -242,9 +242,12 @@ SIGNOFF_CHECKS := check-clocks scan-sim xcheck check-floorplan
 SIGNOFF_CHECK_VARS := SCAN_DB=$(OUT_DIR)/final.odb XCHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
   CHECK_DB=$(OUT_DIR)/4_2_scan_stitch.odb
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.odb $(OUT_DIR)/final.gds handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) || { echo "$$check failed"; status=1; }; \
 	done; \

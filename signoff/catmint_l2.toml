@@ -40,6 +40,32 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "shift mode bypasses the reset synchronisers and the tester holds rst_n and presetn inactive while it shifts"
 
+# resets and the APB crossing in func mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asserted asynchronously and released through the two-stage synchroniser u_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "presetn is asserted asynchronously and released through the two-stage synchroniser u_prst_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_handshake.req_toggle_reg", "u_apb_regs.u_handshake.ack_toggle_reg", "u_apb_regs.err_valid_reg"]
+reason = "the handshake's request and acknowledge toggles and the error flag for apb_irq each cross through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_handshake.req_word[*]_reg", "u_apb_regs.u_handshake.req_live_reg"]
+reason = "the request word and its live flag stay unchanged while a request is in flight, and clk captures them only after the synchronised request toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response[*]_reg"]
+reason = "the response is written on the cycle before the acknowledge toggle flips, and pclk reads it only once the synchronised acknowledge equals its request toggle"
+
 # ports that the specification gives no budget: clocks, resets and test controls
 [[timing.port]]
 name = "clk"
