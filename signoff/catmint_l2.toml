@@ -40,6 +40,23 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "shift mode bypasses the reset synchronisers and the tester holds rst_n and presetn inactive while it shifts"
 
+# fixed and unused pins
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen", "axi_arsize",
+  "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]",
+  "axi_awaddr[3]", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot"]
+reason = "every AXI transaction moves one aligned 16-byte line as an INCR burst of two 8-byte beats, normal, non-secure data, bufferable and modifiable, so these fields are fixed by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb0_hburst[1]", "ahb0_hburst[2]", "ahb1_hburst[1]", "ahb1_hburst[2]", "ahb2_hburst[1]", "ahb2_hburst[2]",
+  "ahb3_hburst[1]", "ahb3_hburst[2]", "ahb0_hprot", "ahb1_hprot", "ahb2_hprot", "ahb3_hprot", "apb_penable",
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+  "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "hprot has no effect on the slice, hburst is read only for the incrementing bit that starts streaming, and an APB transfer starts from psel alone on word addresses into registers of at most 16 bits"
+
 # resets and the APB crossing in func mode
 [[crossing]]
 scheme = "reset"
