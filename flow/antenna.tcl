@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/grt_settings.tcl
+read_db $::env(OUT_DIR)/5_2_1_grt_repair.odb
+set ::clock_tree_built 1
+read_flow_sdc
+apply_kit_settings
+set_max_transition 1.0 [current_design]
+set report_dir $::env(OUT_DIR)/reports
+
+# A fresh global route of the repaired design, which detailed routing follows
+route_globally $report_dir/grt_congestion.rpt
+
+# antennas
+# The SRAM views carry a gate area on every input, so the nets into the
+# macros are repaired here too. A margin of 30% covers the extra metal that
+# detailed routing adds.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+write_db $::env(OUT_DIR)/5_2_grt.odb
+report_global_route grt

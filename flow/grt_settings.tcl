@@ -1,0 +1,36 @@
+# Global routing settings, shared by the routing and the antenna stage
+
+# The platform's adjustment of 0.2 on met1 to met3 and 0.1 on met4. The
+# estimate at placement reserves 45% of met1 and met2 for pin access, and its
+# overflow lies mostly on met2.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.1
+
+# The router's congestion iterations are capped at 60. With the platform's
+# adjustments, 30 left 17 edges over on met2 (run 18). A design that still
+# overflows after them needs a change of placement or RTL, not more passes,
+# and the stage then writes its database with the overflow on record so that
+# the report can be read. Pin access is left to detailed routing, because
+# ahead of global routing it ran for over ten minutes on one thread at the
+# SRAM pins.
+proc route_globally {report} {
+  global_route -allow_congestion -verbose -congestion_iterations 60 \
+    -congestion_report_file $report
+}
+
+# timing with routed parasitics
+proc report_global_route {prefix} {
+  set report_dir $::env(OUT_DIR)/reports
+  estimate_parasitics -global_routing
+  tee -file $report_dir/${prefix}_summary.rpt {report_design_area}
+  tee -file $report_dir/${prefix}_summary.rpt -append {report_worst_slack -max -digits 3}
+  tee -file $report_dir/${prefix}_summary.rpt -append {report_worst_slack -min -digits 3}
+  tee -file $report_dir/${prefix}_summary.rpt -append {report_tns -digits 3}
+  report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/${prefix}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/${prefix}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${prefix}_electrical.rpt
+}
