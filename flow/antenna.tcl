@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/kit.tcl
-source $::env(FLOW_DIR)/grt_settings.tcl
 read_db $::env(OUT_DIR)/5_2_1_grt_repair.odb
 set ::clock_tree_built 1
 read_flow_sdc
 apply_kit_settings
+source $::env(FLOW_DIR)/grt_settings.tcl
 set_max_transition 1.0 [current_design]
 set report_dir $::env(OUT_DIR)/reports
 
