@@ -14,6 +14,23 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 global_connect
 check_placement -verbose
 
+# net names
+# The tree stage named some buffers and their output nets alike, which makes
+# the netlist illegal Verilog, so such a net gets a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "finish: ${name}_net exists already"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed"
+
 # final database
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.
