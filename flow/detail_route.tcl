@@ -20,8 +20,7 @@ set antenna_rounds 3
 if {[info exists ::env(DRT_ANTENNA_ROUNDS)] && $::env(DRT_ANTENNA_ROUNDS) ne ""} {
   set antenna_rounds $::env(DRT_ANTENNA_ROUNDS)
 }
-detailed_route -output_drc $report_dir/drt_violations.rpt -droute_end_iter $end_iteration \
-  -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $report_dir/drt_violations.rpt -droute_end_iter $end_iteration -verbose 1
 
 # antennas
 # Each round of diodes needs another routing pass.
@@ -29,8 +28,7 @@ set round 0
 while {[check_antennas -report_file $report_dir/drt_antennas.rpt] && $round < $antenna_rounds} {
   incr round
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $report_dir/drt_violations.rpt -droute_end_iter $end_iteration \
-    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  detailed_route -output_drc $report_dir/drt_violations.rpt -droute_end_iter $end_iteration -verbose 1
 }
 puts "detail_route: $round rounds of antenna repair"
 
