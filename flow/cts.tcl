@@ -225,20 +225,20 @@ foreach entry $gate_pins {
 # register and gate taps
 # The tree builder skips a net that one of its own buffer cells drives, so
 # the register taps are buf_16, which it does not use. The gates' tap drives
-# the 36 gates directly.
+# the 33 gates directly.
 set leaf_nets {}
 foreach name $register_taps {
   set tap($name) [insert_stage sky130_fd_sc_hd__buf_16 [pins_of $sinks($name)] $centre($name) clk_tap_$name]
   lappend leaf_nets [[[sta::sta_to_db_pin [get_pins $tap($name)/X]] getNet] getName]
   set leaves($name) [pins_of $sinks($name)]
 }
-set tap(gates) [insert_stage sky130_fd_sc_hd__clkbuf_16 [pins_of $gate_pins] $centre(gates) clk_tap_gates]
+set tap(gates) [insert_stage sky130_fd_sc_hd__buf_16 [pins_of $gate_pins] $centre(gates) clk_tap_gates]
 set leaves(gates) {}
 foreach entry $gate_pins {
   set gate [get_cells -of_objects [lindex $entry 0]]
   set gated [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
   lappend leaves(gates) {*}[get_pins -of_objects $gated -filter "direction == input"]
-  lappend leaf_nets [[[sta::sta_to_db_pin [get_pins [get_full_name $gate]/GCLK]] getNet] getName]
+  lappend leaf_nets [[sta::sta_to_db_net $gated] getName]
 }
 lappend leaf_nets pclk
 set taps [concat $macro_columns gates $register_taps]
@@ -340,8 +340,10 @@ proc repeater {net location} {
 # um, because the intrinsic delay is spent fewer times. A tap that ends a
 # route of its own stands where less than one spacing is left, and the tree
 # builder's first buffer at the registers' centre takes the place of the
-# next repeater. Column drivers and the gates' tap stand at their loads, and
-# a branch of more than 300 um to one of them gets a repeater where it parts.
+# next repeater. Column drivers and the gates' tap stand at their loads. A
+# branch of more than 300 um to one of them gets repeaters spread evenly from
+# where it parts, one for each whole spacing, rounded, so that none is left
+# just short of the tap to drive a few microns (0.36 ns on the gates' line).
 set repeater_spacing 1800.0
 set stub_limit 300.0
 proc private_route {name index net depth} {
@@ -350,14 +352,12 @@ proc private_route {name index net depth} {
   set spacing_steps [expr {int($::repeater_spacing / $::route_step)}]
   set here $index
   if {$name in $::end_taps} {
-    if {($last - $here) * $::route_step > $::stub_limit} {
-      while {1} {
-        set net [repeater $net [lindex $points $here]]
+    set remaining [expr {$last - $here}]
+    if {$remaining * $::route_step > $::stub_limit} {
+      set count [expr {max(1, round($remaining / double($spacing_steps)))}]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set net [repeater $net [lindex $points [expr {$here + $stage * $remaining / $count}]]]
         incr depth
-        if {$last - $here <= $spacing_steps} {
-          break
-        }
-        incr here $spacing_steps
       }
     }
     set here $last
@@ -453,6 +453,58 @@ foreach name $register_taps {
   lassign $centre($name) x y
   $tap_inst setLocation [expr {round($x * $dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
     [expr {round($y * $dbu) - [[$tap_inst getMaster] getHeight] / 2}]
+}
+
+# The builder's own buffers become buf_8 and buf_16, which have the same
+# pins and take about 0.07 ns less at ss for the same load. Its dummy loads
+# keep their cells.
+set faster [dict create sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_8 \
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![dict exists $faster $master]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [llength [$output getITerms]] < 2} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $faster $master]]
+  incr swapped
+}
+puts "cts: $swapped builder buffers swapped"
+
+# A register tap that stands beside the root buffer of its tree only adds a
+# stage, so that root buffer takes the tap's place on the trunk.
+set tap_stub 150.0
+foreach name $register_taps {
+  set tap_inst [sta::sta_to_db_inst [get_cells $tap($name)]]
+  set output [[$tap_inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $tap_inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root_inst [[lindex $loads 0] getInst]
+  lassign [[$tap_inst findITerm X] getAvgXY] found tap_x tap_y
+  lassign [[lindex $loads 0] getAvgXY] found root_x_dbu root_y_dbu
+  set distance [microns [expr {abs($tap_x - $root_x_dbu) + abs($tap_y - $root_y_dbu)}]]
+  if {$distance > $tap_stub} {
+    continue
+  }
+  set input [[$tap_inst findITerm A] getNet]
+  [lindex $loads 0] disconnect
+  [lindex $loads 0] connect $input
+  odb::dbInst_destroy $tap_inst
+  odb::dbNet_destroy $output
+  set tap($name) [$root_inst getName]
+  set centre($name) [list [microns $root_x_dbu] [microns $root_y_dbu]]
+  puts [format "cts: tap %-8s left out, %.0f um from its tree" $name $distance]
 }
 detailed_placement
 set_propagated_clock [all_clocks]
