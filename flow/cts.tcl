@@ -164,11 +164,15 @@ if {[llength $macro_pins] != 18} {
 
 # insert_buffer puts each new buffer between the loads named and their net.
 # It may append a number to the names given, so the new buffer is found from
-# its load.
+# its load. The new net is marked as a clock net, because it is left a
+# signal net otherwise, and the parasitics estimate and the global router
+# then take it for a signal wire on met1 even where it feeds further
+# buffers.
 proc insert_stage {cell loads location name} {
   insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
     -buffer_name $name -net_name $name
   set new_net [get_nets -of_objects [lindex $loads 0]]
+  [sta::sta_to_db_net $new_net] setSigType CLOCK
   set driver [get_pins -of_objects $new_net -filter "direction == output"]
   return [get_full_name [get_cells -of_objects $driver]]
 }
@@ -513,11 +517,12 @@ estimate_parasitics -placement
 # balance
 # Every tap's sinks arrive with their own mean latency at the slow corner.
 # The latest tap sets the target, and clkbuf_8 stages go in front of each
-# earlier tap, in five rounds that each measure again. Every change moves the
-# Steiner trees of the trunk a little, so the target is taken again after
-# each round. A stage beside its tap costs about 0.22 ns at ss, and a stage
-# is added only where it leaves the tap at most 0.07 ns past the target.
-# Rounding up instead lifted the target by one overshoot in every round.
+# earlier tap, in five rounds that each measure again. A stage beside its
+# tap costs about 0.22 ns at ss, and a stage is added only where it leaves
+# the tap at most 0.07 ns past the target. The first stage behind a slow
+# trunk slew costs up to 0.5 ns, so some taps still overshoot. The target
+# stays at the first measurement, because taking it again after each round
+# let every overshoot lift it (by 0.27 ns over the five rounds).
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -550,7 +555,6 @@ proc balance {names} {
     }
     estimate_parasitics -placement
     set means [tap_means $names]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
   }
   dict for {name mean} $means {
     puts [format "cts: %-10s %.3f ns before, %.3f ns after, target %.3f ns" $name [dict get $before $name] $mean $target]
