@@ -254,10 +254,7 @@ set taps [concat $macro_columns gates $register_taps]
 # and the tag row's north face, and east along the south edge and up beside
 # the field to the data or tag channel for the rest. Where routes part, each
 # branch that still serves several taps gets a buffer of its own, so that no
-# buffer drives two long wires. The line buffer's gates lead the deepest
-# subtree (gate and four levels), so their route leaves the root on a line of
-# its own and their tap gets a buffer at the root instead of hanging on the
-# west spine.
+# buffer drives two long wires.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set root_x [expr {[microns [[$block getCoreArea] xMin]] + 8.0}]
@@ -432,9 +429,17 @@ set end_taps [concat $macro_columns gates]
 foreach name $taps {
   set route($name) [route_points $name]
 }
+# The gates and the tag row's north face are the two latest taps. Each
+# takes a line of its own from the root, so that no other tap's branch
+# loads its repeaters.
+set own_lines {gates tag_top}
 set root [place_buffer $repeater_cell clk_root [list $root_x $root_y]]
 [$root findITerm A] connect [$block findNet clk]
-grow 0 $taps [[$root findITerm X] getNet] 0.0 0
+set root_net [[$root findITerm X] getNet]
+grow 0 [lmap name $taps {expr {$name in $own_lines ? [continue] : $name}}] $root_net 0.0 0
+foreach name $own_lines {
+  private_route $name 0 $root_net 0
+}
 puts "cts: $repeaters trunk repeaters"
 
 # leaf trees
