@@ -189,6 +189,7 @@ for {set i 1} {$i < [llength $data_columns]} {incr i} {
 }
 lappend column_edges [lindex $data_columns end 1]
 set macro_groups {}
+set pin_drivers {}
 foreach entry $macro_pins {
   lassign $entry pin x y port master
   if {[string match *32x256* $master]} {
@@ -203,6 +204,7 @@ foreach entry $macro_pins {
     }
   }
   set driver [insert_stage sky130_fd_sc_hd__clkbuf_8 $pin [free_point $x $y] clk_macro_pin]
+  lappend pin_drivers [list $driver $pin]
   dict lappend macro_groups $group [list [get_pins $driver/A] {*}[free_point $x $y]]
 }
 set macro_columns {}
@@ -567,6 +569,46 @@ proc balance {names} {
   puts "cts: $added delay stages"
 }
 balance $taps
+
+# macro pin trim
+# Whole stages leave the macro groups up to 0.15 ns apart. Each macro pin's
+# own driver then takes the cell that brings its pin nearest the latest
+# macro pin without passing it, in two rounds, because each change moves
+# the load on the column driver. A swapped cell drops the estimate of its
+# nets, so they are estimated again at once.
+set trim_cells {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_16 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+proc swap_cell {inst cell} {
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  foreach port {A X} {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins [$inst getName]/$port]]
+  }
+}
+
+proc macro_spread {} {
+  set arrivals [lmap entry $::pin_drivers {get_property [lindex $entry 1] arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts [format "cts: macro pins %.3f to %.3f ns before the trim" {*}[macro_spread]]
+foreach round {1 2} {
+  set latest [lindex [macro_spread] 1]
+  foreach entry $pin_drivers {
+    lassign $entry driver pin
+    set inst [sta::sta_to_db_inst [get_cells $driver]]
+    set best [[$inst getMaster] getName]
+    set best_arrival [get_property $pin arrival_max_rise]
+    foreach cell $trim_cells {
+      swap_cell $inst $cell
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival <= $latest + 0.005 && ($best_arrival > $latest + 0.005 || $arrival > $best_arrival)} {
+        set best $cell
+        set best_arrival $arrival
+      }
+    }
+    swap_cell $inst $best
+  }
+}
+puts [format "cts: macro pins %.3f to %.3f ns after the trim" {*}[macro_spread]]
 detailed_placement
 
 # repair after the tree
