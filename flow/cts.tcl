@@ -230,15 +230,24 @@ foreach entry $gate_pins {
 
 # register and gate taps
 # The tree builder skips a net that one of its own buffer cells drives, so
-# the register taps are buf_16, which it does not use. The gates' tap drives
-# the 33 gates directly.
+# the register taps are buf_16, which it does not use. The 33 gates lie in a
+# column of about 720 um and are split into four parts by height, each with
+# a tap of its own at the end of their trunk. One tap for all of them gave a
+# 0.55 ns slew at the gates and took 0.75 ns at ss.
 set leaf_nets {}
 foreach name $register_taps {
   set tap($name) [insert_stage sky130_fd_sc_hd__buf_16 [pins_of $sinks($name)] $centre($name) clk_tap_$name]
   lappend leaf_nets [[[sta::sta_to_db_pin [get_pins $tap($name)/X]] getNet] getName]
   set leaves($name) [pins_of $sinks($name)]
 }
-set tap(gates) [insert_stage sky130_fd_sc_hd__buf_16 [pins_of $gate_pins] $centre(gates) clk_tap_gates]
+set tap(gates) {}
+set gate_rows [lsort -real -index 2 $gate_pins]
+set gate_taps 4
+for {set part 0} {$part < $gate_taps} {incr part} {
+  set rows [lrange $gate_rows [expr {$part * [llength $gate_rows] / $gate_taps}] \
+    [expr {($part + 1) * [llength $gate_rows] / $gate_taps - 1}]]
+  lappend tap(gates) [insert_stage sky130_fd_sc_hd__buf_16 [pins_of $rows] $centre(gates) clk_tap_gates]
+}
 set leaves(gates) {}
 foreach entry $gate_pins {
   set gate [get_cells -of_objects [lindex $entry 0]]
@@ -248,6 +257,7 @@ foreach entry $gate_pins {
 }
 lappend leaf_nets pclk
 set taps [concat $macro_columns gates $register_taps]
+
 
 # trunk
 # The taps share one tree of repeaters from the root. Each tap has a route
@@ -343,7 +353,7 @@ proc repeater {net location} {
 # um, because the intrinsic delay is spent fewer times. A tap that ends a
 # route of its own stands where less than one spacing is left, and the tree
 # builder's first buffer at the registers' centre takes the place of the
-# next repeater. Column drivers and the gates' tap stand at their loads. A
+# next repeater. Column drivers and the gates' taps stand at their loads. A
 # branch of more than 300 um to one of them gets repeaters spread evenly from
 # where it parts, one for each whole spacing, rounded, so that none is left
 # just short of the tap to drive a few microns (0.36 ns on the gates' line).
@@ -371,14 +381,16 @@ proc private_route {name index net depth} {
       incr here $spacing_steps
     }
   }
-  set tap_inst [sta::sta_to_db_inst [get_cells $::tap($name)]]
   lassign [free_point {*}[lindex $points $here]] x y
-  $tap_inst setLocation [expr {round($x * $::dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
-    [expr {round($y * $::dbu) - [[$tap_inst getMaster] getHeight] / 2}]
   set ::centre($name) [list $x $y]
-  set input [$tap_inst findITerm A]
-  $input disconnect
-  $input connect $net
+  foreach tap_name $::tap($name) {
+    set tap_inst [sta::sta_to_db_inst [get_cells $tap_name]]
+    $tap_inst setLocation [expr {round($x * $::dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
+      [expr {round($y * $::dbu) - [[$tap_inst getMaster] getHeight] / 2}]
+    set input [$tap_inst findITerm A]
+    $input disconnect
+    $input connect $net
+  }
   puts [format "cts: trunk %-10s %5.0f um, %d buffers above the tap, tap at %.0f %.0f" \
     $name [expr {$last * $::route_step}] $depth $x $y]
 }
@@ -556,7 +568,8 @@ proc balance {names} {
       set gap [expr {$target - [dict get $means $name]}]
       set stages [expr {int($gap / 0.22 + 0.3)}]
       for {set stage 0} {$stage < $stages} {incr stage} {
-        insert_stage sky130_fd_sc_hd__clkbuf_8 [get_pins $::tap($name)/A] $::centre($name) clk_delay_$name
+        insert_stage sky130_fd_sc_hd__clkbuf_8 [get_pins [lmap tap_name $::tap($name) {string cat $tap_name /A}]] \
+          $::centre($name) clk_delay_$name
         incr added
       }
     }
