@@ -119,6 +119,12 @@ the repair.
      - not run
      - not run
      - 78
+   * - run 25 with own gated subtrees (a driver at the gate, two middle buffers, leaves of 25 flops)
+     - 4.028, 0.645
+     - 0.134
+     - not run
+     - not run
+     - 90
 
 Run 25 is the four gates' taps, built with ``make cts NUM_THREADS=4`` and
 read with ``make check-clocks NUM_THREADS=4
@@ -175,10 +181,12 @@ the report's fanout, cap, slew, delay and time columns::
 Each entry copy's 194 flops lie in a few clumps over about 650 x 1,500 um.
 The builder clusters sinks only on nets of more than 200, so it splits
 these down to 15 a region, four levels below the gate. Our own subtrees
-(a driver beside the gate for each group of leaves) were no better, because
-the drivers' wires to the far clumps cost as much as the levels they
-saved, and leaves of 12 flops below the builder's tree left a level-one
-buffer driving 0.5 pF. A second clock_tree_synthesis call for the gated
+were no better. Drivers beside the gate for each group of leaves paid as
+much in wire to the far clumps as the levels they saved, three levels of
+our own (driver, middle buffers, leaves) came out 0.2 ns slower than the
+builder's four, with middle nets of 0.36 pF against its 0.18 to 0.23 pF,
+and leaves of 12 flops below the builder's tree left a level-one buffer
+driving 0.5 pF. A second clock_tree_synthesis call for the gated
 nets with larger clusters stops with CTS-0065 in the characterization, and
 a cluster diameter of 300 um for every net changed nothing, for the reason
 above. Repeaters every 1,200 um added a stage to the gates' line and were
