@@ -188,11 +188,11 @@ builder's four, with middle nets of 0.36 pF against its 0.18 to 0.23 pF,
 and leaves of 12 flops below the builder's tree left a level-one buffer
 driving 0.5 pF. A second clock_tree_synthesis call for the gated
 nets with larger clusters stops with CTS-0065 in the characterization, and
-a cluster diameter of 300 um for every net changed nothing, for the reason
-above. Repeaters every 1,200 um added a stage to the gates' line and were
+a cluster diameter of 300 um for every net left the gated trees as they
+were, for the reason above. Repeaters every 1,200 um added a stage to the gates' line and were
 0.18 ns slower, which bears out the spacing of run 22.
 
-With the gated flops fixed, the next taps are the north strip's
+Once the gated flops are faster, the next taps are the north strip's
 (north_1_4 at 3.445 ns before balance, north_3_5 at 3.399 ns), so a line of
 their own for north_1_4 would follow. The remaining 0.33 ns needs the gated
 flops nearer their gates or more than one gate for each entry copy, which
