@@ -164,11 +164,15 @@ if {[llength $macro_pins] != 18} {
 
 # insert_buffer puts each new buffer between the loads named and their net.
 # It may append a number to the names given, so the new buffer is found from
-# its load.
+# its load. The new net is marked as a clock net, because it is left a
+# signal net otherwise, and the parasitics estimate and the global router
+# then take it for a signal wire on met1 even where it feeds further
+# buffers.
 proc insert_stage {cell loads location name} {
   insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
     -buffer_name $name -net_name $name
   set new_net [get_nets -of_objects [lindex $loads 0]]
+  [sta::sta_to_db_net $new_net] setSigType CLOCK
   set driver [get_pins -of_objects $new_net -filter "direction == output"]
   return [get_full_name [get_cells -of_objects $driver]]
 }
@@ -185,6 +189,7 @@ for {set i 1} {$i < [llength $data_columns]} {incr i} {
 }
 lappend column_edges [lindex $data_columns end 1]
 set macro_groups {}
+set pin_drivers {}
 foreach entry $macro_pins {
   lassign $entry pin x y port master
   if {[string match *32x256* $master]} {
@@ -199,6 +204,7 @@ foreach entry $macro_pins {
     }
   }
   set driver [insert_stage sky130_fd_sc_hd__clkbuf_8 $pin [free_point $x $y] clk_macro_pin]
+  lappend pin_drivers [list $driver $pin]
   dict lappend macro_groups $group [list [get_pins $driver/A] {*}[free_point $x $y]]
 }
 set macro_columns {}
@@ -224,24 +230,34 @@ foreach entry $gate_pins {
 
 # register and gate taps
 # The tree builder skips a net that one of its own buffer cells drives, so
-# the register taps are buf_16, which it does not use. The gates' tap drives
-# the 36 gates directly.
+# the register taps are buf_16, which it does not use. The 33 gates lie in a
+# column of about 720 um and are split into four parts by height, each with
+# a tap of its own at the end of their trunk. One tap for all of them gave a
+# 0.55 ns slew at the gates and took 0.75 ns at ss.
 set leaf_nets {}
 foreach name $register_taps {
   set tap($name) [insert_stage sky130_fd_sc_hd__buf_16 [pins_of $sinks($name)] $centre($name) clk_tap_$name]
   lappend leaf_nets [[[sta::sta_to_db_pin [get_pins $tap($name)/X]] getNet] getName]
   set leaves($name) [pins_of $sinks($name)]
 }
-set tap(gates) [insert_stage sky130_fd_sc_hd__clkbuf_16 [pins_of $gate_pins] $centre(gates) clk_tap_gates]
+set tap(gates) {}
+set gate_rows [lsort -real -index 2 $gate_pins]
+set gate_taps 4
+for {set part 0} {$part < $gate_taps} {incr part} {
+  set rows [lrange $gate_rows [expr {$part * [llength $gate_rows] / $gate_taps}] \
+    [expr {($part + 1) * [llength $gate_rows] / $gate_taps - 1}]]
+  lappend tap(gates) [insert_stage sky130_fd_sc_hd__buf_16 [pins_of $rows] $centre(gates) clk_tap_gates]
+}
 set leaves(gates) {}
 foreach entry $gate_pins {
   set gate [get_cells -of_objects [lindex $entry 0]]
   set gated [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
   lappend leaves(gates) {*}[get_pins -of_objects $gated -filter "direction == input"]
-  lappend leaf_nets [[[sta::sta_to_db_pin [get_pins [get_full_name $gate]/GCLK]] getNet] getName]
+  lappend leaf_nets [[sta::sta_to_db_net $gated] getName]
 }
 lappend leaf_nets pclk
 set taps [concat $macro_columns gates $register_taps]
+
 
 # trunk
 # The taps share one tree of repeaters from the root. Each tap has a route
@@ -250,10 +266,7 @@ set taps [concat $macro_columns gates $register_taps]
 # and the tag row's north face, and east along the south edge and up beside
 # the field to the data or tag channel for the rest. Where routes part, each
 # branch that still serves several taps gets a buffer of its own, so that no
-# buffer drives two long wires. The line buffer's gates lead the deepest
-# subtree (gate and four levels), so their route leaves the root on a line of
-# its own and their tap gets a buffer at the root instead of hanging on the
-# west spine.
+# buffer drives two long wires.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set root_x [expr {[microns [[$block getCoreArea] xMin]] + 8.0}]
@@ -340,8 +353,10 @@ proc repeater {net location} {
 # um, because the intrinsic delay is spent fewer times. A tap that ends a
 # route of its own stands where less than one spacing is left, and the tree
 # builder's first buffer at the registers' centre takes the place of the
-# next repeater. Column drivers and the gates' tap stand at their loads, and
-# a branch of more than 300 um to one of them gets a repeater where it parts.
+# next repeater. Column drivers and the gates' taps stand at their loads. A
+# branch of more than 300 um to one of them gets repeaters spread evenly from
+# where it parts, one for each whole spacing, rounded, so that none is left
+# just short of the tap to drive a few microns (0.36 ns on the gates' line).
 set repeater_spacing 1800.0
 set stub_limit 300.0
 proc private_route {name index net depth} {
@@ -350,14 +365,12 @@ proc private_route {name index net depth} {
   set spacing_steps [expr {int($::repeater_spacing / $::route_step)}]
   set here $index
   if {$name in $::end_taps} {
-    if {($last - $here) * $::route_step > $::stub_limit} {
-      while {1} {
-        set net [repeater $net [lindex $points $here]]
+    set remaining [expr {$last - $here}]
+    if {$remaining * $::route_step > $::stub_limit} {
+      set count [expr {max(1, round($remaining / double($spacing_steps)))}]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set net [repeater $net [lindex $points [expr {$here + $stage * $remaining / $count}]]]
         incr depth
-        if {$last - $here <= $spacing_steps} {
-          break
-        }
-        incr here $spacing_steps
       }
     }
     set here $last
@@ -368,14 +381,16 @@ proc private_route {name index net depth} {
       incr here $spacing_steps
     }
   }
-  set tap_inst [sta::sta_to_db_inst [get_cells $::tap($name)]]
   lassign [free_point {*}[lindex $points $here]] x y
-  $tap_inst setLocation [expr {round($x * $::dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
-    [expr {round($y * $::dbu) - [[$tap_inst getMaster] getHeight] / 2}]
   set ::centre($name) [list $x $y]
-  set input [$tap_inst findITerm A]
-  $input disconnect
-  $input connect $net
+  foreach tap_name $::tap($name) {
+    set tap_inst [sta::sta_to_db_inst [get_cells $tap_name]]
+    $tap_inst setLocation [expr {round($x * $::dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
+      [expr {round($y * $::dbu) - [[$tap_inst getMaster] getHeight] / 2}]
+    set input [$tap_inst findITerm A]
+    $input disconnect
+    $input connect $net
+  }
   puts [format "cts: trunk %-10s %5.0f um, %d buffers above the tap, tap at %.0f %.0f" \
     $name [expr {$last * $::route_step}] $depth $x $y]
 }
@@ -428,9 +443,17 @@ set end_taps [concat $macro_columns gates]
 foreach name $taps {
   set route($name) [route_points $name]
 }
+# The gates and the tag row's north face are the two latest taps. Each
+# takes a line of its own from the root, so that no other tap's branch
+# loads its repeaters.
+set own_lines {gates tag_top}
 set root [place_buffer $repeater_cell clk_root [list $root_x $root_y]]
 [$root findITerm A] connect [$block findNet clk]
-grow 0 $taps [[$root findITerm X] getNet] 0.0 0
+set root_net [[$root findITerm X] getNet]
+grow 0 [lmap name $taps {expr {$name in $own_lines ? [continue] : $name}}] $root_net 0.0 0
+foreach name $own_lines {
+  private_route $name 0 $root_net 0
+}
 puts "cts: $repeaters trunk repeaters"
 
 # leaf trees
@@ -454,6 +477,58 @@ foreach name $register_taps {
   $tap_inst setLocation [expr {round($x * $dbu) - [[$tap_inst getMaster] getWidth] / 2}] \
     [expr {round($y * $dbu) - [[$tap_inst getMaster] getHeight] / 2}]
 }
+
+# The builder's own buffers become buf_8 and buf_16, which have the same
+# pins and take about 0.07 ns less at ss for the same load. Its dummy loads
+# keep their cells.
+set faster [dict create sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_8 \
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![dict exists $faster $master]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [llength [$output getITerms]] < 2} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $faster $master]]
+  incr swapped
+}
+puts "cts: $swapped builder buffers swapped"
+
+# A register tap that stands beside the root buffer of its tree only adds a
+# stage, so that root buffer takes the tap's place on the trunk.
+set tap_stub 150.0
+foreach name $register_taps {
+  set tap_inst [sta::sta_to_db_inst [get_cells $tap($name)]]
+  set output [[$tap_inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $tap_inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root_inst [[lindex $loads 0] getInst]
+  lassign [[$tap_inst findITerm X] getAvgXY] found tap_x tap_y
+  lassign [[lindex $loads 0] getAvgXY] found root_x_dbu root_y_dbu
+  set distance [microns [expr {abs($tap_x - $root_x_dbu) + abs($tap_y - $root_y_dbu)}]]
+  if {$distance > $tap_stub} {
+    continue
+  }
+  set input [[$tap_inst findITerm A] getNet]
+  [lindex $loads 0] disconnect
+  [lindex $loads 0] connect $input
+  odb::dbInst_destroy $tap_inst
+  odb::dbNet_destroy $output
+  set tap($name) [$root_inst getName]
+  set centre($name) [list [microns $root_x_dbu] [microns $root_y_dbu]]
+  puts [format "cts: tap %-8s left out, %.0f um from its tree" $name $distance]
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -461,11 +536,12 @@ estimate_parasitics -placement
 # balance
 # Every tap's sinks arrive with their own mean latency at the slow corner.
 # The latest tap sets the target, and clkbuf_8 stages go in front of each
-# earlier tap, in five rounds that each measure again. Every change moves the
-# Steiner trees of the trunk a little, so the target is taken again after
-# each round. A stage beside its tap costs about 0.22 ns at ss, and a stage
-# is added only where it leaves the tap at most 0.07 ns past the target.
-# Rounding up instead lifted the target by one overshoot in every round.
+# earlier tap, in five rounds that each measure again. A stage beside its
+# tap costs about 0.22 ns at ss, and a stage is added only where it leaves
+# the tap at most 0.07 ns past the target. The first stage behind a slow
+# trunk slew costs up to 0.5 ns, so some taps still overshoot. The target
+# stays at the first measurement, because taking it again after each round
+# let every overshoot lift it (by 0.27 ns over the five rounds).
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -492,13 +568,13 @@ proc balance {names} {
       set gap [expr {$target - [dict get $means $name]}]
       set stages [expr {int($gap / 0.22 + 0.3)}]
       for {set stage 0} {$stage < $stages} {incr stage} {
-        insert_stage sky130_fd_sc_hd__clkbuf_8 [get_pins $::tap($name)/A] $::centre($name) clk_delay_$name
+        insert_stage sky130_fd_sc_hd__clkbuf_8 [get_pins [lmap tap_name $::tap($name) {string cat $tap_name /A}]] \
+          $::centre($name) clk_delay_$name
         incr added
       }
     }
     estimate_parasitics -placement
     set means [tap_means $names]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
   }
   dict for {name mean} $means {
     puts [format "cts: %-10s %.3f ns before, %.3f ns after, target %.3f ns" $name [dict get $before $name] $mean $target]
@@ -506,6 +582,46 @@ proc balance {names} {
   puts "cts: $added delay stages"
 }
 balance $taps
+
+# macro pin trim
+# Whole stages leave the macro groups up to 0.15 ns apart. Each macro pin's
+# own driver then takes the cell that brings its pin nearest the latest
+# macro pin without passing it, in two rounds, because each change moves
+# the load on the column driver. A swapped cell drops the estimate of its
+# nets, so they are estimated again at once.
+set trim_cells {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_16 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+proc swap_cell {inst cell} {
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  foreach port {A X} {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins [$inst getName]/$port]]
+  }
+}
+
+proc macro_spread {} {
+  set arrivals [lmap entry $::pin_drivers {get_property [lindex $entry 1] arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts [format "cts: macro pins %.3f to %.3f ns before the trim" {*}[macro_spread]]
+foreach round {1 2} {
+  set latest [lindex [macro_spread] 1]
+  foreach entry $pin_drivers {
+    lassign $entry driver pin
+    set inst [sta::sta_to_db_inst [get_cells $driver]]
+    set best [[$inst getMaster] getName]
+    set best_arrival [get_property $pin arrival_max_rise]
+    foreach cell $trim_cells {
+      swap_cell $inst $cell
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival <= $latest + 0.005 && ($best_arrival > $latest + 0.005 || $arrival > $best_arrival)} {
+        set best $cell
+        set best_arrival $arrival
+      }
+    }
+    swap_cell $inst $best
+  }
+}
+puts [format "cts: macro pins %.3f to %.3f ns after the trim" {*}[macro_spread]]
 detailed_placement
 
 # repair after the tree
