@@ -258,7 +258,6 @@ foreach entry $gate_pins {
 lappend leaf_nets pclk
 set taps [concat $macro_columns gates $register_taps]
 
-
 # trunk
 # The taps share one tree of repeaters from the root. Each tap has a route
 # by the channels, since no trunk can cross a macro: up the west edge for the
