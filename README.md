@@ -52,8 +52,27 @@ What is open:
   specification's verification section); the RTL's replay of a lookup to a set that the previous lookup just
   allocated is not modelled.
 
-RTL freeze is not yet declared, because the tree and routing may still call for RTL changes (for example more clock
-gates per line buffer entry).
+### RTL freeze
+
+The RTL is frozen at commit f91f392, the RTL of every flow run from run 16 on (`rtl/` and the design's file list have
+not changed since). From here, an RTL change needs a reason from a report, a review finding or a failing test, given in
+its commit message. The one candidate that the runs show is a second clock gate for each line buffer entry copy, which
+run 25's tree record names as the remaining way to the 3.5 ns insertion delay at ss if placement cannot bring each
+entry copy's flops nearer their gate.
+
+### Outline
+
+The outline is set by the floorplan stage and held by `scripts/check_floorplan.tcl`, so it can join the limits as a
+goal on `die_area_um2`:
+
+| item | value |
+| --- | --- |
+| die | 3086.14 x 2064.48 um (6.371 mm<sup>2</sup>, `die_area_um2` 6.3713e6) |
+| core | 3065.90 x 2042.72 um (6.263 mm<sup>2</sup>, aspect 1.501) |
+| utilization at the start of placement | 46% at the floorplan, 47.1% after scan stitching |
+
+The die and core figures are signoff's own (`placement` figures of the rehearsal on run 22's database) and the
+utilization is `check_floorplan`'s on run 24's stitched database.
 
 Known limits of the verification:
 - upsets are injected only into the SRAM models, never into line buffer copies or triplicated registers;
