@@ -18,15 +18,19 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_repair_congestion.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 30 -max_passes 100
 repair_timing -hold -hold_margin 0.08
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_repair_congestion.rpt
 
+# The incremental routes may leave some overflow (run 27 stopped with
+# GRT-0116 after the timing repair). The antenna stage routes the design
+# afresh, and detailed routing starts only from that route without overflow.
+#
 # The antenna repair runs in a session of its own on a fresh route of this
 # database: run 23 repaired antennas on the incrementally rerouted design in
 # this session, and the router stopped with GRT-0228 (an edge usage of 65535
