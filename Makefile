@@ -172,14 +172,17 @@ DRT_ANTENNA_ROUNDS ?=
 export DRT_END_ITERATION DRT_ANTENNA_ROUNDS
 
 # It starts only from a global route without overflow. The figure is the
-# last total of the antenna stage's log, whose route it follows, and a log without one stops the stage.
+# last total of the antenna stage's log, whose route it follows, and a log
+# without one, or with a later route that kept overflow (GRT-0115), stops the
+# stage.
 $(OUT_DIR)/stamps/detail_route: $(OUT_DIR)/5_2_grt.odb FORCE
 	$(call stamp,flow/detail_route.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_2_grt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
 
 $(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route $(OUT_DIR)/5_2_grt.odb
 	@overflow=$$(sed -n '/Final congestion report/,/^Total/p' $(OUT_DIR)/antenna.log | awk '/^Total/ {value = $$NF} END {print value}'); \
 	  if [ -z "$$overflow" ]; then echo "no overflow figure in antenna.log"; exit 1; fi; \
-	  if [ "$$overflow" != 0 ]; then echo "global routing overflows by $$overflow; detailed routing not started"; exit 1; fi
+	  if [ "$$overflow" != 0 ]; then echo "global routing overflows by $$overflow; detailed routing not started"; exit 1; fi; \
+	  if grep -q "GRT-0115" $(OUT_DIR)/antenna.log; then echo "a later route in antenna.log kept overflow; detailed routing not started"; exit 1; fi
 	$(OPENROAD) -log $(OUT_DIR)/detail_route.log flow/detail_route.tcl > /dev/null
 	@grep "^detail_route:\|Total number of violations" $(OUT_DIR)/detail_route.log | tail -3
 
