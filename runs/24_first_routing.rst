@@ -69,21 +69,119 @@ which the stage's stamp now holds), so the routed database carries the
 1st pass's 69,643 violations, and the sign-off run below judges that
 layout.
 
+Sign-off
+========
+
+``make signoff NUM_THREADS=8 DRT_END_ITERATION=1 DRT_ANTENNA_ROUNDS=0
+SIGNOFF_ARGS=--record`` in a clean worktree of commit 5bdb0a0 rebuilt what
+had changed (detailed routing, fill, GDS, the hand-off views) and ran every
+check in both modes at all three corners in about an hour. The verdict was
+SIGNOFF FAIL::
+
+    SIGNOFF FAIL catmint_l2 (not signed off): 9 passed; failed: gatesim, equiv,
+    rtl, structure, crossings, placement, macros, grid, power, ir, corners,
+    parasitics, record; open: routing, antenna, drc, lvs, slack, clocks,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check under "failed" passed all its own items, and failed only on
+its pending row, which dated from before a final netlist existed. Those
+rows are now removed. lock was not applicable because the worktree lay
+outside the project's folder, and CI holds it. The checks under "open"
+found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run 24's layout
+   * - routing
+     - 12,311 met1 and 4,592 met2 shorts, 11,445 met1 spacing faults
+   * - drc
+     - 12,432 markers, m1.2 (8,327) and m2.2 (2,666) the most
+   * - lvs
+     - 857 shorts, VDD to VSS among them
+   * - antenna
+     - 199 nets, worst ratio 1,189 against 400
+   * - slack
+     - setup -6.57 ns at ss (1,956 endpoints), hold -1.21 ns at ss and -0.48 ns at ff
+   * - clocks
+     - clock-pin slew up to 1,094 ps at tt (150 allowed), port registers up to 1.69 ns from the mean at ss
+   * - electrical
+     - 1,802 pins over 1.5 ns of slew at ss, 104 over their capacitance limit
+
+The final netlist is proved equal to the synthesised one and to the RTL
+with scan held off (3 of 30,771 compare points of the RTL check rest on
+random cycles), and every bench run passes on both netlists. Power on the
+workload is 161 mW at tt, 92 mW of it the SRAMs' from the specification's
+6 mW a macro, so it is an estimate. The static drop reads 0.05% with both
+rails fed at every pin on met5, which says little until the real feed
+points are given. The run wrote ``runs/signoff.csv`` (15 figures).
+
+The project's own checks ran after it on the final database and netlist
+(figures in the README).
+
 Two trials on the side
 ======================
 
 Run 26 repaired a second time in the antenna session, on the fresh route
-after the diodes, and stopped with GRT-0116 when the incremental route
-that followed the repair kept some overflow. Run 27 took run 25's tree
-(commit c11298c, 4 threads) into global routing and stopped the same way
-after its timing repair (WNS -0.837 ns before the reroute). The
-incremental routes after a repair now keep their overflow
-(``-allow_congestion``), since the fresh route after them is the one that
-detailed routing follows.
+after the diodes, from run 24's first session. Its first attempt stopped
+with GRT-0116 when the incremental route after the repair kept some
+overflow. With that overflow allowed it read -1.60 ns of setup, -80.5 ns
+of TNS, +0.043 ns of hold and 461 electrical violations, against -4.28 ns,
+-557 ns, -0.551 ns and 3,801 for run 24's fresh route. That route kept
+overflow (GRT-0115), so detailed routing would refuse it, and the change
+stays on its own commit (71efceb).
+
+Run 27 took run 25's tree (commit cf68b29, 4 threads) through both
+sessions. Its first incremental route after the timing repair stopped with
+GRT-0116 before the incremental routes were allowed to keep overflow. With
+that, its first session read -1.27 ns and +0.080 ns, and the fresh route
+with 12,253 diodes -1.88 ns, -67.5 ns of TNS and -0.192 ns of hold, with
+3,243 electrical violations. Run 28 applied run 26's second repair to run
+27's first session: -2.67 ns, -49.5 ns and +0.004 ns, again with overflow
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - last repair
+     - WNS, TNS (ns)
+     - hold (ns)
+     - overflow
+   * - 24
+     - run 22's
+     - before the fresh route
+     - -4.28, -557
+     - -0.551
+     - 0
+   * - 26
+     - run 22's
+     - after the antenna repair
+     - -1.60, -80.5
+     - +0.043
+     - kept
+   * - 27
+     - run 25's
+     - before the fresh route
+     - -1.88, -67.5
+     - -0.192
+     - 0
+   * - 28
+     - run 25's
+     - after the antenna repair
+     - -2.67, -49.5
+     - +0.004
+     - kept
+
+All four figures are at global routing with its parasitics, so they are
+estimates.
 
 Not run
 =======
 
-No detailed routing has converged, so DRC, LVS, antennas and timing
-below rest on a layout with the 1st pass's violations. The tree of run 25
-has not been routed in detail.
+No detailed routing has converged, so routing, DRC, LVS, antennas and
+timing above rest on a layout with the 1st pass's violations. Runs 25 to
+28 have not been routed in detail, and no layer adjustment other than the
+platform's has been tried at global routing on this design since run 18.

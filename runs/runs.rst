@@ -7,14 +7,14 @@ ss_100C_1v60 with estimated parasitics and ideal clocks, as the placement
 report gives them, so they are estimates until the tree and extraction exist.
 From run 17 on, WNS, TNS and hold are read after the clock tree with
 propagated clocks, and from run 22 on also after global routing, with its
-parasitics. Routing DRC and IR drop need detailed routing, which no run has
-reached yet. Cell area counts standard cells at the last stage reached,
+parasitics. Run 24 is the first with detailed routing, and its WNS, TNS and
+hold are signoff's, worst over the corners with extracted parasitics. Cell area counts standard cells at the last stage reached,
 taps and diodes included. Runs 15 and 21 were copies of other runs stopped
 for newer scripts and are not listed.
-Runs 01 to 06, 08 to 13, 16 and 19 used four threads, runs 07, 17, 18,
-20, 22 and 23 eight, and run 14 three. Runs 08 to 12, 14, 18 to 20 and 23 are
+Runs 01 to 06, 08 to 13, 16, 19, 25, 27 and 28 used four threads, runs 07, 17, 18,
+20, 22 to 24 eight, and runs 14 and 26 three. Runs 08 to 12, 14, 18 to 20, 23, 26 and 28 are
 trials on commits of their own, which the main line took up afterwards (all
-but the lane of run 14 and the repair of run 23), and whose commits the main line's history keeps.
+but the lane of run 14 and the repairs of runs 23, 26 and 28), and whose commits the main line's history keeps.
 Runs 08 to 12 and 14 had 12 entries and no scan, runs 13 on have 11
 entries and full scan.
 
@@ -263,3 +263,58 @@ entries and full scan.
      - not reached
      - not written
      - `20_global_route.rst <20_global_route.rst>`_
+   * - 24
+     - 5bdb0a0
+     - ``make signoff`` (detailed routing capped at two passes)
+     - 33,497
+     - -6.57 (-0.70 after the first repair)
+     - -2,378 (-13.3 after the first repair)
+     - -1.21 (+0.080 after the first repair)
+     - 0
+     - 69,643 (router), 12,432 (deck)
+     - 0.72
+     - `24_first_routing.rst <24_first_routing.rst>`_
+   * - 25
+     - 9c362fe
+     - clock tree
+     - 33,506
+     - -0.175
+     - -0.592
+     - +0.081
+     - not reached
+     - not reached
+     - not written
+     - `25_tree_depth.rst <25_tree_depth.rst>`_
+   * - 26
+     - 71efceb
+     - global routing, repair after antennas; stopped by GRT-0116, then with overflow kept
+     - 33,506
+     - -1.60
+     - -80.5
+     - +0.043
+     - kept after the last incremental route
+     - not reached
+     - not written
+     - `24_first_routing.rst <24_first_routing.rst>`_
+   * - 27
+     - cf68b29
+     - global routing and antenna repair, run 25's tree
+     - 33,506
+     - -1.88 (-1.27 after the first repair)
+     - -67.5
+     - -0.192 (+0.080 after the first repair)
+     - 0
+     - not reached
+     - not written
+     - `24_first_routing.rst <24_first_routing.rst>`_
+   * - 28
+     - 71efceb on run 27's first session
+     - global routing, repair after antennas, run 25's tree
+     - 33,506
+     - -2.67
+     - -49.5
+     - +0.004
+     - kept after the last incremental route
+     - not reached
+     - not written
+     - `24_first_routing.rst <24_first_routing.rst>`_

@@ -7,46 +7,57 @@ sweeper rewrites outvoted copies, and line buffers keep dirty data in three copi
 through 64-bit AHB-Lite slaves, misses go to the memory controller through a 64-bit AXI4 master, and scrub control and
 correction counters sit behind an APB slave on its own clock.
 
-![Placed layout, run 19](runs/19_place.png)
+![Routed layout, run 24](runs/24_route.png)
 
-Placed layout of run 19, the current design: the tag row centred over the two data rows in the southeast, the line
-buffer in the west column beside the clock pin, the ports along the north edge.
+Layout of run 24 after its capped detailed routing: the tag row centred over the two data rows in the southeast, the
+line buffer in the west column beside the clock pin, the ports along the north edge.
 
 ## Status
 
-Catmint-L2 is not signed off, and no `signoff run` of every check has been made yet. The flow now runs from synthesis
-through full scan, placement, the clock tree and global routing without overflow on the current RTL (runs 19 to
-22), and its detailed routing, finishing and GDS stages are written but have not yet run.
+Catmint-L2 is not signed off. The first whole sign-off run has been made: `make signoff` on commit 5bdb0a0 (run 24),
+every check in both modes (`func`, `shift`) at all three corners, with the verdict SIGNOFF FAIL. The run took run 22's
+tree through global routing, antenna repair, two passes of detailed routing, fill, GDS and the hand-off views. The full
+router (64 passes) did not converge (97,759 violations after its first pass, 69,643 after its second), so run 24
+stopped it after two passes (`DRT_END_ITERATION=1 DRT_ANTENNA_ROUNDS=0` on the make command line). Every check that
+rests on the routed layout therefore judges a layout that still has the router's shorts. See
+[run 24's record](runs/24_first_routing.rst).
+
+What the run passed, on that layout: design, bench, coverage, mutants, size, gatesim, equiv and rtl (the final netlist
+against the synthesised netlist and the RTL, with scan held off), structure and crossings (with the listed fixed
+pins and clock-domain crossings), placement, macros, grid, corners, parasitics, power, ir, sdc, constrained and
+exceptions. The verdict is FAIL rather than OPEN because the pending list still held rows for those checks, which had
+no final netlist before; the rows have been removed since.
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
-- the RTL of every unit at full size with all nine macros, and the bench on it: hit latency 5 and beat interval 1,
-  all twelve runs passing at 8, 11, 12 and 16 entries, coverage passing;
+- the RTL of every unit at full size with all nine macros, frozen (below), and the bench on it: hit latency 5 and
+  beat interval 1, all twelve runs passing at 8, 11, 12 and 16 entries;
 - `LB_ENTRIES` = 11, the size nearest the planned 34,000 cells (33,506 cells after synthesis, run 16);
-- placed setup timing within the stage's bound of -0.6 ns: WNS -0.229 ns at ss with ideal clocks (run 19, estimate);
-- mutants 90% of 30 and 90% of 20 in control, coverage 100% of lines and 99.5% of branches (commit 69e10b4);
+- mutants 90% of 30 and 90% of 20 in control, coverage 100% of lines and 99.5% of branches, both in CI;
 - full scan: every flop swapped for its scan twin, nine chains stitched by location (eight of 1,234 or 1,235 flops on
   `clk`, one of 70 on `pclk`), held by `scripts/check_floorplan.tcl`, and shifted through every chain by
-  `make scan-sim` on the placed netlist;
-- the four-state reset check under Icarus (`make xcheck`): no control output unknown in or after reset, on the
-  synthesised netlist;
-- constraints for `func` and `shift` that pass `signoff --early` on the stitched database, and the floorplan held to its
-  targets (utilization, outline, macro orientation, keep-outs, pin sides, chains, layers).
+  `make scan-sim`;
+- the four-state reset check under Icarus (`make xcheck`): no control output unknown in or after reset;
+- constraints for `func` and `shift` that pass sdc, constrained and exceptions on the routed layout, and the floorplan
+  held to its targets (utilization, outline, macro orientation, keep-outs, pin sides, chains, layers);
+- the final netlist proved equal to the synthesised netlist and to the RTL (3 of 30,771 compare points on random
+  cycles), and gate-level simulation of every bench run on both netlists (run 24).
 
-What is open:
-- the clock tree misses its insertion limit at ss: 4.32 ns against 3.5 ns, and 0.184 ns of skew among the twelve
-  macro clock pins against the plan's 0.15 ns (run 22). Skew (0.589 ns) passes, and tt and ff pass every limit. The
-  slowest sinks are the line buffer's gated registers, because each of the 33 entry clock gates drives about 194 flops
-  spread over the whole line buffer region;
-- after the tree and its repair, setup WNS is -0.53 ns at the gating checks of those clock gates (run 22, estimate),
-  with hold +0.080 ns;
+What is open (each in `signoff/pending` with its figure):
+- detailed routing does not converge. Global routing reports no overflow with 34% and 37% use of met1 and met2, but the
+  detailed router leaves tens of thousands of met1 and met2 shorts, so the global route must reserve more of met1 and
+  met2 for pin access (larger layer adjustments, and if they overflow, more room in the line buffer column);
+- timing on run 24's layout: setup -6.57 ns at ss, hold -1.21 ns at ss and -0.48 ns at ff, 1,802 pins over the slew
+  limit. The repair ran before the fresh global route that detailed routing follows, and that route lengthened some
+  repaired nets (a buffer driving 1.1 pF). Repairing after the last route (run 26) read -1.60 ns and +0.043 ns at global
+  routing, but its incremental reroute kept some overflow, so it is not in the flow yet;
+- the clock tree: run 24 used run 22's tree, whose insertion at ss is 4.32 ns against 3.5 ns, and signoff's clocks
+  check finds clock-pin slews up to 1.09 ns at tt on line buffer pins (150 ps allowed) and port registers up to 1.69 ns
+  from the mean arrival at ss. Run 25's tree (in the flow since commit c96e901) brings the insertion to 3.83 ns and
+  the macro pin skew to 0.099 ns at the tree stage, and has been taken through global routing (run 27) but not yet
+  routed in detail;
+- antennas (199 nets, no antenna rounds in the capped routing), LVS (857 shorts) and DRC, which follow the routing;
 - the S2 way select has less wire budget than the plan gave it (design review finding C1, fix proposed, not made);
-- timing after global routing: the global route now converges without overflow (run 22), but with its parasitics
-  setup falls to -3.85 ns and hold to -0.245 ns, and 3,095 pins break the 1.0 ns slew target, because the stage does
-  not yet repair with routed parasitics. A trial of that repair (run 23) brought setup to -0.75 ns and fixed hold,
-  but the antenna repair after it stopped with GRT-0228. Detailed routing, fill, GDS, the hand-off views and
-  `make signoff` have therefore not run;
-- every sign-off check that needs a routed database, listed in `signoff/pending` with the reason;
 - the flight-model ECO;
 - the pipeline model decides a lookup at S2, one edge earlier than the RTL, which decides at S3 (see the
   specification's verification section); the RTL's replay of a lookup to a set that the previous lookup just
@@ -71,8 +82,8 @@ goal on `die_area_um2`:
 | core | 3065.90 x 2042.72 um (6.263 mm<sup>2</sup>, aspect 1.501) |
 | utilization at the start of placement | 46% at the floorplan, 47.1% after scan stitching |
 
-The die and core figures are signoff's own (`placement` figures of the rehearsal on run 22's database) and the
-utilization is `check_floorplan`'s on run 24's stitched database.
+The die and core figures are signoff's own (`placement` figures of run 24) and the utilization is
+`check_floorplan`'s on run 24's stitched database.
 
 Known limits of the verification:
 - upsets are injected only into the SRAM models, never into line buffer copies or triplicated registers;
@@ -87,30 +98,33 @@ Known limits of the verification:
 
 ## Targets and results
 
-Figures name the commit and run that produced them. Timing figures are at ss_100C_1v60 with estimated parasitics and
-rest on the SRAMs' typical-only Liberty with a 10% derate, so they are estimates.
+Figures name the commit and run that produced them. Run 24's figures are signoff's, on a layout whose detailed routing
+was stopped after two passes with 69,643 violations left, so its timing, DRC and LVS say more about the routing than
+about the design. Timing rests on the SRAMs' typical-only Liberty with a 10% derate, and power on the specification's
+6 mW a macro, so both are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | WNS -0.530 ns, TNS -1.83 ns after the tree (estimate) | fbe6ad6, run 22 |
-| placed timing for the trial netlist | WNS no worse than -0.6 ns | -0.229 ns (estimate, ideal clocks) | 9c56170, run 19 |
-| hold at ss and ff | 40 ps uncertainty | worst +0.080 ns after the tree (estimate) | fbe6ad6, run 22 |
-| hit latency | at most 8 cycles | 5 | f91f392, `signoff --only bench` |
-| beat interval of a hitting burst | 1 | 1 | f91f392, `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 69e10b4, `signoff --only mutants` |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | 69e10b4, `signoff --only coverage` |
-| cells | about 34,000 | 33,506 at `LB_ENTRIES` = 11 | f91f392, run 16 |
-| starting utilization | 46% | 46% at the floorplan, 47.2% after stitching | 07bf9e0, run 13 |
-| outline | about 3:2 | core 3065.9 x 2042.7 um (1.501), die 3086.1 x 2064.5 um | 07bf9e0, run 13 |
-| clock insertion | at most 3.5 ns | ss 4.32, tt 2.51, ff 1.75 ns: **open** at ss | fbe6ad6, run 22 |
-| clock skew | at most 0.7 ns | ss 0.589, tt 0.371, ff 0.275 ns | fbe6ad6, run 22 |
-| skew among the 12 macro clock pins | about 0.15 ns (plan) | ss 0.184, tt 0.071, ff 0.050 ns | fbe6ad6, run 22 |
-| max transition | 1.5 ns | repaired to 1.0 ns in the flow; not yet measured after routing | |
-| port budgets, uncertainty, derates | AHB 6.0, AXI 4.5, APB 16 ns; 0.3 and 0.04 ns; 5% | in the SDCs; `signoff --early` passes sdc, constrained and exceptions | 07bf9e0, run 13 database |
-| signal layers | met1 to met4 | flow setting, held by `check_floorplan` | 07bf9e0, run 13 |
-| global routing overflow | none before detailed routing | 0 after 30 congestion iterations | fbe6ad6, run 22 |
-| static IR drop | under 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not reached | |
+| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | setup -6.57 ns at ss, 1,956 endpoints (estimate): **open** | 5bdb0a0, run 24, `make signoff` |
+| hold at ss and ff | 40 ps uncertainty | -1.21 ns at ss, -0.48 ns at ff (estimate): **open** | 5bdb0a0, run 24, `make signoff` |
+| hit latency | at most 8 cycles | 5 | 5bdb0a0, run 24, `make signoff` |
+| beat interval of a hitting burst | 1 | 1 | 5bdb0a0, run 24, `make signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 69e10b4, `signoff --only mutants`; passed again in run 24 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | c11298c, CI dry run; passed again in run 24 |
+| cells | about 34,000 | 33,497 after synthesis at `LB_ENTRIES` = 11 | 5bdb0a0, run 24, `make signoff` |
+| starting utilization | 46% | 46% at the floorplan, 47.1% after stitching | 5bdb0a0, run 24, `check_floorplan` |
+| outline | about 3:2 | core 3065.9 x 2042.7 um (1.501), die 3086.1 x 2064.5 um | 5bdb0a0, run 24, `make signoff` |
+| clock insertion | at most 3.5 ns | ss 5.57 ns on run 24's extracted layout (run 22's tree); run 25's tree 3.83 ns at the tree stage: **open** | run 24 `make check-clocks`; c96e901, run 25 |
+| clock skew | at most 0.7 ns | ss 2.08 ns on run 24's layout; run 25's tree 0.56 ns at the tree stage: **open** | run 24; run 25 |
+| skew among the 12 macro clock pins | about 0.15 ns (plan) | ss 1.85 ns on run 24's layout; run 25's tree 0.099 ns at the tree stage | run 24; run 25 |
+| max transition | 1.5 ns | 1,802 pins over at ss on run 24's layout: **open** | 5bdb0a0, run 24, `make signoff` |
+| port budgets, uncertainty, derates | AHB 6.0, AXI 4.5, APB 16 ns; 0.3 and 0.04 ns; 5% | in the SDCs; sdc, constrained and exceptions pass | 5bdb0a0, run 24, `make signoff` |
+| signal layers | met1 to met4 | held by `check_floorplan`, and by signoff's routing check | 5bdb0a0, run 24 |
+| global routing overflow | none before detailed routing | 0 | 5bdb0a0, run 24 |
+| detailed routing | clean | 69,643 router violations after two passes: **open** | 5bdb0a0, run 24 |
+| static IR drop | under 3% per rail | 0.05% with every supply pin on met5 fed; real feed points not yet given | 5bdb0a0, run 24, `make signoff` |
+| power | none given | 161 mW at tt on the bench's workload (estimate) | 5bdb0a0, run 24, `make signoff` |
+| DRC, LVS, antennas | clean | 12,432 DRC markers, 857 LVS shorts, 199 antenna nets: **open** | 5bdb0a0, run 24, `make signoff` |
 
 With one flat level, flat timing is the sign-off timing itself.
 
@@ -129,10 +143,10 @@ These come from commit 8feb06c. The final RTL gives 33,506 cells at 11 entries (
 | --- | --- |
 | `make ci` | the landing checks that CI runs (`.ci/run` installs the packages and calls it) |
 | `make synth`, `floorplan`, `scan_swap`, `pdn`, `global_place`, `scan_stitch`, `place` | one flow stage each, with a database saved after each; a stage runs again when the content of its inputs changes |
-| `make cts`, `global_route`, `detail_route`, `finish`, `gds`, `handoff` | the clock tree, routing, final database and GDS, and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make cts`, `global_route`, `antenna`, `detail_route`, `finish`, `gds`, `handoff` | the clock tree, global routing with repair, a fresh global route with antenna repair, detailed routing, the final database and GDS, and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC); `DRT_END_ITERATION` and `DRT_ANTENNA_ROUNDS` cap the detailed router for a trial |
 | `make check-floorplan`, `check-copies`, `check-clocks` | floorplan, pin, macro and scan targets; the three copies of every redundant register; clock insertion and skew at every corner |
 | `make scan-sim`, `xcheck` | the scan shift simulation through every chain and the four-state reset check |
-| `make signoff` | rebuilds every result and runs `signoff run signoff/catmint_l2.toml` and the project's own checks |
+| `make signoff` | rebuilds every result and runs `signoff run signoff/catmint_l2.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make model` | the Murphi models of the ordering rules (outside CI, needs the `rumur` package) |
 
 The test command is `make ci`. It needs these tools on the path: `signoff` (the project's sign-off), `yosys` with
