@@ -165,10 +165,16 @@ global_route: $(OUT_DIR)/5_2_1_grt_repair.odb
 antenna: $(OUT_DIR)/5_2_grt.odb
 
 # detailed routing
+# DRT_END_ITERATION and DRT_ANTENNA_ROUNDS cap the router for a trial run;
+# empty, they leave the script's 64 passes and 3 rounds of diodes.
+DRT_END_ITERATION ?=
+DRT_ANTENNA_ROUNDS ?=
+export DRT_END_ITERATION DRT_ANTENNA_ROUNDS
+
 # It starts only from a global route without overflow. The figure is the
 # last total of the antenna stage's log, whose route it follows, and a log without one stops the stage.
 $(OUT_DIR)/stamps/detail_route: $(OUT_DIR)/5_2_grt.odb FORCE
-	$(call stamp,flow/detail_route.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_2_grt.odb,$(NUM_THREADS))
+	$(call stamp,flow/detail_route.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_2_grt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
 
 $(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route $(OUT_DIR)/5_2_grt.odb
 	@overflow=$$(sed -n '/Final congestion report/,/^Total/p' $(OUT_DIR)/antenna.log | awk '/^Total/ {value = $$NF} END {print value}'); \
