@@ -117,8 +117,20 @@ workload is 161 mW at tt, 92 mW of it the SRAMs' from the specification's
 rails fed at every pin on met5, which says little until the real feed
 points are given. The run wrote ``runs/signoff.csv`` (15 figures).
 
-The project's own checks ran after it on the final database and netlist
-(figures in the README).
+The project's own checks ran after it. ``make scan-sim`` shifted every
+chain on the final netlist (``SCAN PASS``), ``make xcheck`` found all 29
+control outputs known in and after reset on the hand-off netlist, and
+``check_floorplan`` passed on the stitched database. ``make check-clocks``
+failed at every corner on the extracted layout::
+
+    ss_100C_1v60   clk    all            9893      3.226      3.940      5.570      2.080
+    FAIL ss_100C_1v60 clk: insertion delay 5.570 ns over 3.500 ns
+    FAIL ss_100C_1v60: skew among the 12 macro clock pins 1.846 ns over 0.150 ns
+    tt_025C_1v80   clk    all            9893      1.863      2.342      3.532      1.501
+    FAIL ff_n40C_1v95 clk: skew 1.163 ns over 0.700 ns
+
+At the tree stage the same tree read 4.32 ns and 0.589 ns at ss (run 22),
+so most of the growth comes from the clock nets of the shorted layout.
 
 Two trials on the side
 ======================

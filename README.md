@@ -26,7 +26,8 @@ What the run passed, on that layout: design, bench, coverage, mutants, size, gat
 against the synthesised netlist and the RTL, with scan held off), structure and crossings (with the listed fixed
 pins and clock-domain crossings), placement, macros, grid, corners, parasitics, power, ir, sdc, constrained and
 exceptions. The verdict is FAIL rather than OPEN because the pending list still held rows for those checks, which had
-no final netlist before; the rows have been removed since.
+no final netlist before; the rows have been removed since. Of the project's own checks that `make signoff` runs after
+it, `scan-sim`, `xcheck` and `check-floorplan` passed and `check-clocks` failed (below).
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
@@ -36,8 +37,9 @@ What is closed:
 - mutants 90% of 30 and 90% of 20 in control, coverage 100% of lines and 99.5% of branches, both in CI;
 - full scan: every flop swapped for its scan twin, nine chains stitched by location (eight of 1,234 or 1,235 flops on
   `clk`, one of 70 on `pclk`), held by `scripts/check_floorplan.tcl`, and shifted through every chain by
-  `make scan-sim`;
-- the four-state reset check under Icarus (`make xcheck`): no control output unknown in or after reset;
+  `make scan-sim` on run 24's final netlist;
+- the four-state reset check under Icarus (`make xcheck`): no control output unknown in or after reset, on run 24's
+  hand-off netlist (29 outputs over 320 cycles after reset);
 - constraints for `func` and `shift` that pass sdc, constrained and exceptions on the routed layout, and the floorplan
   held to its targets (utilization, outline, macro orientation, keep-outs, pin sides, chains, layers);
 - the final netlist proved equal to the synthesised netlist and to the RTL (3 of 30,771 compare points on random
