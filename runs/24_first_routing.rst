@@ -129,8 +129,9 @@ failed at every corner on the extracted layout::
     tt_025C_1v80   clk    all            9893      1.863      2.342      3.532      1.501
     FAIL ff_n40C_1v95 clk: skew 1.163 ns over 0.700 ns
 
-At the tree stage the same tree read 4.32 ns and 0.589 ns at ss (run 22),
-so most of the growth comes from the clock nets of the shorted layout.
+At the tree stage the same tree read 4.32 ns and 0.589 ns at ss (run 22).
+The growth has not yet been traced to its nets, and clock nets are among
+those that the router left shorted.
 
 Two trials on the side
 ======================
