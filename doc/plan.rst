@@ -1163,10 +1163,20 @@ detailed routing up to three more rounds follow, each with another routing
 pass. The finished layout gets plain fill cells only, because decap cells
 placed after routing can break spacing to the wires already there.
 
-On the current floorplan (run 22) global routing reaches zero overflow at
-its 30th iteration. Its parasitics show setup and hold misses that the tree
-stage's repair with placement estimates did not see, so a repair with
-routed parasitics belongs in this stage before detailed routing starts.
+Global routing runs in two sessions. The first routes, then repairs slew,
+capacitance, setup and hold with the routes' parasitics and reroutes only
+the nets that change. The second routes that design afresh and repairs
+antennas, because antenna repair on incrementally rerouted nets stopped the
+router (GRT-0228, run 23). Detailed routing follows the second route.
+
+On the current floorplan global routing reaches zero overflow, but the
+detailed router does not converge: run 24 left 97,759 violations after its
+first pass and 69,643 after its second, nearly all met1 and met2 shorts,
+where the global route had used only 34% and 37%. The global route must
+therefore keep more of met1 and met2 for pin access. Run 24 also showed
+that a repair holds only on the route that it saw, since the fresh route
+lengthened some repaired nets (setup from -0.70 to -4.28 ns), so the last
+repair belongs after the last global route.
 
 
 Power grid
