@@ -24,8 +24,9 @@ rests on the routed layout therefore judges a layout that still has the router's
 
 What the run passed, on that layout: design, bench, coverage, mutants, size, gatesim, equiv and rtl (the final netlist
 against the synthesised netlist and the RTL, with scan held off), structure and crossings (with the listed fixed
-pins and clock-domain crossings), placement, macros, grid, corners, parasitics, power, ir, sdc, constrained and
-exceptions. The verdict is FAIL rather than OPEN because the pending list still held rows for those checks, which had
+pins and clock-domain crossings), placement, macros, grid, corners, parasitics, power, ir, sdc, constrained,
+exceptions and goals. lock was not applicable, because the worktree of the run lay outside the project's folder, and CI
+holds it. The verdict is FAIL rather than OPEN because the pending list still held rows for those checks, which had
 no final netlist before; the rows have been removed since. Of the project's own checks that `make signoff` runs after
 it, `scan-sim`, `xcheck` and `check-floorplan` passed and `check-clocks` failed (below).
 
@@ -87,7 +88,8 @@ goal on `die_area_um2`:
 The die and core figures are signoff's own (`placement` figures of run 24) and the utilization is
 `check_floorplan`'s on run 24's stitched database.
 
-Known limits of the verification:
+### Limits of the verification
+
 - upsets are injected only into the SRAM models, never into line buffer copies or triplicated registers;
 - racing stores from several ports to one byte accept any of the racing values, and a lock is checked for atomicity,
   not for holding off the other ports cycle by cycle;
