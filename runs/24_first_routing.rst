@@ -86,7 +86,7 @@ SIGNOFF FAIL::
 Every check under "failed" passed all its own items, and failed only on
 its pending row, which dated from before a final netlist existed. Those
 rows are now removed. lock was not applicable because the worktree lay
-outside the project's folder, and CI holds it. The checks under "open"
+outside the project's folder, and from that folder it passes. The checks under "open"
 found:
 
 .. list-table::

@@ -25,8 +25,8 @@ rests on the routed layout therefore judges a layout that still has the router's
 What the run passed, on that layout: design, bench, coverage, mutants, size, gatesim, equiv and rtl (the final netlist
 against the synthesised netlist and the RTL, with scan held off), structure and crossings (with the listed fixed
 pins and clock-domain crossings), placement, macros, grid, corners, parasitics, power, ir, sdc, constrained,
-exceptions and goals. lock was not applicable, because the worktree of the run lay outside the project's folder, and CI
-holds it. The verdict is FAIL rather than OPEN because the pending list still held rows for those checks, which had
+exceptions and goals. lock was not applicable, because the worktree of the run lay outside the project's folder; from
+the project's folder, `signoff run --only lock` passes on the current main. The verdict is FAIL rather than OPEN because the pending list still held rows for those checks, which had
 no final netlist before; the rows have been removed since. Of the project's own checks that `make signoff` runs after
 it, `scan-sim`, `xcheck` and `check-floorplan` passed and `check-clocks` failed (below).
 
