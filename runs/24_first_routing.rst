@@ -85,7 +85,12 @@ SIGNOFF FAIL::
 
 Every check under "failed" passed all its own items, and failed only on
 its pending row, which dated from before a final netlist existed. Those
-rows are now removed. lock was not applicable because the worktree lay
+rows are now removed. A second run on the same database with the renewed
+pending list (``signoff run --only`` with its own ``--out``) passed
+structure, equiv, crossings, placement, gatesim, parasitics, grid,
+corners, power, macros and ir, and left antenna, electrical, slack,
+routing and clocks open. rtl was not run again, and lvs and record had not
+finished when this record was written. lock was not applicable because the worktree lay
 outside the project's folder, and from that folder it passes. The checks under "open"
 found:
 
