@@ -88,9 +88,9 @@ its pending row, which dated from before a final netlist existed. Those
 rows are now removed. A second run on the same database with the renewed
 pending list (``signoff run --only`` with its own ``--out``) passed
 structure, equiv, crossings, placement, gatesim, parasitics, grid,
-corners, power, macros and ir, and left antenna, electrical, slack,
-routing and clocks open. rtl was not run again, and lvs and record had not
-finished when this record was written. lock was not applicable because the worktree lay
+corners, power, macros, ir and record (against the committed
+``runs/signoff.csv``), and left antenna, electrical, slack, routing,
+clocks and lvs open. rtl and drc were not run again. lock was not applicable because the worktree lay
 outside the project's folder, and from that folder it passes. The checks under "open"
 found:
 
