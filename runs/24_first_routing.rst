@@ -203,3 +203,6 @@ No detailed routing has converged, so routing, DRC, LVS, antennas and
 timing above rest on a layout with the 1st pass's violations. Runs 25 to
 28 have not been routed in detail, and no layer adjustment other than the
 platform's has been tried at global routing on this design since run 18.
+A global route of run 27's tree database with 0.6, 0.45, 0.2 and 0.15 on
+met1 to met4 (4 threads, route only) was stopped after 40 minutes at the
+end of the session, before it had written a figure.
