@@ -121,8 +121,17 @@ if {$field_x0 - $core_x0 < 400 || $core_y1 - $field_top < 200} {
   error "floorplan: the macro field leaves too little room for the logic column or the north strip"
 }
 
+# place_macro raises a macro onto the pins' track grid, up to 0.68 um, which
+# left the upper data row's top edge 1.31 um and the tag row's 1.43 um above
+# the grid line. A macro raised by more than half a step is placed one step
+# lower, so that every top edge ends within 0.34 um of the 0.8 um mark.
 proc place_one {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set top [expr {[[$inst getBBox] yMax] / double($::dbu)}]
+  if {fmod($top, 6.9) - 0.8 > 0.34} {
+    $inst setPlacementStatus NONE
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y - 0.68}]] -orientation $orientation
+  }
   $inst setPlacementStatus FIRM
 }
 

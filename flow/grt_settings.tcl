@@ -1,16 +1,17 @@
 # Global routing settings, shared by the routing and the antenna stage
 
 # One capacity model serves the congestion estimate at placement and every
-# global route that detailed routing follows. The router's first pass on run
-# 24's layout found 47,218 met1 and 18,298 met2 shorts where the platform's
-# reserve of 20% on met1 to met3 had shown no overflow, so met1 and met2 keep
-# room for pin access and local hops: 0.6, 0.45, 0.2 and 0.15 on met1 to met4,
-# which halved the detailed routing of a sky130hd tile against a flat 0.2.
+# global route that detailed routing follows. The platform's 20% on met1 to
+# met3 put 4.87 of run 24's 7.16 m on met1 and met2, and the router's first
+# pass found 47,218 met1 shorts there. A tile's 0.6, 0.45, 0.2 and 0.15 left
+# run 39's route with overflow after 45 iterations and three and a half hours.
+# This flat block with nine SRAMs takes the reserve that routed a flat sky130hd
+# block with SRAMs: 0.45 on met1, 0.35 on met2 and 0.1 above.
 proc apply_layer_adjustments {} {
-  set_global_routing_layer_adjustment met1 0.6
-  set_global_routing_layer_adjustment met2 0.45
-  set_global_routing_layer_adjustment met3 0.2
-  set_global_routing_layer_adjustment met4 0.15
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
 }
 apply_layer_adjustments
 
