@@ -155,6 +155,33 @@ foreach name $register_taps {
   set centre($name) [centre_of $sinks($name)]
   puts [format "cts: tap %-8s %5d registers at %.0f %.0f" $name [llength $sinks($name)] {*}$centre($name)]
 }
+# entry clock gates
+# The tree builder moves each gate to the centre of its flops' box, about
+# 600 um south of where placement left the gates. They are moved there
+# first, so that the trunk and the gates' taps end at the gates and not
+# 600 um beyond them.
+set moved_gates {}
+foreach entry $gate_pins {
+  set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+  set inst [$iterm getInst]
+  set xs {}
+  set ys {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] ne $inst} {
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  lassign [free_point [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+    [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]] x y
+  $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
+  lassign [$iterm getAvgXY] found x y
+  lappend moved_gates [list [lindex $entry 0] [microns $x] [microns $y]]
+}
+set gate_pins $moved_gates
+
 set sinks(gates) $gate_pins
 set centre(gates) [centre_of $gate_pins]
 puts [format "cts: tap gates    %5d clock gates at %.0f %.0f" [llength $gate_pins] {*}$centre(gates)]
