@@ -11,7 +11,7 @@ parasitics. Run 24 is the first with detailed routing, and its WNS, TNS and
 hold are signoff's, worst over the corners with extracted parasitics. From run 30 on, the overflow at placement is the estimate's under the capacity model of the global routes (0.6, 0.45, 0.2 and 0.15 on met1 to met4), with three congestion iterations. Cell area counts standard cells at the last stage reached,
 taps and diodes included. Runs 15 and 21 were copies of other runs stopped
 for newer scripts and are not listed.
-Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
+Runs 44 to 46 used eight threads from synthesis on (run 44 up to placement). Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
 20, 22 to 24 eight, and runs 14 and 26 three. Runs 08 to 12, 14, 18 to 20, 23, 26 and 28 are
 trials on commits of their own, which the main line took up afterwards (all
 but the lane of run 14 and the repairs of runs 23, 26 and 28), and whose commits the main line's history keeps.
@@ -475,3 +475,36 @@ entries and full scan.
      - not reached
      - not reached
      - `30_routability.rst <30_routability.rst>`_
+   * - 44
+     - 32e1896's parent, a 120 um cell-free corridor west of ``u_copy0_hi``
+     - placement estimate
+     - 33,506
+     - -1.130
+     - not recorded
+     - not reached
+     - 37,607 (tile reserve)
+     - not reached
+     - not recorded
+     - `44_reserve.rst <44_reserve.rst>`_
+   * - 45
+     - 32e1896
+     - global routing, lost with the machine
+     - not recorded
+     - -0.208 (tree)
+     - not recorded
+     - +0.080 (tree)
+     - 6,559 (estimate, flat reserve)
+     - not reached
+     - not recorded
+     - `44_reserve.rst <44_reserve.rst>`_
+   * - 46
+     - d7820cf
+     - global routing and repair, stopped
+     - not recorded
+     - -0.252 (tree), -8.552 (first route)
+     - -2,890 (first route)
+     - +0.080 (tree), -1.007 (first route)
+     - 1,424 after 60 iterations
+     - not reached
+     - 3.02 (design area)
+     - `44_reserve.rst <44_reserve.rst>`_
