@@ -34,6 +34,15 @@ met4 over the column as well, and the full global route under the shared model d
 three and a half hours (run 37, stopped). Whether the router converges on this placement is not yet known. If it does not, the column needs about a third more area or a third less
 wire, which is a floorplan or architecture change to be reviewed first.
 
+Since then (runs 44 to 46, [record](runs/44_reserve.rst)) the flow takes the reserve that routes a flat sky130hd block
+with SRAMs (0.45, 0.35, 0.1 and 0.1 on met1 to met4), and the tree builder moves the entry clock gates before the trunk
+is built. Run 46 (commit d7820cf, 8 threads) reads ss insertion 3.54 ns, setup -0.252 ns and hold +0.080 ns at the tree
+stage, but its 60-iteration global route keeps 1,424 overflow in the line buffer column and reads -8.55 ns of setup on
+the route's parasitics, so the flow did not start detailed routing. A probe of the detailed router on run 39's
+placement (948 overflow) converged to zero violations in 14 passes, and one on run 46's route (2,094 overflow in its
+own log) was at 176 violations after 17 passes when this was written. The next step is a placement that gives the
+column's vertical tracks room, judged at the 60-iteration global route.
+
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
 - the RTL of every unit at full size with all nine macros, frozen (below), and the bench on it: hit latency 5 and
