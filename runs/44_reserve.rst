@@ -165,3 +165,16 @@ line buffer at a lower density over a wider region, or the north logic
 moved off the column's mouth), judged at the 60-iteration global route. A
 probe of the detailed router on run 46's route was started at 8 threads and
 had not finished its global route when this record was written.
+
+Clock tree trial on run 46's placement
+======================================
+
+A trial of the tree builder (4 threads, run 46's placement, not kept) cut
+every register tap of more than 250 registers into parts of at most 200.
+``north_2_4`` (454 registers), which sets the balance target at 3.398 ns,
+fell to 3.24 ns, but the new taps loaded the shared trunk branches, the
+target rose to 3.436 ns, the macro pins spread over 0.167 ns and setup fell
+from -0.252 to -0.420 ns. Balancing works on each tap's mean arrival, so the
+latest gated flops (3.54 ns against the gates' mean of 3.343 ns) are not
+balanced at all. A trunk line of its own for ``north_2_4`` and balancing on
+the latest gated sink are the next trials, and neither has run.
