@@ -20,10 +20,12 @@ report_flight_state base $report_dir/eco_base.rpt
 # base cells
 set block [ord::get_db_block]
 set base_masters [dict create]
+set base_places [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isFiller]} {
     dict set base_masters [$inst getName] [$master getName]
+    dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
 }
 
@@ -40,25 +42,86 @@ report_flight_state repair $report_dir/eco_repair.rpt
 
 # legalisation of new and resized cells only
 set locked {}
+set movable [dict create]
 foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
   set name [$inst getName]
-  if {[dict exists $base_masters $name] && [dict get $base_masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $base_masters $name] && [dict get $base_masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    dict set movable $name [list $inst {*}[$inst getLocation] [$inst getOrient]]
   }
 }
-# Cells are legalised within the 10 um limit first. The few that find no
-# site so near, where the locked cells leave no room, are then placed without
-# the bound, and check_flight reports how far the base cells among them moved.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-if {[catch {detailed_placement -max_displacement 10} message]} {
-  puts "flight: legalisation within 10 um failed ($message), placing the rest without the bound"
-  detailed_placement
+
+# A resized cell that ends more than 10 um from its base origin, because the
+# bound holds each axis apart or because the unbounded pass took it, gets its
+# base master back and is locked at its base place. Every round starts again
+# from the positions that the repair gave.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set displacement_limit 10
+set rounds 0
+set reverted 0
+while {1} {
+  incr rounds
+  dict for {name entry} $movable {
+    lassign $entry inst x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+  if {[catch {detailed_placement -max_displacement $displacement_limit} message]} {
+    puts "flight: round $rounds failed to legalise within $displacement_limit um ($message), placing the rest without the bound"
+    detailed_placement
+  }
+  set far {}
+  dict for {name entry} $movable {
+    if {[dict exists $base_places $name]} {
+      lassign [dict get $base_places $name] x y
+      lassign [[lindex $entry 0] getLocation] placed_x placed_y
+      if {hypot($placed_x - $x, $placed_y - $y) > $displacement_limit * $dbu} {
+        lappend far $name
+      }
+    }
+  }
+  if {![llength $far]} {
+    break
+  }
+  foreach name $far {
+    set inst [lindex [dict get $movable $name] 0]
+    lassign [dict get $base_places $name] x y orient
+    $inst swapMaster [$db findMaster [dict get $base_masters $name]]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    dict unset movable $name
+    incr reverted
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# new cells placed beyond the bound
+set added_far 0
+set added_worst 0.0
+dict for {name entry} $movable {
+  if {![dict exists $base_places $name]} {
+    lassign $entry inst x y
+    lassign [$inst getLocation] placed_x placed_y
+    set move [expr {hypot($placed_x - $x, $placed_y - $y) / $dbu}]
+    if {$move > $displacement_limit} {
+      incr added_far
+    }
+    set added_worst [expr {max($added_worst, $move)}]
+  }
+}
+puts [format "flight: legalised in %d rounds, %d resized cells returned to their base master and place, %d new cells placed more than %d um from the repair's position (the furthest %.1f um)" \
+  $rounds $reverted $added_far $displacement_limit $added_worst]
 
 # wires of the changed nets
 set changed_nets [dict create]
