@@ -30,8 +30,11 @@ kit's cut resistances, as sign-off does. `eco/flight.tcl` then runs one round in
    base's parasitics at both corners.
 2. Remove the fill, start an incremental global route, repair transitions (`repair_design`, 5% slew margin) and then
    hold (`repair_timing -hold`, 20 ps of margin over the 60 ps uncertainty).
-3. Lock every cell that kept its master, legalise the new and resized cells within 10 um on each axis, place any
-   that find no site so near without the bound, and unlock.
+3. Lock every cell that kept its master and legalise the new and resized cells within 10 um on each axis, placing
+   any that find no site so near without the bound. A resized cell that then lies more than 10 um from its base
+   origin gets its base master back and is locked at its base place, and the legalisation starts again from the
+   repair's positions until no resized cell is that far. The `flight:` line gives the rounds, the cells returned
+   to their base master, and the new cells placed more than 10 um from where the repair put them.
 4. Remove the wires of every net that touches a new or resized cell, finish the incremental global route, and route
    in detail.
 5. Repair antennas, place fill, connect the supplies and write `final.odb`, `final.def` and the netlist.
@@ -91,9 +94,9 @@ folder of links to the flight database and that corner's SPEF. The LEF reuses `f
   over the 1.0 ns limit.
 - Clock nets are not repaired for transition, because that would change the tree. A clock pin over 1.0 ns stays
   until the base tree is mended.
-- The legaliser bounds each axis apart, so a cell within its 10 um can still lie up to 12.6 um from its origin,
-  and a cell that finds no site within the bound is placed further away. Upsized scan flops moved most in the
-  trial on run 24.
+- A resized cell that goes back to its base master loses its repair, so its slew or hold miss can return.
+  `eco_repair.rpt` is written before legalisation and does not show that. New buffers have no bound of their own. One that the repair put over a macro or outside the core is placed wherever
+  the legaliser finds room, which can be far from its nets.
 - The incremental global route can end with congestion (GRT-0115), and the ECO routes in detail regardless.
 - Hold buffers are counted by name. A hold fix made by hand must keep the `hold` prefix to be counted.
 - The flight limits repeat the base's figures, so a change to the locked limits must be copied by hand.
