@@ -95,8 +95,9 @@ folder of links to the flight database and that corner's SPEF. The LEF reuses `f
 - Clock nets are not repaired for transition, because that would change the tree. A clock pin over 1.0 ns stays
   until the base tree is mended.
 - A resized cell that goes back to its base master loses its repair, so its slew or hold miss can return.
-  `eco_repair.rpt` is written before legalisation and does not show that. New buffers have no bound of their own. One that the repair put over a macro or outside the core is placed wherever
-  the legaliser finds room, which can be far from its nets.
+  `eco_repair.rpt` is written before legalisation and does not show that.
+- New buffers have no bound of their own. One that the repair put over a macro or outside the core is placed
+  wherever the legaliser finds room, which can be far from its nets.
 - The incremental global route can end with congestion (GRT-0115), and the ECO routes in detail regardless.
 - Hold buffers are counted by name. A hold fix made by hand must keep the `hold` prefix to be counted.
 - The flight limits repeat the base's figures, so a change to the locked limits must be copied by hand.
