@@ -287,21 +287,23 @@ rest is open.
        capacity of met1 to met4 over it.
      - high
      - First step, made: one capacity model from the placement estimate
-       to the last global route (0.6, 0.45, 0.2 and 0.15 on met1 to met4),
-       and the region taken up to the north edge at a placement density of
-       0.32 (runs 30 to 37). The column then reads 26 to 33% and the
-       estimate's overflow in it falls from 12,301 to 8,979. The router's
-       first passes leave 72,199, 38,914, 35,527, 21,527 and 18,520
-       violations on a probe (run 24: 97,759 and 69,643 after two), now
-       spread over met1 to met4, and the 60-iteration global route did not
-       clear its overflow within three and a half hours. Open: whether the router
-       converges on it, and if not, about a third more area or a third
-       less wire for the column. A single placement region cannot take in the
-       channels or the north strip (the global placer diverges on a region
-       of several boxes, one round the macros or two groups, runs 31, 32, 41
-       and 43). The
-       candidates are a macro field that leaves the line buffer a wider
-       column, or fewer write sources or read ports into the entries, each
-       to be reviewed before it is made.
+       to the last global route, now the flat-block reserve (0.45, 0.35,
+       0.1 and 0.1 on met1 to met4), and the region taken up to the north
+       edge at a placement density of 0.32 (runs 30 to 46). The
+       60-iteration global route still keeps 1,424 overflow in the column
+       (runs 46 and 47), where every entry copy is spread over the whole
+       column, so that each entry's enables, voted control and gated clock
+       run its full height. The global placer cannot be made to keep the
+       entries compact: regions per entry or of several boxes make it
+       diverge, and it reads neither instance padding nor a seeded start
+       (runs 31, 32, 41, 43 and 47). A detailed-routing probe on run 47's
+       route cleared every overflowing edge but one net that the route led
+       across ``u_data.u_copy0_hi``. Open: a route without overflow at that
+       corner, with the repair on it, or a macro field that leaves the
+       line buffer a wider column, or entries placed as blocks of their own
+       (a hardened entry or a partition with its own floorplan), or fewer
+       write sources or read ports into the entries, each to be reviewed
+       before it is made.
      - runs 30 to 37 and the routing probe on run 37's placement (record
-       ``30_routability.rst``)
+       ``30_routability.rst``), runs 44 to 46 (``44_reserve.rst``), run 47
+       and its trials (``47_structure.rst``)

@@ -36,12 +36,18 @@ wire, which is a floorplan or architecture change to be reviewed first.
 
 Since then (runs 44 to 46, [record](runs/44_reserve.rst)) the flow takes the reserve that routes a flat sky130hd block
 with SRAMs (0.45, 0.35, 0.1 and 0.1 on met1 to met4), and the tree builder moves the entry clock gates before the trunk
-is built. Run 46 (commit d7820cf, 8 threads) reads ss insertion 3.54 ns, setup -0.252 ns and hold +0.080 ns at the tree
-stage, but its 60-iteration global route keeps 1,424 overflow in the line buffer column and reads -8.55 ns of setup on
-the route's parasitics, so the flow did not start detailed routing. A probe of the detailed router on run 39's
-placement (948 overflow) converged to zero violations in 14 passes, and one on run 46's route (2,094 overflow in its
-own log) was at 176 violations after 17 passes when this was written. The next step is a placement that gives the
-column's vertical tracks room, judged at the 60-iteration global route.
+is built. Run 47 (commit d821a21, 8 threads, [record](runs/47_structure.rst)) repeats run 46 exactly: ss insertion
+3.54 ns, setup -0.252 ns and hold +0.080 ns at the tree stage, and a 60-iteration global route (a probe at 4 threads)
+that keeps 1,424 overflow in the line buffer column and reads -8.55 ns of setup on the route's parasitics, so the flow
+does not start detailed routing. The overflow comes from the line buffer's structure: every entry copy is spread over
+the whole column, so each entry's enables, voted control and gated clock run its full height. The global placer could
+not be made to keep the entries compact (regions per entry diverge, and it reads neither instance padding nor a seeded
+start), and a wider column needs a new macro field. Both are changes to be reviewed under design review finding C3.
+A detailed-routing probe on run 47's route (8 threads, no antenna rounds, no timing repair) ended its own passes with
+2 violations, both one net (`data_addr[4]`) that the global route led across the macro `u_data.u_copy0_hi`. Every
+other overflowing edge, the column's included, was cleared by the detailed router. Rerouting that net alone left 6
+shorts on the same net. So the next step is to route that macro's west face and the column's mouth without overflow
+and to bring the repair into the flow's gate, rather than a larger column alone.
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
@@ -68,14 +74,15 @@ What is closed:
   and tried on run 24's database.
 
 What is open (each in `signoff/pending` with its figure):
-- routing: detailed routing does not converge (C3 above). Run 37 (commit 4df0ad6) and run 39 (main's scripts, the same
-  placement and tree) were stopped in global routing at the end of the session; the build of run 39 up to the tree,
-  at 8 threads, is the start of the next run;
+- routing: the 60-iteration global route keeps 1,424 overflow in the line buffer column (runs 46 and 47), so the flow
+  does not start detailed routing (C3 above);
 - timing: run 24's layout reads setup -6.57 ns at ss, hold -1.21 ns at ss and -0.48 ns at ff, and 1,802 pins over
   the slew limit. Run 37's placement reads -0.572 ns with ideal clocks, and +0.001 ns of setup and +0.080 ns of hold
   after the tree with placement parasitics;
-- the clock tree: at the tree stage on run 37's sparser placement the insertion at ss is 4.13 ns against 3.5 ns and
-  the skew 0.745 ns against 0.7 ns, because each entry copy's 195 flops are spread over the whole column. Run 24's
+- the clock tree: at the tree stage of run 47 the insertion at ss is 3.54 ns against 3.5 ns (skew 0.31 ns, macro pins
+  within 0.11 ns), because each entry copy's 190 flops are spread over the whole column. A trial that moves the
+  farthest gated flops to nearer leaves reached 3.501 ns for 0.02 ns of setup and is not in the flow
+  ([record](runs/47_structure.rst)). On run 37's sparser placement the tree had read 4.13 ns. Run 24's
   growth from 4.32 ns at the tree stage to 5.57 ns extracted is traced to one trunk net that the antenna repair
   rerouted round the column on met1 and met2 ([record](runs/24_clock_growth.rst)). signoff's clocks check found
   clock-pin slews up to 1.09 ns at tt and port registers 1.69 ns from the mean arrival at ss on run 24's layout;
@@ -86,7 +93,9 @@ What is open (each in `signoff/pending` with its figure):
 - the flight-model ECO: its stage, sign-off configuration, limits and own checks exist (`eco/`, `make flight`,
   `make signoff-flight`, `check-flight`), and a trial on run 24's dirty layout (run 40) stayed within 4% of the cells
   (3.45%) and 8% of hold buffer area (1.14%) but moved 31 base cells more than 10 um, and its detailed routing was
-  stopped in the first pass ([record](runs/40_flight_eco_trial.rst));
+  stopped in the first pass ([record](runs/40_flight_eco_trial.rst)). The ECO's legalisation now returns a resized
+  cell that would move more than 10 um to its base master and place, which held every base cell within 10 um in four
+  trials on a placed stand-in (not on a routed base, which does not exist yet);
 - the pipeline model decides a lookup one edge earlier than the RTL and has no replay after a lookup ahead in the same
   set allocated or merged. The specification's verification section says what this leaves to the testbench.
 
@@ -169,7 +178,7 @@ nothing about the flight model itself.
 | max transition | 1.0 ns on core nets | 1,034 pins over at ss: **open** | run 40, `signoff --only electrical` |
 | setup | kept (12.0 ns at ss, 0.3 ns, 5% OCV) | -5.18 ns at ss, inherited from the base: **open** | run 40, `signoff --only slack` |
 | changed cells | at most 4% of the base's instances | 2,027 of 58,723 (3.45%) | run 40, `check-flight` |
-| largest move of a base cell | at most 10 um | 27.2 um, 31 cells over: **open** | run 40, `check-flight` |
+| largest move of a base cell | at most 10 um | 27.2 um, 31 cells over, before the legalisation of commit 29c25aa: **open** | run 40, `check-flight` |
 | hold buffer area | under 8% of cell area | 1.14% (827 buffers, the base's 600 included) | run 40, `check-flight` |
 | clock tree | topology frozen, buffers may be resized | 0 of 1,293 nets changed | run 40, `check-flight`; signoff's frozen check passed |
 
