@@ -46,8 +46,8 @@ start), and a wider column needs a new macro field. Both are changes to be revie
 A detailed-routing probe on run 47's route (8 threads, no antenna rounds, no timing repair) ended its own passes with
 2 violations, both one net (`data_addr[4]`) that the global route led across the macro `u_data.u_copy0_hi`. Every
 other overflowing edge, the column's included, was cleared by the detailed router. Rerouting that net alone left 6
-shorts on the same net. So the next step is to route that macro's west face and the column's mouth without overflow
-and to bring the repair into the flow's gate, rather than a larger column alone.
+shorts on the same net. So the next step is a global route without overflow at that macro's west face and the
+column's mouth, on which the repair after global routing can finish, rather than a larger column alone.
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
