@@ -179,8 +179,9 @@ macro's obstruction::
         srcs: net:data_addr\[4\] inst:u_data.u_copy0_hi
         bbox = (887.5700, 994.6000) - (1015.5200, 994.7400) on Layer met1
 
-The global route had led ``data_addr[4]`` across ``u_data.u_copy0_hi``, an
-edge of no capacity, and every other overflowing edge, the column's
+The net runs from its register in the tag channel (1,390, 1,334 um) to a
+placement buffer at the macro's west face (879, 934 um), and its global
+route cut across the macro's north-west corner, on edges of no capacity, and every other overflowing edge, the column's
 included, was cleared by the detailed router. A second probe removes that
 net's wire, routes it again on an incremental global route and runs the
 detailed router on the result. It ended after its own passes with six
