@@ -12,7 +12,7 @@ proc microns {value} {
 
 # macro field
 # The channels are found from the placed macros: the data channel lies
-# between the lower (MX) and upper (R0) data rows, the tag channel between the
+# between the lower (MX, R180) and upper (R0, MY) data rows, the tag channel between the
 # upper data row and the tag row.
 set macros {}
 set field_x0 1e9
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   if {[string match *32x256* [[$inst getMaster] getName]]} {
     set tag_bottom [expr {min($tag_bottom, [microns [$box yMin]])}]
     set tag_east [expr {max($tag_east, [microns [$box xMax]])}]
-  } elseif {[$inst getOrient] eq "MX"} {
+  } elseif {[$inst getOrient] in {MX R180}} {
     set lower_top [expr {max($lower_top, [microns [$box yMax]])}]
     lappend data_columns [list [microns [$box xMin]] [microns [$box xMax]]]
   } else {

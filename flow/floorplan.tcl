@@ -135,10 +135,16 @@ proc place_one {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Data copy 0 is mirrored (MY above, R180 below), so that its port 0 faces
+# the gap to copy 1 like the other copies' ports. Its address pins then lie
+# within 1.5 mm of the tag compare (design review C1), and its address and
+# clock wires leave the column's crowded corner at the tag channel's mouth.
 foreach copy {0 1 2} {
   set x [expr {$field_x0 + $copy * ($data_width + $macro_spacing)}]
-  place_one [find_macro $data_master "u_data\[./\]u_copy${copy}_lo\$"] $x $lower_y MX
-  place_one [find_macro $data_master "u_data\[./\]u_copy${copy}_hi\$"] $x $upper_y R0
+  set lower_orientation [expr {$copy == 0 ? "R180" : "MX"}]
+  set upper_orientation [expr {$copy == 0 ? "MY" : "R0"}]
+  place_one [find_macro $data_master "u_data\[./\]u_copy${copy}_lo\$"] $x $lower_y $lower_orientation
+  place_one [find_macro $data_master "u_data\[./\]u_copy${copy}_hi\$"] $x $upper_y $upper_orientation
   set x [expr {$tag_x0 + $copy * ($tag_width + $macro_spacing)}]
   place_one [find_macro $tag_master "u_tag\[./\]u_copy${copy}\$"] $x $tag_y R180
 }

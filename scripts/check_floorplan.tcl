@@ -44,8 +44,8 @@ verdict outline [expr {abs($aspect - 1.5) <= 0.05}] \
 set expected_orientation {}
 foreach copy {0 1 2} {
   dict set expected_orientation "u_tag\[./\]u_copy$copy\$" R180
-  dict set expected_orientation "u_data\[./\]u_copy${copy}_hi\$" R0
-  dict set expected_orientation "u_data\[./\]u_copy${copy}_lo\$" MX
+  dict set expected_orientation "u_data\[./\]u_copy${copy}_hi\$" [expr {$copy == 0 ? "MY" : "R0"}]
+  dict set expected_orientation "u_data\[./\]u_copy${copy}_lo\$" [expr {$copy == 0 ? "R180" : "MX"}]
 }
 verdict macro_count [expr {[llength $macros] == 9}] "[llength $macros] macros (9)"
 set field_east 0
