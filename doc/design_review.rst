@@ -223,7 +223,7 @@ through in the same way. They are the line buffer's read ports and its S2
 line compare, the registered AXI picks, the line buffer held whole in the
 west column with the wider channels and the centred tag row, full scan, and
 the way-1 compare built from kit cells. Two faults could be shown. The fix
-of C2 is in the floorplan. C1's fix is proposed and not yet made. C3 came
+of C2 is in the floorplan, and so is that of C1, whose S2 paths still wait for a routed layout. C3 came
 from the first routed layouts; its first step is in the floorplan and the
 rest is open.
 
@@ -254,7 +254,9 @@ rest is open.
        0.8 ns with 0.15 ns of macro skew, so the macro subtree must reach
        that figure. Copy 0's longest S3 vote wire grows from 0.74 to
        1.12 mm, which S3's margin covers.
-     - open: no routed run yet, then the S2 paths in sign-off timing
+     - mirror made in the floorplan from run 48 (commit 9b0425d) and held by
+       check_floorplan; open: the S2 paths in sign-off timing on a routed
+       layout
    * - C2
      - Holding every cell of ``l2_line_buffer`` in the west column puts
        the three write registers west of the data channel's mouth, so

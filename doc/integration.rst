@@ -231,7 +231,7 @@ Power
 =====
 
 The supply nets are ``VDD`` and ``VSS``. The slice's grid has met1 rails
-under the rows, upright met4 straps at a pitch of 54.28 um and met5 straps
+under the rows, upright met4 straps at a pitch of 108.56 um for each net and met5 straps
 across the whole core, also over the macros, whose met4 supply rings join
 the met5 straps above them. The met5 straps are 1.6 um wide and alternate
 between the nets every 13.6 um:
@@ -433,8 +433,9 @@ These limits of the design hold for both models:
 
 * One upset in the S2 address register sends an access to the wrong word
   of all three copies, because a voter in S2 does not fit its timing.
-* The S2 way select has less wire budget than the plan gives it (design
-  review finding C1). Its fix is proposed and not yet made.
+* The S2 way select has less wire budget than the plan gave it (design
+  review finding C1). Data copy 0 is now mirrored to shorten its address
+  wires, and the S2 paths still have to be timed on a routed layout.
 * Locked sequences that span two slices can deadlock, and the IDs reused
   after ``rst_n`` alone need the memory controller's help, as above.
 * Upsets were injected into the SRAM models and, outside the sign-off's

@@ -757,12 +757,12 @@ horizontal channel with its pin edge.
      - x of copies 0, 1, 2
      - faces
    * - ``u_data.u_copyK_lo``
-     - MX
+     - R180 (copy 0), MX
      - 21.9
      - 876.9, 1620.2, 2362.7
      - data channel (north)
    * - ``u_data.u_copyK_hi``
-     - R0
+     - MY (copy 0), R0
      - 740.0
      - 876.9, 1620.2, 2362.7
      - data channel (south)
@@ -775,7 +775,11 @@ horizontal channel with its pin edge.
 Macros stand 60 um apart sideways, and each row's top edge is raised to
 0.8 um above a multiple of 6.9 um, which leaves the router whole tracks
 above it. Tag macros are turned R180 so that port 1 (way 1, the way-select
-compare) faces the tag channel. The tag row is centred over the data rows.
+compare) faces the tag channel. Data copy 0 is mirrored (MY above, R180
+below), so that its port 0 faces the gap to copy 1 like the ports of the
+other copies (design review C1). Its address pins then lie within 1.5 mm of
+the way-select compare, and its address and clock wires stay out of the
+corner where the tag channel opens into the line buffer column. The tag row is centred over the data rows.
 Its compare then lies over the middle of the six data address pins that it
 drives, and a strip about 300 um wide opens west of it for the traffic
 between the AHB ports, the line buffer and the two channels. With the tag
@@ -791,9 +795,9 @@ tag copy 0 and overflowed global routing there (runs 10 and 11).
    | APB, CDC    | [T0 R180]  [T1 R180]  [T2 R180]  | front-end   |  east edge:
    | lookup      |  tag channel: tag votes, compare |             |  AXI4
    | scrub,      |----------------------------------+-------------|  y 1053
-   | interlock   | [D0H R0]     [D1H R0]     [D2H R0]             |
+   | interlock   | [D0H MY]     [D1H R0]     [D2H R0]             |
    | line buffer |  data channel: data votes, write registers     |
-   | miss control| [D0L MX]     [D1L MX]     [D2L MX]             |
+   | miss control| [D0L R180]   [D1L MX]     [D2L MX]             |
    +-------------+------------------------------------------------+
    clk (southwest corner), rst_n, APB and scan on the west edge
 
@@ -1193,12 +1197,19 @@ Power grid
      - rails, 0.48 um
      - standard cell rows (2.72 um pitch)
    * - met4
-     - vertical straps, 1.6 um at 153.6 um pitch
+     - vertical straps, 1.6 um, each net at 108.56 um pitch
      - outside the macros; feed the rails, carry the grid north and south
    * - met5
-     - horizontal straps, 3.2 um at 153.6 um pitch
+     - horizontal straps, 1.6 um, each net at 27.2 um pitch
      - across the whole core, over the macros, where they reach each
        macro's met4 supply ring at its west and east faces
+
+The planned 153.6 um pitch was tightened for the met5 straps when the grid
+was built. The met4 straps first stood at 54.28 um for each net. Every met4
+strap blocks about two met4 tracks and, with its via stacks down to the
+rails, about four met2 tracks, all upright, so from run 48 on they stand at
+108.56 um to give the line buffer column back upright tracks. A rail is
+still fed every 108.56 um, where it drops well under a millivolt.
 
 The macros' supply pins are met4 rings on their west and east faces, and
 met3 rings along the other two. A met5 strap that crosses a macro

@@ -89,7 +89,8 @@ What is open (each in `signoff/pending` with its figure):
 - antennas (199 nets on run 24's layout), LVS (857 shorts) and DRC (12,432 markers), which follow the routing. Run
   24's antenna repair put 12,438 diodes on 1,808 nets, up to 66 on one long net; a 500 um limit on wires would remove
   most of them but doubles the congestion estimate (run 34), so it is not in the flow;
-- the S2 way select has less wire budget than the plan gave it (design review finding C1, fix proposed, not made);
+- the S2 way select has less wire budget than the plan gave it (design review finding C1). Data copy 0 is mirrored from
+  run 48 on (commit 9b0425d), and the S2 paths wait for a routed layout;
 - the flight-model ECO: its stage, sign-off configuration, limits and own checks exist (`eco/`, `make flight`,
   `make signoff-flight`, `check-flight`), and a trial on run 24's dirty layout (run 40) stayed within 4% of the cells
   (3.45%) and 8% of hold buffer area (1.14%) but moved 31 base cells more than 10 um, and its detailed routing was
