@@ -17,12 +17,12 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # met5 straps also run over the macros, whose supply rings are on met4. Each
 # met4 strap takes about two and a half met4 tracks and, through its via
 # stacks down to the rails, as many met2 tracks, all upright like the line
-# buffer column's overflow. The straps therefore stand at eight times the
+# buffer column's overflow. The straps therefore stand at sixteen times the
 # kit's usual pitch. The met5 straps carry the current across the core, and
-# a rail fed every 217 um drops well under a millivolt.
+# a rail fed every 434 um drops under a millivolt.
 define_pdn_grid -name core -voltage_domains Core -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 217.12 -offset 13.57
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 434.24 -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
