@@ -207,6 +207,11 @@ foreach copy {0 1} {
 soft_blockage $field_x0 [expr {$lower_y + $data_height}] [expr {$field_x0 + $mouth_width}] $upper_y
 soft_blockage $tag_x0 [expr {$upper_y + $data_height}] [expr {$tag_x0 + $mouth_width}] $tag_y
 
+# The lane between the line buffer region and the upper data row's west face
+# carries the nets that turn round u_copy0_hi's north-west corner from the tag
+# channel into the column. Cells there took its tracks in runs 48 to 50.
+soft_blockage $lb_x1 $upper_y [expr {$field_x0 - $halo}] [expr {$upper_y + $data_height + 20}]
+
 # taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo
