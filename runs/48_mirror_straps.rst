@@ -1,6 +1,6 @@
-===================================================
-Run 48: mirrored data copy 0 and wider met4 straps
-===================================================
+=====================================================================
+Runs 48 to 51: mirrored data copy 0, wider met4 straps, a clear lane
+=====================================================================
 
 Run 47's 60-iteration global route kept 1,424 overflow on its edges, nearly
 all of it upright in the line buffer column and at ``u_data.u_copy0_hi``'s
@@ -91,12 +91,132 @@ would not start detailed routing from it. The tree stage lost 0.4 ns of
 setup against run 47 on a placement that gained 0.28 ns. Both figures come
 before the repair that the routing stage makes.
 
+Detailed-routing probe
+======================
+
+The detailed router ran on the probe's global route, overflow and all (3
+threads, its own passes, no antenna rounds, no timing repair, outside the
+flow). It ended with no violation after 15 passes in 51 minutes::
+
+    48,528  20,603  18,644  3,835  1,091  309  90  42  41  41  8  3  1  1  0
+
+Run 47's probe started at 62,255 and 24,731 and ended with 2 (one net across
+u_copy0_hi). So on run 48's placement the router clears the column and the
+corner, and what stands between the flow and a routed layout is the global
+route's own overflow, which the stage's gate requires to be zero, and the
+repair that follows it. The probe's layout has no timing repair, so it gives
+no timing figure.
+
+Runs 49 and 50: fewer met4 straps
+=================================
+
+Every strap removed gave back upright tracks where the overflow is, so run
+49 (commit 4c60743) takes the met4 straps to 217.12 um for each net and run
+50 (commit fd35f66) to 434.24 um. Placement and the tree are the same as run
+48's, since neither reads the straps. The met5 straps, 27.2 um apart, carry
+the current across the core, and a rail fed every 434 um drops about
+0.15 mV at the workload's current, so the grid's drop is expected to stay
+near run 24's 0.48% (to be read on the routed layout). Both ran at 8
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 48 (108.56 um)
+     - run 49 (217.12 um)
+     - run 50 (434.24 um)
+   * - estimate at placement (log total)
+     - 5,215
+     - 4,411
+     - 4,147
+   * - overflow on the route's report edges
+     - 222
+     - 66
+     - 33
+   * - setup / hold after the route, unrepaired (ns)
+     - -4.972 / -0.382
+     - -7.001 / -0.352
+     - -6.455 / -0.303
+   * - TNS after the route (ns)
+     - -1,526
+     - -1,466
+     - -1,382
+   * - global route run time
+     - 33 min
+     - 12 min
+     - 11 min
+
+.. image:: 50_congestion.png
+   :alt: overflowing edges of run 50's 60-iteration global route, macros in grey
+
+Run 50's 33 are single tracks: a band across the column between y 1,150 and
+1,370 um (capacity 15, usage 16 on each edge) and one net, ``lb_slot[27]``,
+led across u_copy0_hi's north-west corner on eight edges of no capacity.
+The flow's log of runs 49 and 50 lost its final congestion table when the
+stage was stopped in its repair (the log is written in blocks), so the
+report's edges are the figures here. Both repairs were stopped, because the
+stage's gate would not start detailed routing from either route.
+
+Run 51: a lane beside u_copy0_hi
+================================
+
+Run 51 (commit cdbfdbd, 8 threads, from the floorplan on) keeps the global
+placer out of the 35 um lane between the line buffer region and
+u_copy0_hi's west face, up to 20 um above the macro, where the nets from the
+tag channel turn down into the column. Its fresh global route is the first
+under the shared capacity model with no overflow at all, and it needed none
+of the 60 congestion iterations::
+
+    met1            618350        282661           45.71%             0 /  0 /  0
+    met2            751960        364305           48.45%             0 /  0 /  0
+    met3            759971        309944           40.78%             0 /  0 /  0
+    met4            540843        178824           33.06%             0 /  0 /  0
+    Total          2671124       1135734           42.52%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 50
+     - run 51
+   * - placed WNS, ideal clocks (ns)
+     - -0.375
+     - -0.398
+   * - estimate at placement (log total)
+     - 4,147
+     - 4,348
+   * - tree stage setup / hold (ns)
+     - -0.659 / +0.080
+     - -0.316 / +0.081
+   * - overflow of the fresh global route
+     - 33 on the report's edges
+     - 0
+   * - setup / hold / TNS after the route, unrepaired (ns)
+     - -6.455 / -0.303 / -1,382
+     - -2.799 / -0.462 / -841
+
+The stage then stopped in its antenna repair. After five rounds, which
+placed 1,057 and 875 diodes in the last two and 13 jumpers on 9 nets, and
+left 105 nets over the rule, the next command ended the stage::
+
+    [INFO GRT-0015] Inserted 875 diodes.
+    [INFO GRT-0009] rerouting 298 nets.
+    [ERROR EST-0104] inconsistent parasitics state
+
+OpenROAD raises EST-0104 when a command that keeps parasitics up to date
+incrementally starts while edits to the database are still waiting to be
+estimated, here the diodes and the cells that their legalisation moved. Runs
+48 to 50 passed the same point. So run 51 has no repaired global route and no
+detailed route yet. A probe that repeats the stage's steps one at a time on
+run 51's tree database, to find the command that stops, was started at the
+end of the session and is not part of this record.
+
 Next
 ====
 
-Every strap removed gave back upright tracks where the overflow is, so run
-49 takes the met4 straps to 217.12 um for each net. The met5 straps, 27.2 um
-apart, carry the current across the core, and a rail fed every 217 um drops
-well under a millivolt, so the grid's drop is expected to stay near run 24's
-0.48% (to be read on the routed layout). A detailed-routing probe on run 48's
-route (3 threads, outside the flow) runs beside run 49.
+The stage has to pass EST-0104 (for example by estimating the parasitics
+again after the antenna repair's last round, or by repairing antennas after
+the timing repair), and then the repair, detailed routing, the closing ECO
+and sign-off follow on run 51's placement. The detailed-routing probe on run
+48's route suggests that the router will converge on it.

@@ -11,7 +11,7 @@ parasitics. Run 24 is the first with detailed routing, and its WNS, TNS and
 hold are signoff's, worst over the corners with extracted parasitics. From run 30 on, the overflow at placement is the estimate's under the capacity model of the global routes (0.6, 0.45, 0.2 and 0.15 on met1 to met4), with three congestion iterations. Cell area counts standard cells at the last stage reached,
 taps and diodes included. Runs 15 and 21 were copies of other runs stopped
 for newer scripts and are not listed.
-Runs 44 to 47 used eight threads from synthesis on (run 44 up to placement; run 47's global routing probe and its placement trials four), and run 48 eight from the floorplan on (its global routing probe four, its detailed routing probe three). Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
+Runs 44 to 47 used eight threads from synthesis on (run 44 up to placement; run 47's global routing probe and its placement trials four), and runs 48 to 51 eight from the floorplan on (run 48's global routing probe four, its detailed routing probe three). Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
 20, 22 to 24 eight, and runs 14 and 26 three. Runs 08 to 12, 14, 18 to 20, 23, 26 and 28 are
 trials on commits of their own, which the main line took up afterwards (all
 but the lane of run 14 and the repairs of runs 23, 26 and 28), and whose commits the main line's history keeps.
@@ -527,6 +527,39 @@ entries and full scan.
      - -1,526 (route)
      - +0.080 (tree), -0.382 (route)
      - 5,215 (estimate), 764 after 60 iterations (222 on report edges)
+     - probe: 0 after 15 of the router's passes (no timing repair)
+     - 3.02 (design area, tree)
+     - `48_mirror_straps.rst <48_mirror_straps.rst>`_
+   * - 49
+     - 4c60743
+     - tree; global route, repair stopped
+     - 33,506
+     - -0.375 (placement), -0.659 (tree), -7.001 (60-iteration route)
+     - -1,466 (route)
+     - +0.080 (tree), -0.352 (route)
+     - 4,411 (estimate), 66 on report edges after 60 iterations
      - not reached
      - 3.02 (design area, tree)
+     - `48_mirror_straps.rst <48_mirror_straps.rst>`_
+   * - 50
+     - fd35f66
+     - tree; global route, repair stopped
+     - 33,506
+     - -0.375 (placement), -0.659 (tree), -6.455 (60-iteration route)
+     - -1,382 (route)
+     - +0.080 (tree), -0.303 (route)
+     - 4,147 (estimate), 33 on report edges after 60 iterations
+     - not reached
+     - 3.02 (design area, tree)
+     - `48_mirror_straps.rst <48_mirror_straps.rst>`_
+   * - 51
+     - cdbfdbd
+     - global route; stopped in the antenna repair (EST-0104)
+     - 33,506
+     - -0.398 (placement), -0.316 (tree), -2.799 (route)
+     - -841 (route)
+     - +0.081 (tree), -0.462 (route)
+     - 4,348 (estimate), 0 at the fresh route
+     - not reached
+     - 3.03 (design area, tree)
      - `48_mirror_straps.rst <48_mirror_straps.rst>`_
