@@ -195,6 +195,17 @@ of the 60 congestion iterations::
    * - setup / hold / TNS after the route, unrepaired (ns)
      - -6.455 / -0.303 / -1,382
      - -2.799 / -0.462 / -841
+   * - latest ss sink at the tree stage (ns)
+     - 3.55
+     - 4.31
+
+The tree got slower on run 51's placement. Its latest ss sink rose from
+3.55 to 4.31 ns, and the balance target from 3.41 to 4.06 ns, because the
+tap ``north_2_4`` (488 registers at x 1,011, y 1,909 um) took 4.06 ns before
+balancing against 3.40 ns in run 50, on a trunk of the same length (2,920
+um). Every other tap was then delayed to match it. The cause inside that
+tap's tree is not yet traced, and this insertion is far over the 3.5 ns
+limit.
 
 The stage then stopped in its antenna repair. After five rounds, which
 placed 1,057 and 875 diodes in the last two and 13 jumpers on 9 nets, and

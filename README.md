@@ -7,14 +7,15 @@ sweeper rewrites outvoted copies, and line buffers keep dirty data in three copi
 through 64-bit AHB-Lite slaves, misses go to the memory controller through a 64-bit AXI4 master, and scrub control and
 correction counters sit behind an APB slave on its own clock.
 
-![Placement of run 37](runs/37_place.png)
+![Placement of run 51](runs/51_place.png)
 
-Placement of run 37: the line buffer fills the west column from the south to the north edge beside the clock pin, the
-tag row stands centred over the two data rows in the southeast, and the ports sit along the north edge.
+Placement of run 51 (commit cdbfdbd): the line buffer fills the west column from the south to the north edge beside the
+clock pin, the tag row stands centred over the two data rows in the southeast, data copy 0 is mirrored, and the ports
+sit along the north edge.
 
 ## Status
 
-Catmint-L2 is not signed off, and its detailed routing does not yet converge. The sign-off of record is still run 24
+Catmint-L2 is not signed off, and the flow has not yet routed it in detail. The sign-off of record is still run 24
 (commit 5bdb0a0): `make signoff`, every check in both modes (`func`, `shift`) at all three corners, verdict SIGNOFF
 FAIL, on a layout whose detailed routing was stopped after two passes with 69,643 violations
 ([run 24's record](runs/24_first_routing.rst)). It passed design, bench, coverage, mutants, size, gatesim, equiv, rtl,
@@ -46,8 +47,17 @@ start), and a wider column needs a new macro field. Both are changes to be revie
 A detailed-routing probe on run 47's route (8 threads, no antenna rounds, no timing repair) ended its own passes with
 2 violations, both one net (`data_addr[4]`) that the global route led across the macro `u_data.u_copy0_hi`. Every
 other overflowing edge, the column's included, was cleared by the detailed router. Rerouting that net alone left 6
-shorts on the same net. So the next step is a global route without overflow at that macro's west face and the
-column's mouth, on which the repair after global routing can finish, rather than a larger column alone.
+shorts on the same net.
+
+Runs 48 to 51 ([record](runs/48_mirror_straps.rst), 8 threads) removed that overflow at its two causes. Data copy 0 is
+mirrored (design review finding C1), so its address pins no longer face the column's corner, and the met4 straps stand
+at 434.24 um for each net instead of 54.28 um, because each strap and its via stacks took about five upright tracks
+from the column. With the placer also kept out of the lane beside `u_data.u_copy0_hi`'s west face, run 51's fresh
+global route (commit cdbfdbd) is the first under the shared capacity model with no overflow, at -2.80 ns of setup and
+-0.46 ns of hold before repair. A detailed-routing probe on run 48's route (764 overflow, no timing repair, 3 threads)
+converged to no violations in 15 passes. Run 51's routing stage then stopped after its antenna repair with EST-0104
+(inconsistent parasitics state), so the flow still has no repaired global route and no detailed route. Passing that
+error, then the repair, detailed routing and sign-off on run 51's placement, is the next step.
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
@@ -74,12 +84,14 @@ What is closed:
   and tried on run 24's database.
 
 What is open (each in `signoff/pending` with its figure):
-- routing: the 60-iteration global route keeps 1,424 overflow in the line buffer column (runs 46 and 47), so the flow
-  does not start detailed routing (C3 above);
+- routing: run 51's global route has no overflow, but its stage stops after the antenna repair with EST-0104, so the
+  flow has not yet started detailed routing (C3 above);
 - timing: run 24's layout reads setup -6.57 ns at ss, hold -1.21 ns at ss and -0.48 ns at ff, and 1,802 pins over
   the slew limit. Run 37's placement reads -0.572 ns with ideal clocks, and +0.001 ns of setup and +0.080 ns of hold
   after the tree with placement parasitics;
-- the clock tree: at the tree stage of run 47 the insertion at ss is 3.54 ns against 3.5 ns (skew 0.31 ns, macro pins
+- the clock tree: at the tree stage of run 51 the latest ss sink is at 4.31 ns, because one tap of the north strip
+  (`north_2_4`) took 0.66 ns longer than in run 50 and the balancing delayed every other tap to match it; the cause is
+  not yet traced ([record](runs/48_mirror_straps.rst)). Before that, at the tree stage of run 47 the insertion at ss was 3.54 ns against 3.5 ns (skew 0.31 ns, macro pins
   within 0.11 ns), because each entry copy's 190 flops are spread over the whole column. A trial that moves the
   farthest gated flops to nearer leaves reached 3.501 ns for 0.02 ns of setup and is not in the flow
   ([record](runs/47_structure.rst)). On run 37's sparser placement the tree had read 4.13 ns. Run 24's
@@ -160,8 +172,8 @@ about the design. Timing rests on the SRAMs' typical-only Liberty with a 10% der
 | max transition | 1.5 ns | 1,802 pins over at ss on run 24's layout: **open** | 5bdb0a0, run 24, `make signoff` |
 | port budgets, uncertainty, derates | AHB 6.0, AXI 4.5, APB 16 ns; 0.3 and 0.04 ns; 5% | in the SDCs; sdc, constrained and exceptions pass | 5bdb0a0, run 24, `make signoff` |
 | signal layers | met1 to met4 | held by `check_floorplan`, and by signoff's routing check | 5bdb0a0, run 24 |
-| global routing overflow | none before detailed routing | 0 under the platform's 20% reserve (run 24); under the shared model the estimate reads 23,037 at placement (run 37): **open** | 5bdb0a0, run 24; 4df0ad6, run 37 |
-| detailed routing | clean | 69,643 router violations after two passes (run 24); 18,520 after five passes on run 37's placement (probe): **open** | 5bdb0a0, run 24; 4df0ad6, run 37 |
+| global routing overflow | none before detailed routing | 0 at the fresh route under the shared model (0.45, 0.35, 0.1, 0.1); the stage then stops with EST-0104: **open** | cdbfdbd, run 51 |
+| detailed routing | clean | 0 router violations after 15 passes on run 48's route, a probe outside the flow without timing repair; no flow run yet: **open** | 9b0425d, run 48 |
 | static IR drop | under 3% per rail | 0.48% on VDD, 0.49% on VSS, fed at the met5 strap ends on the west and east edges (estimate) | run 24's layout, 6832a73, `signoff --only ir` |
 | power | none given | 161 mW at tt on the bench's workload (estimate) | 5bdb0a0, run 24, `make signoff` |
 | DRC, LVS, antennas | clean | 12,432 DRC markers, 857 LVS shorts, 199 antenna nets: **open** | 5bdb0a0, run 24, `make signoff` |
