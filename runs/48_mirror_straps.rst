@@ -219,15 +219,20 @@ OpenROAD raises EST-0104 when a command that keeps parasitics up to date
 incrementally starts while edits to the database are still waiting to be
 estimated, here the diodes and the cells that their legalisation moved. Runs
 48 to 50 passed the same point. So run 51 has no repaired global route and no
-detailed route yet. A probe that repeats the stage's steps one at a time on
-run 51's tree database, to find the command that stops, was started at the
-end of the session and is not part of this record.
+detailed route yet. A probe repeated the stage's steps one at a time on run 51's tree database
+(3 threads, outside the flow). The route, the antenna repair (which left 105
+nets over the rule, as in the stage), ``check_placement``, a fresh
+``estimate_parasitics -global_routing`` and ``global_route
+-start_incremental`` all passed, and ``repair_design`` stopped with EST-0104.
+So estimating the parasitics again does not clear the state. The one thing
+that runs 48 to 50 did not have in their antenna repair is jumpers (13 on 9
+nets in run 51's last round), which suggests repairing antennas with diodes
+only; that is not yet tried.
 
 Next
 ====
 
-The stage has to pass EST-0104 (for example by estimating the parasitics
-again after the antenna repair's last round, or by repairing antennas after
-the timing repair), and then the repair, detailed routing, the closing ECO
+The stage has to pass EST-0104 (for example with diodes only in the antenna
+repair, or with the antenna repair after the timing repair), and then the repair, detailed routing, the closing ECO
 and sign-off follow on run 51's placement. The detailed-routing probe on run
 48's route suggests that the router will converge on it.
