@@ -224,15 +224,18 @@ detailed route yet. A probe repeated the stage's steps one at a time on run 51's
 nets over the rule, as in the stage), ``check_placement``, a fresh
 ``estimate_parasitics -global_routing`` and ``global_route
 -start_incremental`` all passed, and ``repair_design`` stopped with EST-0104.
-So estimating the parasitics again does not clear the state. The one thing
-that runs 48 to 50 did not have in their antenna repair is jumpers (13 on 9
-nets in run 51's last round), which suggests repairing antennas with diodes
-only; that is not yet tried.
+So estimating the parasitics again does not clear the state. A second probe
+repaired antennas with diodes only (``-diode_only``, 4 threads), so no
+jumper was placed, and ``repair_design`` still stopped with EST-0104, so
+the jumpers are not the cause. Runs 48 to 50 went past this point, and the
+one known difference is that their routes kept overflow. The cause is not
+yet found.
 
 Next
 ====
 
-The stage has to pass EST-0104 (for example with diodes only in the antenna
-repair, or with the antenna repair after the timing repair), and then the repair, detailed routing, the closing ECO
+The stage has to pass EST-0104 (for example with the antenna repair moved
+after the timing repair, or with the database written and read again
+between them), and then the repair, detailed routing, the closing ECO
 and sign-off follow on run 51's placement. The detailed-routing probe on run
 48's route suggests that the router will converge on it.
