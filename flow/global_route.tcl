@@ -20,6 +20,12 @@ report_global_route grt_route
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+# The diodes and jumpers leave their nets marked stale, and a global-route
+# estimate does not clear that mark, so repair_design stopped with EST-0104
+# in run 51. A placement estimate clears it, and the route estimate below
+# replaces its figures.
+estimate_parasitics -placement
+
 # repair with routed parasitics
 # Detailed routing follows the last of these routes. Run 24 repaired and then
 # routed afresh, and a repair buffer that had been sized for its old route
