@@ -487,12 +487,15 @@ puts "cts: $repeaters trunk repeaters"
 # tree builder leaves the trunk and the macro subtree alone. The names go in
 # as one plain string, because the builder splits it on spaces and a Tcl list
 # would escape the gates' net names. Clusters of 30 within 120 um keep the
-# trees shallow, since every level costs about 0.4 ns at ss.
+# trees shallow, since every level costs about 0.4 ns at ss. The builder's
+# long-wire repair is left off, because the trunk already has its repeaters.
+# In run 51 that repair put a buf_16 in the middle of the north line's second
+# stage and every north tap came 0.65 ns later.
 apply_placement_padding
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 120 \
-  -repair_clock_nets -apply_ndr none
+  -apply_ndr none
 
 # The tree builder moves each register tap to the centre of its registers,
 # which leaves the wire into the tree on the trunk net. The taps go back to
