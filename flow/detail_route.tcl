@@ -23,11 +23,12 @@ if {[info exists ::env(DRT_ANTENNA_ROUNDS)] && $::env(DRT_ANTENNA_ROUNDS) ne ""}
 detailed_route -output_drc $report_dir/drt_violations.rpt -droute_end_iter $end_iteration -verbose 1
 
 # antennas
-# Each round of diodes needs another routing pass.
+# Each round of diodes needs another routing pass. On a routed design the
+# repair takes one iteration a round (GRT-0121).
 set round 0
 while {[check_antennas -report_file $report_dir/drt_antennas.rpt] && $round < $antenna_rounds} {
   incr round
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   detailed_route -output_drc $report_dir/drt_violations.rpt -droute_end_iter $end_iteration -verbose 1
 }
 puts "detail_route: $round rounds of antenna repair"
