@@ -29,17 +29,20 @@ estimate_parasitics -placement
 # repair with routed parasitics
 # Detailed routing follows the last of these routes. Run 24 repaired and then
 # routed afresh, and a repair buffer that had been sized for its old route
-# drove 1.12 pF at a 4.3 ns slew on the new one.
+# drove 1.12 pF at a 4.3 ns slew on the new one. Each repair reroutes the nets
+# it changes by itself, so only the legalisation is bracketed by an
+# incremental route. With the repair inside such a bracket, run 52 stopped in
+# repair_timing with GRT-0228 (an edge's usage below zero).
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_repair_congestion.rpt
 
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 30 -max_passes 100
 repair_timing -hold -hold_margin 0.08
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_repair_congestion.rpt
 
