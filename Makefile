@@ -173,7 +173,8 @@ $(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route $(OUT_DIR)/5_2_grt.odb
 	@overflow=$$(sed -n '/Final congestion report/,/^Total/p' $(OUT_DIR)/global_route.log | awk '/^Total/ {value = $$NF} END {print value}'); \
 	  if [ -z "$$overflow" ]; then echo "no overflow figure in global_route.log"; exit 1; fi; \
 	  if [ "$$overflow" != 0 ]; then echo "global routing overflows by $$overflow; detailed routing not started"; exit 1; fi; \
-	  if grep -q "GRT-0115" $(OUT_DIR)/global_route.log; then echo "an incremental route in global_route.log kept overflow; detailed routing not started"; exit 1; fi
+	  if awk '/Final congestion report/ {last = NR} /GRT-0115/ {warned = NR} END {exit !(warned > last)}' $(OUT_DIR)/global_route.log; then \
+	    echo "the last route in global_route.log kept overflow; detailed routing not started"; exit 1; fi
 	$(OPENROAD) -log $(OUT_DIR)/detail_route.log flow/detail_route.tcl > /dev/null
 	@grep "^detail_route:\|Total number of violations" $(OUT_DIR)/detail_route.log | tail -3
 

@@ -46,6 +46,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_repair_congestion.rpt
 
+# final route
+# Each incremental route fits its nets into a grid that the fresh route had
+# filled to its limits, and it sends them round the full edges. In run 53,
+# 110 nets ended with guides over three times their bounding box, among them
+# a 0.7 mm net with 9.3 mm of guides that cost 2.5 ns. So the repaired
+# netlist is routed afresh under the same capacity model, and detailed
+# routing follows that route. Antennas that it leaves go to the diode rounds
+# of detailed routing.
+route_globally $report_dir/grt_final_congestion.rpt
+
 check_placement -verbose
 global_connect
 write_db $::env(OUT_DIR)/5_2_grt.odb
