@@ -24,7 +24,10 @@ detailed_route -output_drc $report_dir/drt_violations.rpt -droute_end_iter $end_
 
 # antennas
 # Each round of diodes needs another routing pass. On a routed design the
-# repair takes one iteration a round (GRT-0121).
+# repair takes one iteration a round (GRT-0121). The diodes are placed under
+# the kit's padding, because without it the rounds on run 53's route set 14
+# diodes against a conb_1.
+apply_placement_padding
 set round 0
 while {[check_antennas -report_file $report_dir/drt_antennas.rpt] && $round < $antenna_rounds} {
   incr round
