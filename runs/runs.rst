@@ -11,7 +11,7 @@ parasitics. Run 24 is the first with detailed routing, and its WNS, TNS and
 hold are signoff's, worst over the corners with extracted parasitics. From run 30 on, the overflow at placement is the estimate's under the capacity model of the global routes (0.6, 0.45, 0.2 and 0.15 on met1 to met4), with three congestion iterations. Cell area counts standard cells at the last stage reached,
 taps and diodes included. Runs 15 and 21 were copies of other runs stopped
 for newer scripts and are not listed.
-Runs 44 to 47 used eight threads from synthesis on (run 44 up to placement; run 47's global routing probe and its placement trials four), and runs 48 to 51 eight from the floorplan on (run 48's global routing probe four, its detailed routing probe three). Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
+Runs 44 to 47 used eight threads from synthesis on (run 44 up to placement; run 47's global routing probe and its placement trials four), and runs 48 to 51 eight from the floorplan on (run 48's global routing probe four, its detailed routing probe three). Runs 52 to 54 used eight threads from the tree on, with run 51's placement (run 53's detailed routing probe eight). Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
 20, 22 to 24 eight, and runs 14 and 26 three. Runs 08 to 12, 14, 18 to 20, 23, 26 and 28 are
 trials on commits of their own, which the main line took up afterwards (all
 but the lane of run 14 and the repairs of runs 23, 26 and 28), and whose commits the main line's history keeps.
@@ -563,3 +563,36 @@ entries and full scan.
      - not reached
      - 3.03 (design area, tree)
      - `48_mirror_straps.rst <48_mirror_straps.rst>`_
+   * - 52
+     - ddda5b7
+     - global route; stopped in setup repair (GRT-0228)
+     - 33,506
+     - -0.316 (tree)
+     - not reached
+     - +0.081 (tree)
+     - 0 at the fresh route
+     - not reached
+     - 3.03 (design area, tree)
+     - `52_routing_stage.rst <52_routing_stage.rst>`_
+   * - 53
+     - 4889ddf
+     - global route written (last incremental route with overflow); detailed routing probe
+     - 33,506
+     - -0.308 (tree), -0.886 (repair), -2.499 (route), -3.613 (probe, extracted)
+     - -40.0 (route), -273.8 (probe, extracted)
+     - +0.081 (tree), -0.013 (probe, extracted, ff)
+     - 0 at the fresh route, GRT-0115 at the last
+     - 0 (probe, 8 antenna nets left)
+     - 3.10 (design area, route)
+     - `52_routing_stage.rst <52_routing_stage.rst>`_
+   * - 54
+     - 52754d5
+     - detailed route, finish and GDS; signoff --only
+     - 33,506
+     - -0.308 (tree), -0.886 (repair), -2.797 (route), -5.42 (signoff)
+     - -115.8 (route), -517.3 (signoff)
+     - +0.081 (tree), -0.22 at ss and -0.17 at ff (signoff)
+     - 0 at the last route
+     - 0 router violations; routing and lvs pass; drc not finished
+     - 3.12 (design area, final)
+     - `52_routing_stage.rst <52_routing_stage.rst>`_

@@ -15,7 +15,7 @@ sit along the north edge.
 
 ## Status
 
-Catmint-L2 is not signed off, and the flow has not yet routed it in detail. The sign-off of record is still run 24
+Catmint-L2 is not signed off. The flow routes it in detail from run 54 on (below), but no whole `make signoff` has run on that layout, so the sign-off of record is still run 24
 (commit 5bdb0a0): `make signoff`, every check in both modes (`func`, `shift`) at all three corners, verdict SIGNOFF
 FAIL, on a layout whose detailed routing was stopped after two passes with 69,643 violations
 ([run 24's record](runs/24_first_routing.rst)). It passed design, bench, coverage, mutants, size, gatesim, equiv, rtl,
@@ -55,9 +55,29 @@ at 434.24 um for each net instead of 54.28 um, because each strap and its via st
 from the column. With the placer also kept out of the lane beside `u_data.u_copy0_hi`'s west face, run 51's fresh
 global route (commit cdbfdbd) is the first under the shared capacity model with no overflow, at -2.80 ns of setup and
 -0.46 ns of hold before repair. A detailed-routing probe on run 48's route (764 overflow, no timing repair, 3 threads)
-converged to no violations in 15 passes. Run 51's routing stage then stopped after its antenna repair with EST-0104
-(inconsistent parasitics state), so the flow still has no repaired global route and no detailed route. Passing that
-error, then the repair, detailed routing and sign-off on run 51's placement, is the next step.
+converged to no violations in 15 passes.
+
+Runs 52 to 54 ([record](runs/52_routing_stage.rst), 8 threads, run 51's placement) take the routing stage through.
+Three tool faults were found and worked round: the antenna repair leaves its nets marked stale, which only a placement
+estimate clears (EST-0104); a repair wrapped in an incremental route of its own drove an edge's usage below zero
+(GRT-0228); and the tree builder's long-wire repair had put a buffer into the north trunk line, which is why run 51's
+tree read 4.31 ns (run 53's tree reads 3.56 ns again). Run 53's route repaired setup to -0.886 ns by the resizer's
+figures, but about 150 nets in every route made under the full negotiation take long detours round the mouth between
+the line buffer column and the tag row (one 0.76 mm net has guides over the whole die), and the stage report reads
+-2.50 ns (run 53) and -2.80 ns (run 54, commit 52754d5, a fresh final route with no overflow). A detailed-routing
+probe on run 53's route converged to no violations in 13 passes and three antenna rounds (8 antenna nets left), and
+its extraction reads -3.61 ns of setup and 8,651 pins over the 1.0 ns transition limit at ss. Run 54 is the flow's
+first detailed route: the router and its three antenna rounds converged to no violations (8 threads, 77 minutes),
+and on its layout signoff's routing and lvs checks pass every item (`--only`, commit 52754d5). It misses setup by
+5.42 ns at ss (893 endpoints), hold by 0.22 ns (six endpoints), the slew limit on 1,737 pins and the antenna rule on
+29 nets, and its clock pins reach 1,039 ps of slew at tt. drc had not finished when this was written. A closing ECO
+probe on run 53's layout made setup worse (-3.61 to -4.91 ns), because its incremental routes detour as well, so it
+is not merged. The detours round the column's mouth come first, then the closing ECO.
+
+![Routed layout of run 54](runs/54_route.png)
+
+Routed layout of run 54 (commit 52754d5): routing density over the line buffer column (west) and the channels round
+the tag row and the two data rows.
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
@@ -84,25 +104,29 @@ What is closed:
   and tried on run 24's database.
 
 What is open (each in `signoff/pending` with its figure):
-- routing: run 51's global route has no overflow, but its stage stops after the antenna repair with EST-0104, so the
-  flow has not yet started detailed routing (C3 above);
-- timing: run 24's layout reads setup -6.57 ns at ss, hold -1.21 ns at ss and -0.48 ns at ff, and 1,802 pins over
+- routing: closed in signoff's routing and lvs checks on run 54's layout, but about 150 nets take long detours in the
+  global route, and 29 nets still break an antenna rule after the diode rounds (the final route is not
+  antenna-repaired against its own topology). The global-route repair puts 19,459 diodes on the design, against
+  12,438 in run 24;
+- timing on run 54's layout: setup -5.42 ns at ss, hold -0.22 ns at ss and -0.17 ns at ff, 1,737 pins over the
+  1.5 ns slew limit and 50 over their capacitance limit at ss, mostly on the detoured nets;
+- timing before that: run 24's layout read setup -6.57 ns at ss, hold -1.21 ns at ss and -0.48 ns at ff, and 1,802 pins over
   the slew limit. Run 37's placement reads -0.572 ns with ideal clocks, and +0.001 ns of setup and +0.080 ns of hold
   after the tree with placement parasitics;
-- the clock tree: at the tree stage of run 51 the latest ss sink is at 4.31 ns, because one tap of the north strip
-  (`north_2_4`) took 0.66 ns longer than in run 50 and the balancing delayed every other tap to match it; the cause is
-  not yet traced ([record](runs/48_mirror_straps.rst)). Before that, at the tree stage of run 47 the insertion at ss was 3.54 ns against 3.5 ns (skew 0.31 ns, macro pins
+- the clock tree: at the tree stage of run 53 the latest ss sink is at 3.56 ns against 3.5 ns. Run 51's 4.31 ns came
+  from a buffer that the tree builder's long-wire repair put into the north trunk line, now left off (commit 1b99566,
+  [record](runs/52_routing_stage.rst)). Before that, at the tree stage of run 47 the insertion at ss was 3.54 ns against 3.5 ns (skew 0.31 ns, macro pins
   within 0.11 ns), because each entry copy's 190 flops are spread over the whole column. A trial that moves the
   farthest gated flops to nearer leaves reached 3.501 ns for 0.02 ns of setup and is not in the flow
   ([record](runs/47_structure.rst)). On run 37's sparser placement the tree had read 4.13 ns. Run 24's
   growth from 4.32 ns at the tree stage to 5.57 ns extracted is traced to one trunk net that the antenna repair
   rerouted round the column on met1 and met2 ([record](runs/24_clock_growth.rst)). signoff's clocks check found
   clock-pin slews up to 1.09 ns at tt and port registers 1.69 ns from the mean arrival at ss on run 24's layout;
-- antennas (199 nets on run 24's layout), LVS (857 shorts) and DRC (12,432 markers), which follow the routing. Run
+- DRC: 12,432 markers on run 24's GDS; the kit's deck had not finished on run 54's GDS when this was written. Run
   24's antenna repair put 12,438 diodes on 1,808 nets, up to 66 on one long net; a 500 um limit on wires would remove
   most of them but doubles the congestion estimate (run 34), so it is not in the flow;
 - the S2 way select has less wire budget than the plan gave it (design review finding C1). Data copy 0 is mirrored from
-  run 48 on (commit 9b0425d), and the S2 paths wait for a routed layout;
+  run 48 on (commit 9b0425d); the S2 paths on run 54's routed layout have not yet been read apart from the worst paths;
 - the flight-model ECO: its stage, sign-off configuration, limits and own checks exist (`eco/`, `make flight`,
   `make signoff-flight`, `check-flight`), and a trial on run 24's dirty layout (run 40) stayed within 4% of the cells
   (3.45%) and 8% of hold buffer area (1.14%) but moved 31 base cells more than 10 um, and its detailed routing was
