@@ -177,7 +177,8 @@ layout (``--only``, its own folder, commit 52754d5 plus the record):
      - clock-pin slew at tt up to 1,039 ps against 150 on 2,696 of 9,945
        pins; the port registers' arrival passes
    * - drc
-     - not finished when this record was written
+     - 6 npc.2 markers, every other rule passes (SRAMs read as black boxes,
+       density not checked)
 
 The worst setup path runs through ``net12539``, the detoured net of the
 global route. Hold misses on the APB handshake's scan path, which the

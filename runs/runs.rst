@@ -593,6 +593,6 @@ entries and full scan.
      - -115.8 (route), -517.3 (signoff)
      - +0.081 (tree), -0.22 at ss and -0.17 at ff (signoff)
      - 0 at the last route
-     - 0 router violations; routing and lvs pass; drc not finished
+     - 0 router violations; routing and lvs pass; drc 6 npc.2
      - 3.12 (design area, final)
      - `52_routing_stage.rst <52_routing_stage.rst>`_

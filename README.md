@@ -70,7 +70,7 @@ its extraction reads -3.61 ns of setup and 8,651 pins over the 1.0 ns transition
 first detailed route: the router and its three antenna rounds converged to no violations (8 threads, 77 minutes),
 and on its layout signoff's routing and lvs checks pass every item (`--only`, commit 52754d5). It misses setup by
 5.42 ns at ss (893 endpoints), hold by 0.22 ns (six endpoints), the slew limit on 1,737 pins and the antenna rule on
-29 nets, and its clock pins reach 1,039 ps of slew at tt. drc had not finished when this was written. A closing ECO
+29 nets, and its clock pins reach 1,039 ps of slew at tt. The kit's deck finds 6 npc.2 markers and nothing else. A closing ECO
 probe on run 53's layout made setup worse (-3.61 to -4.91 ns), because its incremental routes detour as well, so it
 is not merged. The detours round the column's mouth come first, then the closing ECO.
 
@@ -122,7 +122,8 @@ What is open (each in `signoff/pending` with its figure):
   growth from 4.32 ns at the tree stage to 5.57 ns extracted is traced to one trunk net that the antenna repair
   rerouted round the column on met1 and met2 ([record](runs/24_clock_growth.rst)). signoff's clocks check found
   clock-pin slews up to 1.09 ns at tt and port registers 1.69 ns from the mean arrival at ss on run 24's layout;
-- DRC: 12,432 markers on run 24's GDS; the kit's deck had not finished on run 54's GDS when this was written. Run
+- DRC: 6 npc.2 markers on run 54's GDS, where the antenna rounds set diodes against conb_1 cells without the padding
+  (set from commit 1b2b073, not yet run); run 24's GDS had 12,432. Run
   24's antenna repair put 12,438 diodes on 1,808 nets, up to 66 on one long net; a 500 um limit on wires would remove
   most of them but doubles the congestion estimate (run 34), so it is not in the flow;
 - the S2 way select has less wire budget than the plan gave it (design review finding C1). Data copy 0 is mirrored from
