@@ -3,13 +3,17 @@
 # One capacity model serves the congestion estimate at placement and every
 # global route that detailed routing follows. The platform's 20% on met1 to
 # met3 put 4.87 of run 24's 7.16 m on met1 and met2, and the router's first
-# pass found 47,218 met1 shorts there. A tile's 0.6, 0.45, 0.2 and 0.15 left
-# run 39's route with overflow after 45 iterations and three and a half hours.
-# This flat block with nine SRAMs takes the reserve that routed a flat sky130hd
-# block with SRAMs: 0.45 on met1, 0.35 on met2 and 0.1 above.
+# pass found 47,218 met1 shorts there. With 0.45 on met1 and 0.35 on met2,
+# the line buffer column's upright tracks were full, and the router reached
+# zero overflow by sending 147 nets of run 54 round the die (a 0.76 mm net
+# with guides over the whole core and 1.4 pF on a buf_4). On run 54's
+# repaired netlist, 0.35 and 0.25 leave 45 such nets and lift the route's
+# worst slack from -2.80 to -0.81 ns, for 15% more violations in the
+# detailed router's first pass (52,586 against 45,859). 0.25 and 0.15 leave
+# 25 nets but raise the first pass to 66,795.
 proc apply_layer_adjustments {} {
-  set_global_routing_layer_adjustment met1 0.45
-  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met1 0.35
+  set_global_routing_layer_adjustment met2 0.25
   set_global_routing_layer_adjustment met3 0.1
   set_global_routing_layer_adjustment met4 0.1
 }
