@@ -36,7 +36,9 @@ all: place image
 
 # A stage runs again when the hash of its inputs changes, not their dates. Each
 # stamp holds the hash of the files and settings that the stage reads, and is
-# rewritten only when that hash differs.
+# rewritten only when that hash differs. A stage's database depends on its
+# stamp alone, because a rerun that wrote an identical database upstream
+# would otherwise redo every later stage by date (run 56 rebuilt its tree so).
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
@@ -69,7 +71,7 @@ synth: $(OUT_DIR)/synth.v
 $(OUT_DIR)/stamps/floorplan: $(OUT_DIR)/synth.v $(VIEW_DIR)/done FORCE
 	$(call stamp,flow/floorplan.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/synth.v $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.lef,$(DONT_USE))
 
-$(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/stamps/floorplan $(OUT_DIR)/synth.v $(VIEW_DIR)/done
+$(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/stamps/floorplan
 	$(OPENROAD) -log $(OUT_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -81,7 +83,7 @@ floorplan: $(OUT_DIR)/2_floorplan.odb
 $(OUT_DIR)/stamps/scan_swap: $(OUT_DIR)/2_floorplan.odb FORCE
 	$(call stamp,flow/scan_swap.tcl flow/scan_enable_tree.tcl $(KIT_TCL) $(OUT_DIR)/2_floorplan.odb,)
 
-$(OUT_DIR)/2_1_scan_swap.odb: $(OUT_DIR)/stamps/scan_swap $(OUT_DIR)/2_floorplan.odb
+$(OUT_DIR)/2_1_scan_swap.odb: $(OUT_DIR)/stamps/scan_swap
 	$(OPENROAD) -log $(OUT_DIR)/scan_swap.log flow/scan_swap.tcl > /dev/null
 	@grep "^scan_swap:\\|^scan_enable_tree:" $(OUT_DIR)/scan_swap.log
 
@@ -90,7 +92,7 @@ scan_swap: $(OUT_DIR)/2_1_scan_swap.odb
 $(OUT_DIR)/stamps/scan_stitch: $(OUT_DIR)/4_1_global_place.odb FORCE
 	$(call stamp,flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(KIT_TCL) $(OUT_DIR)/4_1_global_place.odb,)
 
-$(OUT_DIR)/4_2_scan_stitch.odb: $(OUT_DIR)/stamps/scan_stitch $(OUT_DIR)/4_1_global_place.odb
+$(OUT_DIR)/4_2_scan_stitch.odb: $(OUT_DIR)/stamps/scan_stitch
 	$(OPENROAD) -log $(OUT_DIR)/scan_stitch.log flow/scan_stitch.tcl > /dev/null
 	@grep "^scan_stitch:\\|^scan_enable_tree:" $(OUT_DIR)/scan_stitch.log
 
@@ -100,7 +102,7 @@ scan_stitch: $(OUT_DIR)/4_2_scan_stitch.odb
 $(OUT_DIR)/stamps/pdn: $(OUT_DIR)/2_1_scan_swap.odb FORCE
 	$(call stamp,flow/pdn.tcl $(KIT_TCL) $(OUT_DIR)/2_1_scan_swap.odb,)
 
-$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/stamps/pdn $(OUT_DIR)/2_1_scan_swap.odb
+$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/stamps/pdn
 	$(OPENROAD) -log $(OUT_DIR)/pdn.log flow/pdn.tcl > /dev/null
 
 pdn: $(OUT_DIR)/3_pdn.odb
@@ -109,7 +111,7 @@ pdn: $(OUT_DIR)/3_pdn.odb
 $(OUT_DIR)/stamps/global_place: $(OUT_DIR)/3_pdn.odb FORCE
 	$(call stamp,flow/global_place.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/3_pdn.odb,)
 
-$(OUT_DIR)/4_1_global_place.odb: $(OUT_DIR)/stamps/global_place $(OUT_DIR)/3_pdn.odb
+$(OUT_DIR)/4_1_global_place.odb: $(OUT_DIR)/stamps/global_place
 	$(OPENROAD) -log $(OUT_DIR)/global_place.log flow/global_place.tcl > /dev/null
 
 global_place: $(OUT_DIR)/4_1_global_place.odb
@@ -117,7 +119,7 @@ global_place: $(OUT_DIR)/4_1_global_place.odb
 $(OUT_DIR)/stamps/place: $(OUT_DIR)/4_2_scan_stitch.odb FORCE
 	$(call stamp,flow/place.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/4_2_scan_stitch.odb,)
 
-$(OUT_DIR)/4_place.odb: $(OUT_DIR)/stamps/place $(OUT_DIR)/4_2_scan_stitch.odb
+$(OUT_DIR)/4_place.odb: $(OUT_DIR)/stamps/place
 	$(OPENROAD) -log $(OUT_DIR)/place.log flow/place.tcl > /dev/null
 	@grep -A12 "^tns\|^worst slack\|Design area" $(OUT_DIR)/place.log | grep -v "^--" || true
 
@@ -131,7 +133,7 @@ place: $(OUT_DIR)/4_place.odb
 $(OUT_DIR)/stamps/cts: $(OUT_DIR)/4_place.odb FORCE
 	$(call stamp,flow/cts.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/4_place.odb,$(NUM_THREADS))
 
-$(OUT_DIR)/5_1_cts.odb: $(OUT_DIR)/stamps/cts $(OUT_DIR)/4_place.odb
+$(OUT_DIR)/5_1_cts.odb: $(OUT_DIR)/stamps/cts
 	@mkdir -p $(OUT_DIR)/reports
 	$(OPENROAD) -log $(OUT_DIR)/cts.log flow/cts.tcl > /dev/null
 	@grep "^cts:" $(OUT_DIR)/cts.log
@@ -147,7 +149,7 @@ cts: $(OUT_DIR)/5_1_cts.odb
 $(OUT_DIR)/stamps/global_route: $(OUT_DIR)/5_1_cts.odb FORCE
 	$(call stamp,flow/global_route.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_1_cts.odb,$(NUM_THREADS))
 
-$(OUT_DIR)/5_2_grt.odb: $(OUT_DIR)/stamps/global_route $(OUT_DIR)/5_1_cts.odb
+$(OUT_DIR)/5_2_grt.odb: $(OUT_DIR)/stamps/global_route
 	@mkdir -p $(OUT_DIR)/reports
 	$(OPENROAD) -log $(OUT_DIR)/global_route.log flow/global_route.tcl > /dev/null
 	@sed -n '/Final congestion report/,/^Total/p' $(OUT_DIR)/global_route.log | tail -9
@@ -169,7 +171,7 @@ export DRT_END_ITERATION DRT_ANTENNA_ROUNDS
 $(OUT_DIR)/stamps/detail_route: $(OUT_DIR)/5_2_grt.odb FORCE
 	$(call stamp,flow/detail_route.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_2_grt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
 
-$(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route $(OUT_DIR)/5_2_grt.odb
+$(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route
 	@overflow=$$(sed -n '/Final congestion report/,/^Total/p' $(OUT_DIR)/global_route.log | awk '/^Total/ {value = $$NF} END {print value}'); \
 	  if [ -z "$$overflow" ]; then echo "no overflow figure in global_route.log"; exit 1; fi; \
 	  if [ "$$overflow" != 0 ]; then echo "global routing overflows by $$overflow; detailed routing not started"; exit 1; fi; \
@@ -190,7 +192,7 @@ RCX_RULES := $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/
 $(OUT_DIR)/stamps/finish: $(OUT_DIR)/5_3_drt.odb FORCE
 	$(call stamp,flow/finish.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS))
 
-$(OUT_DIR)/final.odb: $(OUT_DIR)/stamps/finish $(OUT_DIR)/5_3_drt.odb
+$(OUT_DIR)/final.odb: $(OUT_DIR)/stamps/finish
 	$(OPENROAD) -log $(OUT_DIR)/finish.log flow/finish.tcl > /dev/null
 	@cat $(OUT_DIR)/reports/final_summary.rpt
 
