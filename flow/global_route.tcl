@@ -11,21 +11,6 @@ apply_placement_padding
 route_globally $report_dir/grt_congestion.rpt
 report_global_route grt_route
 
-# antennas
-# Diodes go in first, on the fresh route, and every later change reroutes
-# only the nets that it touches. Run 23 repaired antennas after an incremental
-# reroute and the router stopped with GRT-0228. The SRAM views carry a gate
-# area on every input, so the nets into the macros are repaired too. A margin
-# of 30% covers the extra metal that detailed routing adds.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
-
-# The diodes and jumpers leave their nets marked stale, and a global-route
-# estimate does not clear that mark, so repair_design stopped with EST-0104
-# in run 51. A placement estimate clears it, and the route estimate below
-# replaces its figures.
-estimate_parasitics -placement
-
 # repair with routed parasitics
 # Detailed routing follows the last of these routes. Run 24 repaired and then
 # routed afresh, and a repair buffer that had been sized for its old route
@@ -52,9 +37,21 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # 110 nets ended with guides over three times their bounding box, among them
 # a 0.7 mm net with 9.3 mm of guides that cost 2.5 ns. So the repaired
 # netlist is routed afresh under the same capacity model, and detailed
-# routing follows that route. Antennas that it leaves go to the diode rounds
-# of detailed routing.
+# routing follows that route.
 route_globally $report_dir/grt_final_congestion.rpt
+
+# antennas
+# Diodes go in on the route that detailed routing follows. Run 56 repaired
+# them on the first route, which the final route replaced, and the detailed
+# router then found 1,807 violations on its own wires. The SRAM views carry a
+# gate area on every input, so the nets into the macros are repaired too. A
+# margin of 30% covers the extra metal that detailed routing adds.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# The diodes and jumpers leave their nets marked stale, and a global-route
+# estimate does not clear that mark (EST-0104 in run 51). A placement
+# estimate clears it, and the report below replaces its figures.
+estimate_parasitics -placement
 
 check_placement -verbose
 global_connect
