@@ -29,7 +29,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 KIT_TCL := flow/kit.tcl
 
-.PHONY: all views synth floorplan scan_swap scan_stitch pdn global_place place cts global_route detail_route finish gds handoff check-clocks check-clocks-bad signoff image ci-flow check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-copies check-copies-bad xcheck xcheck-bad ci model clean
+.PHONY: all views synth floorplan scan_swap scan_stitch pdn global_place place cts global_route detail_route route_eco finish gds handoff check-clocks check-clocks-bad signoff image ci-flow check-floorplan check-floorplan-bad scan-sim scan-sim-bad check-copies check-copies-bad xcheck xcheck-bad ci model clean
 .DELETE_ON_ERROR:
 
 all: place image
@@ -182,6 +182,20 @@ $(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route
 
 detail_route: $(OUT_DIR)/5_3_drt.odb
 
+# closing ECO
+# Up to two rounds of repair on the routed layout with its own extracted
+# parasitics, each rerouting only the nets that it changes. The same
+# DRT_END_ITERATION and DRT_ANTENNA_ROUNDS cap its router.
+$(OUT_DIR)/stamps/route_eco: $(OUT_DIR)/5_3_drt.odb FORCE
+	$(call stamp,flow/route_eco.tcl eco/extract.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
+
+$(OUT_DIR)/5_4_eco.odb: $(OUT_DIR)/stamps/route_eco
+	@mkdir -p $(OUT_DIR)/reports
+	ECO_SCRIPT_DIR=$(abspath eco) $(OPENROAD) -log $(OUT_DIR)/route_eco.log flow/route_eco.tcl > /dev/null
+	@grep "^route_eco:" $(OUT_DIR)/route_eco.log
+
+route_eco: $(OUT_DIR)/5_4_eco.odb
+
 # fill, final database, netlist and parasitics at each corner
 HANDOFF_DIR := $(OUT_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -189,8 +203,8 @@ HANDOFF_MODES := func shift
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 RCX_RULES := $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
 
-$(OUT_DIR)/stamps/finish: $(OUT_DIR)/5_3_drt.odb FORCE
-	$(call stamp,flow/finish.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS))
+$(OUT_DIR)/stamps/finish: $(OUT_DIR)/5_4_eco.odb FORCE
+	$(call stamp,flow/finish.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_4_eco.odb,$(NUM_THREADS))
 
 $(OUT_DIR)/final.odb: $(OUT_DIR)/stamps/finish
 	$(OPENROAD) -log $(OUT_DIR)/finish.log flow/finish.tcl > /dev/null
