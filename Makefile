@@ -185,9 +185,13 @@ detail_route: $(OUT_DIR)/5_3_drt.odb
 # closing ECO
 # Up to two rounds of repair on the routed layout with its own extracted
 # parasitics, each rerouting only the nets that it changes. The same
-# DRT_END_ITERATION and DRT_ANTENNA_ROUNDS cap its router.
+# DRT_END_ITERATION and DRT_ANTENNA_ROUNDS cap its router. ECO_REROUTE_NETS
+# names untouched nets that are routed again too, after the router stopped
+# on one of their pins with DRT-1231.
+ECO_REROUTE_NETS ?=
+export ECO_REROUTE_NETS
 $(OUT_DIR)/stamps/route_eco: $(OUT_DIR)/5_3_drt.odb FORCE
-	$(call stamp,flow/route_eco.tcl eco/extract.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
+	$(call stamp,flow/route_eco.tcl eco/extract.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS) $(ECO_REROUTE_NETS))
 
 $(OUT_DIR)/5_4_eco.odb: $(OUT_DIR)/stamps/route_eco
 	@mkdir -p $(OUT_DIR)/reports

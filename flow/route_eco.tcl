@@ -77,6 +77,51 @@ proc net_pins {} {
   return $pins
 }
 
+# Cells whose padding runs into a neighbour, found as check_placement finds
+# them: padded boxes of neighbours in a row must not overlap. While
+# cell_padding stays at zero, only conb_1 is padded.
+proc padding_violators {} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set sites $::cell_padding
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      set sites [expr {max(1, $::cell_padding)}]
+    }
+    set box [$inst getBBox]
+    set first [expr {([$box yMin] - $bottom) / $row_height}]
+    set last [expr {([$box yMax] - $bottom - 1) / $row_height}]
+    for {set row $first} {$row <= $last} {incr row} {
+      dict lappend rows $row [list [$box xMin] [$box xMax] [expr {$sites * $site_width}] [$inst getName]]
+    }
+  }
+
+  set violators [dict create]
+  dict for {row cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set i 1} {$i < [llength $cells]} {incr i} {
+      lassign [lindex $cells $i-1] - left_end left_pad left_name
+      lassign [lindex $cells $i] right_start - right_pad right_name
+      if {$right_start - $left_end < $left_pad + $right_pad} {
+        if {$left_pad > 0} {
+          dict set violators $left_name 1
+        }
+        if {$right_pad > 0} {
+          dict set violators $right_name 1
+        }
+      }
+    }
+  }
+  return $violators
+}
+
 # Slack, violators and changes, written to one report per state. The result
 # is 1 while anything is left to repair.
 set input_cells [cell_places]
@@ -187,11 +232,18 @@ while {$remaining && $round < 2} {
   repair_timing_unrouted -hold -hold_margin 0.05
 
   # legalisation of new and resized cells only
+  # A route whose antenna rounds ran without the padding can hold diodes set
+  # against a conb_1 (14 tie cells on run 53's route). Such tie cells are
+  # legalised with the new cells, so that the check below passes, and their
+  # nets are routed again with the other changed nets.
+  set crowded [padding_violators]
+  puts "route_eco round $round: [dict size $crowded] cells inside another cell's padding"
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $round_cells $name]
-        && [lindex [dict get $round_cells $name] 0] eq [[$inst getMaster] getName]} {
+        && [lindex [dict get $round_cells $name] 0] eq [[$inst getMaster] getName]
+        && ![dict exists $crowded $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -225,6 +277,22 @@ while {$remaining && $round < 2} {
       dict set changed $name [$block findNet $name]
     }
   }
+
+  # The router can stop with DRT-1231 (a pin without access point) on a net
+  # that the ECO did not touch. Such nets are named in ECO_REROUTE_NETS and
+  # the stage is run again. A second route in the same session is no cure,
+  # because on run 53's route it kept the 25,427 markers of the failed pass
+  # through all 64 passes.
+  if {[info exists ::env(ECO_REROUTE_NETS)]} {
+    foreach name $::env(ECO_REROUTE_NETS) {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "route_eco: ECO_REROUTE_NETS names $name, which is not a net"
+      }
+      dict set changed $name $net
+    }
+  }
+
   set destroyed 0
   dict for {name net} $changed {
     set wire [$net getWire]
@@ -247,7 +315,7 @@ while {$remaining && $round < 2} {
   set antenna_round 0
   while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $antenna_round < $antenna_rounds} {
     incr antenna_round
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     route_in_detail
   }
   puts "route_eco round $round: $antenna_round rounds of antenna repair"
@@ -258,6 +326,9 @@ while {$remaining && $round < 2} {
 }
 
 # final database and reports
+# The diodes of the antenna rounds are placed under the padding too, and
+# finish checks the placement without it.
+check_placement -verbose
 write_db $::env(OUT_DIR)/5_4_eco.odb
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/eco_setup.rpt
