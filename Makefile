@@ -187,8 +187,10 @@ detail_route: $(OUT_DIR)/5_3_drt.odb
 # parasitics, each rerouting only the nets that it changes. The same
 # DRT_END_ITERATION and DRT_ANTENNA_ROUNDS cap its router. ECO_REROUTE_NETS
 # names untouched nets that are routed again too, after the router stopped
-# on one of their pins with DRT-1231.
-ECO_REROUTE_NETS ?=
+# on one of their pins with DRT-1231. On run 53's and run 57's layouts the
+# router stopped so on u_scrub.state[1]_reg/RESET_B, whose reset net is
+# net16418, so that net is routed again by default.
+ECO_REROUTE_NETS ?= net16418
 export ECO_REROUTE_NETS
 $(OUT_DIR)/stamps/route_eco: $(OUT_DIR)/5_3_drt.odb FORCE
 	$(call stamp,flow/route_eco.tcl eco/extract.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS) $(ECO_REROUTE_NETS))
