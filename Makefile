@@ -183,17 +183,14 @@ $(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route
 detail_route: $(OUT_DIR)/5_3_drt.odb
 
 # closing ECO
-# Up to two rounds of repair on the routed layout with its own extracted
-# parasitics, each rerouting only the nets that it changes. The same
-# DRT_END_ITERATION and DRT_ANTENNA_ROUNDS cap its router. ECO_REROUTE_NETS
-# names untouched nets that are routed again too, after the router stopped
-# on one of their pins with DRT-1231. On run 53's and run 57's layouts the
-# router stopped so on u_scrub.state[1]_reg/RESET_B, whose reset net is
-# net16418, so that net is routed again by default.
-ECO_REROUTE_NETS ?= net16418
-export ECO_REROUTE_NETS
+# Up to ECO_ROUNDS rounds of repair on the routed layout with its own
+# extracted parasitics. Each round reroutes globally only the nets that it
+# changes, and then routes every net in detail along the guides. The same
+# DRT_END_ITERATION and DRT_ANTENNA_ROUNDS cap its router.
+ECO_ROUNDS ?= 1
+export ECO_ROUNDS
 $(OUT_DIR)/stamps/route_eco: $(OUT_DIR)/5_3_drt.odb FORCE
-	$(call stamp,flow/route_eco.tcl eco/extract.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS) $(ECO_REROUTE_NETS))
+	$(call stamp,flow/route_eco.tcl eco/extract.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS) $(ECO_ROUNDS))
 
 $(OUT_DIR)/5_4_eco.odb: $(OUT_DIR)/stamps/route_eco
 	@mkdir -p $(OUT_DIR)/reports

@@ -217,7 +217,11 @@ set remaining [report_eco_state base]
 # therefore removes no buffers.
 est::set_parasitics_src placement
 set round 0
-while {$remaining && $round < 2} {
+set rounds 2
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
+  set rounds $::env(ECO_ROUNDS)
+}
+while {$remaining && $round < $rounds} {
   incr round
   set round_cells [cell_places]
   set round_pins [net_pins]
@@ -278,21 +282,6 @@ while {$remaining && $round < 2} {
     }
   }
 
-  # The router can stop with DRT-1231 (a pin without access point) on a net
-  # that the ECO did not touch. Such nets are named in ECO_REROUTE_NETS and
-  # the stage is run again. A second route in the same session is no cure,
-  # because on run 53's route it kept the 25,427 markers of the failed pass
-  # through all 64 passes.
-  if {[info exists ::env(ECO_REROUTE_NETS)]} {
-    foreach name $::env(ECO_REROUTE_NETS) {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "route_eco: ECO_REROUTE_NETS names $name, which is not a net"
-      }
-      dict set changed $name $net
-    }
-  }
-
   set destroyed 0
   dict for {name net} $changed {
     set wire [$net getWire]
@@ -309,6 +298,20 @@ while {$remaining && $round < 2} {
   # report of these routes was written under a corrupt name in the working
   # folder.
   global_route -end_incremental -allow_congestion
+
+  # Every other wire goes too, and the router follows the guides afresh.
+  # With the old wires kept, the router stopped with DRT-1231 (a pin without
+  # access point) on a reset pin beside the changed cells, on a net that the
+  # ECO had not touched, three times on runs 53 and 57, each time on another
+  # net. On run 57 a route from the guides alone took 12 minutes.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "route_eco round $round: $cleared more wires removed"
 
   # detailed routing and antennas
   route_in_detail

@@ -236,7 +236,7 @@ These come from commit 8feb06c. The final RTL gives 33,506 cells at 11 entries (
 | `make ci` | the landing checks that CI runs (`.ci/run` installs the packages and calls it) |
 | `make synth`, `floorplan`, `scan_swap`, `pdn`, `global_place`, `scan_stitch`, `place` | one flow stage each, with a database saved after each; a stage runs again when the content of its inputs changes |
 | `make cts`, `global_route`, `detail_route`, `finish`, `gds`, `handoff` | the clock tree, global routing with antenna repair and then the timing repair on incremental routes, detailed routing, the final database and GDS, and the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode); `DRT_END_ITERATION` and `DRT_ANTENNA_ROUNDS` cap the detailed router for a trial |
-| `make route_eco` | the closing ECO between detailed routing and `finish`, which repairs transitions (to 1.0 ns), capacitance, setup and hold (to 0.05 ns) on the layout's own extraction at ss and ff and reroutes only the nets that it changed, in up to two rounds; its figures are in `reports/eco_*.rpt` and on the `route_eco:` line of its log. If its router stops with DRT-1231 on a net that the ECO did not change, that net is named in `ECO_REROUTE_NETS` and the stage is run again |
+| `make route_eco` | the closing ECO between detailed routing and `finish`, which repairs transitions (to 1.0 ns), capacitance, setup and hold (to 0.05 ns) on the layout's own extraction at ss and ff and reroutes globally only the nets that it changed and then routes every net in detail along the guides, in `ECO_ROUNDS` rounds (one by default); its figures are in `reports/eco_*.rpt` and on the `route_eco:` line of its log |
 | `make check-floorplan`, `check-copies`, `check-clocks` | floorplan, pin, macro and scan targets; the three copies of every redundant register; clock insertion and skew at every corner |
 | `make scan-sim`, `xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make flight`, `flight-gds`, `flight-handoff`, `signoff-flight` | the flight model's ECO on a copy of the routed engineering model, its GDS and hand-off views, and its sign-off with `check-flight` (changed cells, moves, hold buffer area, clock tree) and `check-flight-limits` |
