@@ -198,11 +198,6 @@ proc route_in_detail {} {
   close $in
 }
 
-set antenna_rounds 3
-if {[info exists ::env(DRT_ANTENNA_ROUNDS)] && $::env(DRT_ANTENNA_ROUNDS) ne ""} {
-  set antenna_rounds $::env(DRT_ANTENNA_ROUNDS)
-}
-
 # the routed input
 extract_layout $work_dir/base.odb
 set remaining [report_eco_state base]
@@ -313,15 +308,12 @@ while {$remaining && $round < $rounds} {
   }
   puts "route_eco round $round: $cleared more wires removed"
 
-  # detailed routing and antennas
+  # detailed routing
+  # The diode rounds follow in a session of their own (eco_antennas.tcl). In
+  # this one the incremental route above can keep congestion (GRT-0115), and
+  # on run 57's layout the router then refused the first round's reroute with
+  # DRT-0352 (input route guides are congested).
   route_in_detail
-  set antenna_round 0
-  while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $antenna_round < $antenna_rounds} {
-    incr antenna_round
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    route_in_detail
-  }
-  puts "route_eco round $round: $antenna_round rounds of antenna repair"
 
   global_connect
   extract_layout $work_dir/round$round.odb
@@ -332,7 +324,7 @@ while {$remaining && $round < $rounds} {
 # The diodes of the antenna rounds are placed under the padding too, and
 # finish checks the placement without it.
 check_placement -verbose
-write_db $::env(OUT_DIR)/5_4_eco.odb
+write_db $::env(OUT_DIR)/5_4_eco_routed.odb
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/eco_setup.rpt
 report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -sort_by_slack -format full_clock_expanded \
