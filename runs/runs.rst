@@ -11,7 +11,7 @@ parasitics. Run 24 is the first with detailed routing, and its WNS, TNS and
 hold are signoff's, worst over the corners with extracted parasitics. From run 30 on, the overflow at placement is the estimate's under the capacity model of the global routes (0.6, 0.45, 0.2 and 0.15 on met1 to met4), with three congestion iterations. Cell area counts standard cells at the last stage reached,
 taps and diodes included. Runs 15 and 21 were copies of other runs stopped
 for newer scripts and are not listed.
-Runs 44 to 47 used eight threads from synthesis on (run 44 up to placement; run 47's global routing probe and its placement trials four), and runs 48 to 51 eight from the floorplan on (run 48's global routing probe four, its detailed routing probe three). Runs 52 to 54 used eight threads from the tree on, with run 51's placement (run 53's detailed routing probe eight). Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
+Runs 44 to 47 used eight threads from synthesis on (run 44 up to placement; run 47's global routing probe and its placement trials four), and runs 48 to 51 eight from the floorplan on (run 48's global routing probe four, its detailed routing probe three). Runs 52 to 54 used eight threads from the tree on, with run 51's placement (run 53's detailed routing probe eight), and runs 55 to 58 eight with run 53's placement and tree (their reserve probes three). Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
 20, 22 to 24 eight, and runs 14 and 26 three. Runs 08 to 12, 14, 18 to 20, 23, 26 and 28 are
 trials on commits of their own, which the main line took up afterwards (all
 but the lane of run 14 and the repairs of runs 23, 26 and 28), and whose commits the main line's history keeps.
@@ -596,3 +596,36 @@ entries and full scan.
      - 0 router violations; routing and lvs pass; drc 6 npc.2
      - 3.12 (design area, final)
      - `52_routing_stage.rst <52_routing_stage.rst>`_
+   * - 55
+     - 1b2b073
+     - detailed routing of run 54's route with the diode padding; stopped in the antenna rounds
+     - 33,506
+     - not reached
+     - not reached
+     - not reached
+     - 0 (run 54's route)
+     - first passes equal to run 54's
+     - 3.12 (design area, run 54)
+     - `55_reserve.rst <55_reserve.rst>`_
+   * - 56
+     - d86e29b
+     - detailed routing; stopped in the first antenna round
+     - 33,506
+     - -0.460 (repair), -1.543 (route)
+     - -11.9 (route)
+     - +0.074 (route)
+     - 0 at the last route
+     - 0 router violations before the antenna rounds
+     - 3.08 (design area, route)
+     - `55_reserve.rst <55_reserve.rst>`_
+   * - 57
+     - 0c43452
+     - detailed route, finish and GDS; signoff --only
+     - 33,506
+     - -0.754 (repair), -1.525 (route), -3.98 (signoff)
+     - -25.1 (route), -486.2 (signoff)
+     - met at every corner (signoff)
+     - 0 at the last route
+     - 0 router violations; routing and lvs pass; drc 5 npc.2
+     - 3.08 (design area, final)
+     - `55_reserve.rst <55_reserve.rst>`_

@@ -74,6 +74,25 @@ and on its layout signoff's routing and lvs checks pass every item (`--only`, co
 probe on run 53's layout made setup worse (-3.61 to -4.91 ns), because its incremental routes detour as well, so it
 is not merged. The detours round the column's mouth come first, then the closing ECO.
 
+Runs 55 to 58 ([record](runs/55_reserve.rst), 8 threads, run 53's placement and tree) trace the detours to the
+reserve of the global routes. A map of the guides' demand shows met2 full over the whole line buffer column, so the
+router reached zero overflow by sending the nets that lost the negotiation round the die. With 0.35 on met1 and 0.25
+on met2 instead of 0.45 and 0.35 (commit d86e29b), a route of run 54's netlist keeps 45 detoured nets instead of 147
+and reads -0.81 ns instead of -2.80 ns, for 15% more violations in the detailed router's first pass. The routing stage
+now takes 25 minutes, and the antenna repair runs on the final global route (commit 0c43452). Run 57's router
+converged to no violations in 13 passes (12 minutes) on 7.44 m of wire, and its diode rounds found 639, 269 and 124
+violations against run 54's 1,775, 377 and 147. On run 57's layout (`signoff --only`, its own folder) routing and
+lvs pass, hold passes at every corner, and setup misses by 3.98 ns at ss (950 endpoints), mostly behind repair
+buffers that were sized for the first global route. 21 nets break the antenna rule, and the kit's deck finds 5 npc.2
+markers where an `o21ai_0` abuts an `and2_0`. The closing ECO (`make route_eco`, merged from run 58 on) repairs the
+routed layout on its own extraction and routes every net again along the guides.
+
+![Guide demand of run 54's final route](runs/54_demand.png)
+
+Guide demand against the derated capacity of run 54's final global route, 20 um bins (met1 and met2 on top, met3
+and met4 below; blue under 70%, yellow to 90%, red to 110%, magenta above), made by `scripts/guide_demand.tcl` and
+`scripts/demand_png.py`.
+
 ![Routed layout of run 54](runs/54_route.png)
 
 Routed layout of run 54 (commit 52754d5): routing density over the line buffer column (west) and the channels round
@@ -104,16 +123,21 @@ What is closed:
   and tried on run 24's database.
 
 What is open (each in `signoff/pending` with its figure):
-- routing: closed in signoff's routing and lvs checks on run 54's layout, but about 150 nets take long detours in the
-  global route, and 29 nets still break an antenna rule after the diode rounds (the final route is not
-  antenna-repaired against its own topology). The global-route repair puts 19,459 diodes on the design, against
-  12,438 in run 24;
-- timing on run 54's layout: setup -5.42 ns at ss, hold -0.22 ns at ss and -0.17 ns at ff, 1,737 pins over the
-  1.5 ns slew limit and 50 over their capacitance limit at ss, mostly on the detoured nets;
+- routing: closed in signoff's routing and lvs checks on runs 54 and 57. Run 57's final global route still sends 83
+  nets on detours (147 in run 54), and 21 nets break an antenna rule after the diode rounds. The global-route repair
+  puts 16,239 diodes on the design, against 12,438 in run 24;
+- timing on run 57's layout: setup -3.98 ns at ss (950 endpoints), hold met at every corner, 1,549 pins over the
+  1.5 ns slew limit (1,238 of them diode pins on long nets) and 56 over their capacitance limit at ss. The closing
+  ECO has not yet finished on it. Run 54's layout read setup -5.42 ns, hold -0.22 ns at ss and -0.17 ns at ff;
 - timing before that: run 24's layout read setup -6.57 ns at ss, hold -1.21 ns at ss and -0.48 ns at ff, and 1,802 pins over
   the slew limit. Run 37's placement reads -0.572 ns with ideal clocks, and +0.001 ns of setup and +0.080 ns of hold
   after the tree with placement parasitics;
-- the clock tree: at the tree stage of run 53 the latest ss sink is at 3.56 ns against 3.5 ns. Run 51's 4.31 ns came
+- the clock tree: on run 57's extracted layout `check-clocks` reads 3.82 ns of insertion at ss (an idle data macro
+  port; the line buffer's latest sink 3.71 ns), 1.17 ns of skew, and 0.635 ns between the macro clock pins, because
+  the data macros' clocks arrive 0.3 to 0.5 ns before the tag macros' although the tree's trim had balanced them on
+  placement parasitics. signoff's clocks check reads 745 ps of clock-pin slew at tt on 2,609 of 9,945 pins, and
+  one port register 0.504 ns from the mean arrival. At the tree stage of run 53 the latest ss sink is at 3.56 ns
+  against 3.5 ns. Run 51's 4.31 ns came
   from a buffer that the tree builder's long-wire repair put into the north trunk line, now left off (commit 1b99566,
   [record](runs/52_routing_stage.rst)). Before that, at the tree stage of run 47 the insertion at ss was 3.54 ns against 3.5 ns (skew 0.31 ns, macro pins
   within 0.11 ns), because each entry copy's 190 flops are spread over the whole column. A trial that moves the
@@ -122,12 +146,16 @@ What is open (each in `signoff/pending` with its figure):
   growth from 4.32 ns at the tree stage to 5.57 ns extracted is traced to one trunk net that the antenna repair
   rerouted round the column on met1 and met2 ([record](runs/24_clock_growth.rst)). signoff's clocks check found
   clock-pin slews up to 1.09 ns at tt and port registers 1.69 ns from the mean arrival at ss on run 24's layout;
-- DRC: 6 npc.2 markers on run 54's GDS, where the antenna rounds set diodes against conb_1 cells without the padding
-  (set from commit 1b2b073, not yet run); run 24's GDS had 12,432. Run
+- DRC: 5 npc.2 markers on run 57's GDS (6 on run 54's), each where legalisation set an `o21ai_0` against an
+  `and2_0` on its right. The padding that commit 1b2b073 gives the antenna rounds' diodes does not reach them, and
+  those two masters need padding at legalisation too; run 24's GDS had 12,432. Run
   24's antenna repair put 12,438 diodes on 1,808 nets, up to 66 on one long net; a 500 um limit on wires would remove
   most of them but doubles the congestion estimate (run 34), so it is not in the flow;
 - the S2 way select has less wire budget than the plan gave it (design review finding C1). Data copy 0 is mirrored from
-  run 48 on (commit 9b0425d); the S2 paths on run 54's routed layout have not yet been read apart from the worst paths;
+  run 48 on (commit 9b0425d). On run 57's extracted layout the worst path into each data macro's way bit
+  (`addr0[1]`) misses by 0.31 to 0.64 ns at ss, all from tag copy 2's `dout1[18]` through five wire buffers and the
+  voter, and with the tag macros clocked 0.3 to 0.5 ns after the data macros (a probe with signoff's SPEF, not a
+  signoff figure). These paths wait for the closing ECO and the macro clock balance;
 - the flight-model ECO: its stage, sign-off configuration, limits and own checks exist (`eco/`, `make flight`,
   `make signoff-flight`, `check-flight`), and a trial on run 24's dirty layout (run 40) stayed within 4% of the cells
   (3.45%) and 8% of hold buffer area (1.14%) but moved 31 base cells more than 10 um, and its detailed routing was
