@@ -182,11 +182,14 @@ $(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route
 
 detail_route: $(OUT_DIR)/5_3_drt.odb
 
-# closing ECO
+# closing ECO, a trial stage outside the flow
 # Up to ECO_ROUNDS rounds of repair on the routed layout with its own
 # extracted parasitics. Each round reroutes globally only the nets that it
 # changes, and then routes every net in detail along the guides. The same
-# DRT_END_ITERATION and DRT_ANTENNA_ROUNDS cap its router.
+# DRT_END_ITERATION and DRT_ANTENNA_ROUNDS cap its router. finish reads
+# 5_3_drt.odb, because on run 57's layout the stage's incremental global
+# route sent a changed net round the column (1.34 pF) and setup went from
+# -3.98 to -10.29 ns (run 58).
 ECO_ROUNDS ?= 1
 export ECO_ROUNDS
 $(OUT_DIR)/stamps/route_eco: $(OUT_DIR)/5_3_drt.odb FORCE
@@ -208,8 +211,8 @@ HANDOFF_MODES := func shift
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 RCX_RULES := $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
 
-$(OUT_DIR)/stamps/finish: $(OUT_DIR)/5_4_eco.odb FORCE
-	$(call stamp,flow/finish.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_4_eco.odb,$(NUM_THREADS))
+$(OUT_DIR)/stamps/finish: $(OUT_DIR)/5_3_drt.odb FORCE
+	$(call stamp,flow/finish.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS))
 
 $(OUT_DIR)/final.odb: $(OUT_DIR)/stamps/finish
 	$(OPENROAD) -log $(OUT_DIR)/finish.log flow/finish.tcl > /dev/null

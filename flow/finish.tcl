@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
-read_db $::env(OUT_DIR)/5_4_eco.odb
+read_db $::env(OUT_DIR)/5_3_drt.odb
 set ::clock_tree_built 1
 read_flow_sdc
 apply_kit_settings

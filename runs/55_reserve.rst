@@ -119,6 +119,10 @@ corner (835, 511 um) that drives 0.80 pF to a register at (1114, 1262 um) and
 twelve diodes on the way. Such nets were sized for the first route and are
 repaired only by the closing ECO.
 
+Run 57's routed layout:
+
+.. image:: 57_route.png
+
 signoff's checks on run 57's layout (``--only``, its own folder, after
 finish and GDS on commit 0c43452):
 
@@ -209,4 +213,38 @@ The ECO's extraction of run 57's layout before any change reads:
      - 56
      - 4
 
-Its first round changed 3,203 nets.
+Its first round changed 3,203 nets (362 cells added, 896 resized), and its
+route along the guides converged to no violations. Extracted again, the
+layout reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - after one round
+   * - setup at ss, worst / total (ns)
+     - -3.977 / -491.6 (963 endpoints)
+     - -10.287 / -1,821.8 (1,137 endpoints)
+   * - hold at ss / ff (ns)
+     - +0.190 / +0.022
+     - +0.315 / +0.055
+   * - pins over 1.0 ns of transition, ss / ff
+     - 10,766 / 309
+     - 3,805 / 447
+   * - pins over their capacitance limit, ss / ff
+     - 56 / 4
+     - 46 / 9
+
+The worst path now runs through ``_4175_`` (a ``mux2_4``), whose output net
+the ECO changed and its incremental global route sent round the column:
+1.34 pF, a 4.75 ns slew and 7.06 ns of wire delay into
+``u_line_buffer/place11423``. ``place11049``'s net into ``err_addr[15]_reg``
+was not repaired either (0.82 pF, 4.40 ns). So the incremental route of a
+repair in this design detours just as the full route did before the reserve
+was lowered, and the stage's result is not used. ``finish`` reads the
+detailed route again, the ECO stays as a trial (``make route_eco``), and its
+antenna session was stopped unread. The next step is a repair whose new and
+changed nets are routed under the same negotiation as the rest, for example
+by repairing on the final global route and routing it afresh once more, or by
+reserving room for the repair in the column.

@@ -629,3 +629,14 @@ entries and full scan.
      - 0 router violations; routing and lvs pass; drc 5 npc.2
      - 3.08 (design area, final)
      - `55_reserve.rst <55_reserve.rst>`_
+   * - 58
+     - b5facdf
+     - closing ECO trial on run 57's routed layout (one round); antenna rounds stopped
+     - 33,506
+     - -10.287 (ECO's extraction)
+     - -1,821.8 (ECO's extraction)
+     - +0.055 at ff (ECO's extraction)
+     - GRT-0115 in the ECO's incremental route
+     - 0 router violations before the antenna rounds
+     - not read
+     - `55_reserve.rst <55_reserve.rst>`_

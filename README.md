@@ -84,8 +84,15 @@ converged to no violations in 13 passes (12 minutes) on 7.44 m of wire, and its 
 violations against run 54's 1,775, 377 and 147. On run 57's layout (`signoff --only`, its own folder) routing and
 lvs pass, hold passes at every corner, and setup misses by 3.98 ns at ss (950 endpoints), mostly behind repair
 buffers that were sized for the first global route. 21 nets break the antenna rule, and the kit's deck finds 5 npc.2
-markers where an `o21ai_0` abuts an `and2_0`. The closing ECO (`make route_eco`, merged from run 58 on) repairs the
-routed layout on its own extraction and routes every net again along the guides.
+markers where an `o21ai_0` abuts an `and2_0`. The closing ECO (`make route_eco`, run 58) repaired the
+routed layout on its own extraction and routed every net again along the guides, but its incremental global route
+sent a changed net round the column (1.34 pF) and setup went to -10.29 ns, so `finish` still reads the detailed
+route and the ECO stays a trial.
+
+![Routed layout of run 57](runs/57_route.png)
+
+Routed layout of run 57 (commit 0c43452): the line buffer column (west) and the channels round the tag row and the
+two data rows, on 7.44 m of wire against run 54's 8.04 m.
 
 ![Guide demand of run 54's final route](runs/54_demand.png)
 
@@ -93,10 +100,6 @@ Guide demand against the derated capacity of run 54's final global route, 20 um 
 and met4 below; blue under 70%, yellow to 90%, red to 110%, magenta above), made by `scripts/guide_demand.tcl` and
 `scripts/demand_png.py`.
 
-![Routed layout of run 54](runs/54_route.png)
-
-Routed layout of run 54 (commit 52754d5): routing density over the line buffer column (west) and the channels round
-the tag row and the two data rows.
 
 What is closed:
 - the specification, interface, design review and integration notes (`doc/`), and both Murphi models (`make model`);
@@ -128,7 +131,7 @@ What is open (each in `signoff/pending` with its figure):
   puts 16,239 diodes on the design, against 12,438 in run 24;
 - timing on run 57's layout: setup -3.98 ns at ss (950 endpoints), hold met at every corner, 1,549 pins over the
   1.5 ns slew limit (1,238 of them diode pins on long nets) and 56 over their capacitance limit at ss. The closing
-  ECO has not yet finished on it. Run 54's layout read setup -5.42 ns, hold -0.22 ns at ss and -0.17 ns at ff;
+  ECO made setup worse on it (-10.29 ns, run 58). Run 54's layout read setup -5.42 ns, hold -0.22 ns at ss and -0.17 ns at ff;
 - timing before that: run 24's layout read setup -6.57 ns at ss, hold -1.21 ns at ss and -0.48 ns at ff, and 1,802 pins over
   the slew limit. Run 37's placement reads -0.572 ns with ideal clocks, and +0.001 ns of setup and +0.080 ns of hold
   after the tree with placement parasitics;
@@ -264,7 +267,7 @@ These come from commit 8feb06c. The final RTL gives 33,506 cells at 11 entries (
 | `make ci` | the landing checks that CI runs (`.ci/run` installs the packages and calls it) |
 | `make synth`, `floorplan`, `scan_swap`, `pdn`, `global_place`, `scan_stitch`, `place` | one flow stage each, with a database saved after each; a stage runs again when the content of its inputs changes |
 | `make cts`, `global_route`, `detail_route`, `finish`, `gds`, `handoff` | the clock tree, global routing with antenna repair and then the timing repair on incremental routes, detailed routing, the final database and GDS, and the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode); `DRT_END_ITERATION` and `DRT_ANTENNA_ROUNDS` cap the detailed router for a trial |
-| `make route_eco` | the closing ECO between detailed routing and `finish`, which repairs transitions (to 1.0 ns), capacitance, setup and hold (to 0.05 ns) on the layout's own extraction at ss and ff and reroutes globally only the nets that it changed and then routes every net in detail along the guides, in `ECO_ROUNDS` rounds (one by default); its figures are in `reports/eco_*.rpt` and on the `route_eco:` line of its log |
+| `make route_eco` | a trial of the closing ECO on the routed layout, outside the flow (`finish` reads the detailed route, because on run 57 the stage made setup worse), which repairs transitions (to 1.0 ns), capacitance, setup and hold (to 0.05 ns) on the layout's own extraction at ss and ff and reroutes globally only the nets that it changed and then routes every net in detail along the guides, in `ECO_ROUNDS` rounds (one by default); its figures are in `reports/eco_*.rpt` and on the `route_eco:` line of its log |
 | `make check-floorplan`, `check-copies`, `check-clocks` | floorplan, pin, macro and scan targets; the three copies of every redundant register; clock insertion and skew at every corner |
 | `make scan-sim`, `xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make flight`, `flight-gds`, `flight-handoff`, `signoff-flight` | the flight model's ECO on a copy of the routed engineering model, its GDS and hand-off views, and its sign-off with `check-flight` (changed cells, moves, hold buffer area, clock tree) and `check-flight-limits` |
