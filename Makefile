@@ -194,7 +194,7 @@ detail_route: $(OUT_DIR)/5_3_drt.odb
 ECO_ROUNDS ?= 1
 export ECO_ROUNDS
 $(OUT_DIR)/stamps/route_eco: $(OUT_DIR)/5_3_drt.odb FORCE
-	$(call stamp,flow/route_eco.tcl flow/eco_antennas.tcl eco/extract.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS) $(ECO_ROUNDS))
+	$(call stamp,flow/route_eco.tcl flow/eco_antennas.tcl eco/extract.tcl eco/clock_pins.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(RCX_RULES) $(OUT_DIR)/5_3_drt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS) $(ECO_ROUNDS))
 
 $(OUT_DIR)/5_4_eco.odb: $(OUT_DIR)/stamps/route_eco
 	@mkdir -p $(OUT_DIR)/reports

@@ -21,6 +21,15 @@ set round 0
 while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $round < $antenna_rounds} {
   incr round
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+
+  # With the wires kept, the first round's reroute on run 62's ECO layout
+  # found no access point for u_port0.stream_next_reg/RESET_B (DRT-1231), so
+  # every round routes all nets again along the guides.
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $report_dir/eco_drt_violations.rpt -droute_end_iter $end_iteration -verbose 1
 }
 puts "eco_antennas: $round rounds of antenna repair"

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 apply_kit_settings
 source $::env(FLOW_DIR)/grt_settings.tcl
+source $::env(ECO_SCRIPT_DIR)/clock_pins.tcl
 # Transitions are repaired to the flight model's 1.0 ns, as at global
 # routing, so that the flight ECO finds little left (design review B2).
 set_max_transition 1.0 [current_design]
@@ -201,6 +202,8 @@ extract_layout $work_dir/base.odb
 set remaining [report_eco_state base]
 
 # repair rounds
+# The first round starts with buffers for clock pins over 0.23 ns at ss,
+# which stands for signoff's 150 ps at tt (clock_pins.tcl).
 # A second round follows only if the first leaves a violation. The resizer
 # estimates the nets that it changes from Steiner trees, and every other net
 # keeps its extracted parasitics. The global routes that the resizer rebuilds
@@ -224,6 +227,9 @@ while {$remaining && $round < $rounds} {
   # because the changed nets carry estimates until the layout is extracted
   # again and the stage's slack may lie up to about 50 ps from sign-off's.
   global_route -start_incremental
+  if {$round == 1} {
+    repair_clock_pin_slews 0.23
+  }
   repair_design
   repair_timing_unrouted -setup -skip_buffer_removal
   repair_timing_unrouted -hold -hold_margin 0.05
