@@ -466,13 +466,13 @@ $(FLIGHT_HANDOFF_DIR)/$(DESIGN).lef: $(FLIGHT_DIR)/final.odb flow/abstract.tcl
 $(FLIGHT_HANDOFF_DIR)/$(DESIGN)_%.spef: $(FLIGHT_DIR)/final.odb eco/extract.tcl
 	EXTRACT_CORNER=$* EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(FLIGHT_DIR)/extract_$*.log eco/extract.tcl > /dev/null
 
-# flow/timing_model.tcl reads OUT_DIR/final.odb and OUT_DIR/handoff/DESIGN.spef,
+# flow/timing_model.tcl reads OUT_DIR/final.odb and OUT_DIR/handoff/DESIGN_CORNER.spef,
 # so each corner runs in a folder of links to the flight database and to that
 # corner's SPEF.
 $(FLIGHT_HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLIGHT_DIR)/final.odb $(FLIGHT_HANDOFF_DIR)/$(DESIGN)_%.spef flow/timing_model.tcl
 	@mkdir -p $(FLIGHT_DIR)/corners/$*/handoff
 	ln -sf $(FLIGHT_DIR)/final.odb $(FLIGHT_DIR)/corners/$*/final.odb
-	ln -sf $(FLIGHT_HANDOFF_DIR)/$(DESIGN)_$*.spef $(FLIGHT_DIR)/corners/$*/handoff/$(DESIGN).spef
+	ln -sf $(FLIGHT_HANDOFF_DIR)/$(DESIGN)_$*.spef $(FLIGHT_DIR)/corners/$*/handoff/$(DESIGN)_$*.spef
 	OUT_DIR=$(FLIGHT_DIR)/corners/$* FLOW_SDC=$(FLIGHT_FUNC_SDC) HANDOFF_CORNER=$* \
 	  $(OPENROAD) -log $(FLIGHT_DIR)/timing_model_$*.log flow/timing_model.tcl > /dev/null
 	mv $(FLIGHT_DIR)/corners/$*/handoff/$(DESIGN)_$*.lib $@
