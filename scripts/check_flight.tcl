@@ -129,7 +129,9 @@ verdict hold_buffers [expr {$hold_pct < $hold_area_limit_pct}] \
 
 # clock tree
 # The tree is traced from the clock ports through buffers, inverters and
-# clock gates. Each of its nets must keep its driver and its sinks.
+# clock gates. Each of its nets must keep its driver and its sinks. Diodes
+# are no sinks: the ECO's diode rounds put them on clock nets too (22 nets
+# of run 71, such as ANTENNA_17495 on clknet_3_2__leaf_pclk).
 proc tree_cell {master} {
   regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf|buf|inv|bufinv|bufbuf|dlygate|dlymetal|dlclkp|sdlclkp)_} [$master getName]
 }
@@ -154,6 +156,9 @@ proc clock_tree {block} {
     set sinks {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        continue
+      }
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$iterm isOutputSignal]} {
         set driver $pin
