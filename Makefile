@@ -170,7 +170,7 @@ export DRT_END_ITERATION DRT_ANTENNA_ROUNDS
 # last total of the global routing log, and a log without one, or with an
 # incremental route that kept overflow (GRT-0115), stops the stage.
 $(OUT_DIR)/stamps/detail_route: $(OUT_DIR)/5_2_grt.odb FORCE
-	$(call stamp,flow/detail_route.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_2_grt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
+	$(call stamp,flow/drt_antennas.tcl flow/detail_route.tcl flow/grt_settings.tcl $(KIT_TCL) constraints/func.sdc $(OUT_DIR)/5_2_grt.odb,$(NUM_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS))
 
 $(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route
 	@overflow=$$(sed -n '/Final congestion report/,/^Total/p' $(OUT_DIR)/global_route.log | awk '/^Total/ {value = $$NF} END {print value}'); \
@@ -178,6 +178,8 @@ $(OUT_DIR)/5_3_drt.odb: $(OUT_DIR)/stamps/detail_route
 	  if [ "$$overflow" != 0 ]; then echo "global routing overflows by $$overflow; detailed routing not started"; exit 1; fi; \
 	  if awk '/Final congestion report/ {last = NR} /GRT-0115/ {warned = NR} END {exit !(warned > last)}' $(OUT_DIR)/global_route.log; then \
 	    echo "the last route in global_route.log kept overflow; detailed routing not started"; exit 1; fi
+	$(OPENROAD) -log $(OUT_DIR)/drt_antennas.log flow/drt_antennas.tcl > /dev/null
+	@grep "^drt_antennas:\|Inserted .* diodes" $(OUT_DIR)/drt_antennas.log
 	$(OPENROAD) -log $(OUT_DIR)/detail_route.log flow/detail_route.tcl > /dev/null
 	@grep "^detail_route:\|Total number of violations" $(OUT_DIR)/detail_route.log | tail -3
 

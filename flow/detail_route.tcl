@@ -1,17 +1,17 @@
 source $::env(FLOW_DIR)/kit.tcl
-read_db $::env(OUT_DIR)/5_2_grt.odb
+read_db $::env(OUT_DIR)/5_2_ant.odb
 set ::clock_tree_built 1
 read_flow_sdc
 apply_kit_settings
 set report_dir $::env(OUT_DIR)/reports
 
 if {![grt::have_routes]} {
-  error "detail_route: 5_2_grt.odb holds no global routes"
+  error "detail_route: 5_2_ant.odb holds no global routes"
 }
 
 # global route
-# The router follows a fresh route of the repaired netlist, made in this
-# session. The routing stage's last routes are the repairs' incremental ones,
+# The router follows a fresh route of the repaired netlist with the diodes of
+# drt_antennas.tcl, made in this session. The routing stage's last routes are the repairs' incremental ones,
 # which detour the nets that they touch (on run 65 net13571, a 740 um box,
 # got 5.5 mm of guides, and setup read -2.10 ns). A fresh route of the same
 # netlist read -0.60 ns in a session of its own, while fresh routes made
