@@ -22,6 +22,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "drt_antennas: $removed diodes of the routing stage removed"
 
+# dangling buffers
+# The routing stage's timing repair left buffers whose only loads were
+# diodes (rebuffer26911 and rebuffer26906 on run 67's netlist). Without the
+# diodes their nets have no second pin, get no guide, and stop the detailed
+# router (DRT-0222), so they are removed, up a chain if need be.
+set dangling 1
+set removed 0
+while {$dangling} {
+  set dangling 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"
+          && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr dangling
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "drt_antennas: $removed buffers without loads removed"
+
 # global route
 source $::env(FLOW_DIR)/grt_settings.tcl
 global_route -verbose -congestion_iterations 60 -resistance_aware \
