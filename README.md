@@ -15,6 +15,16 @@ sit along the north edge. Detailed routing used 7.82 m of wire on met1 to met4.
 
 ## Status
 
+Latest runs (commits 3be5601 to the last, [record](runs/68_fresh_antennas.rst)). Run 69 rebuilt the flow from a
+clean checkout at 8 threads with detailed routing on a fresh global route of the repaired netlist. The router
+converged to no violations in 12 passes and after each of three diode rounds. The finish stage's own extraction
+reads -0.527 ns of setup at ss and +0.017 ns of hold, against run 62's -3.076 ns. Its antenna check leaves 28 nets.
+These are the flow's own figures: signoff and the project's checks have not read run 69's layout yet, so the
+sign-off of record stays run 62 below. The flight ECO ran to the end on run 62 (run 71). Its `make signoff-flight`
+passes routing, drc, lvs, hold at 60 ps and every `check-flight` item, and it leaves setup at -5.789 ns, 1,498
+slew pins and 78 antenna nets open. A macro clock balance in the closing ECO (run 70) cost the data macros' reads
+more than it gained, so it was taken out again.
+
 Catmint-L2 is not signed off. The sign-off of record is run 62 (commit 9675ab9, 8 threads): the flow rebuilt from
 synthesis to the hand-off views on a new build machine and one whole `make signoff`, with verdict SIGNOFF FAIL
 ([record](runs/62_route_order.rst)). It passed design, size, structure, bench, coverage, mutants, equiv, gatesim,
