@@ -7,36 +7,31 @@ sweeper rewrites outvoted copies, and line buffers keep dirty data in three copi
 through 64-bit AHB-Lite slaves, misses go to the memory controller through a 64-bit AXI4 master, and scrub control and
 correction counters sit behind an APB slave on its own clock.
 
-![Routed layout of run 62](runs/62_route.png)
+![Routed layout of run 69](runs/69_route.png)
 
-Routed layout of run 62 (commit 9675ab9): the line buffer fills the west column from the south to the north edge
-beside the clock pin, the tag row stands over the two data rows in the east, data copy 0 is mirrored, and the ports
-sit along the north edge. Detailed routing used 7.82 m of wire on met1 to met4.
+Routed layout of run 69 (commits 3be5601 and 5f00516): the line buffer fills the west column from the south to the
+north edge beside the clock pin, the tag row stands over the two data rows in the east, data copy 0 is mirrored, and
+the ports sit along the north edge. Detailed routing used 7.69 m of wire on met1 to met4 (signoff's figure).
 
 ## Status
 
-Latest runs (commits 3be5601 to the last, [record](runs/68_fresh_antennas.rst)). Run 69 rebuilt the flow from a
-clean checkout at 8 threads with detailed routing on a fresh global route of the repaired netlist. The router
-converged to no violations in 12 passes and after each of three diode rounds. The finish stage's own extraction
-reads -0.527 ns of setup at ss and +0.017 ns of hold, against run 62's -3.076 ns. Its antenna check leaves 28 nets.
-These are the flow's own figures: signoff and the project's checks have not read run 69's layout yet, so the
-sign-off of record stays run 62 below. The flight ECO ran to the end on run 62 (run 71). Its `make signoff-flight`
-passes routing, drc, lvs, hold at 60 ps and every `check-flight` item, and it leaves setup at -5.789 ns, 1,498
-slew pins and 78 antenna nets open. A macro clock balance in the closing ECO (run 70) cost the data macros' reads
-more than it gained, so it was taken out again.
+Catmint-L2 is not signed off. The sign-off of record is run 69 ([record](runs/69_signoff.rst)): the flow rebuilt
+from a clean checkout at 8 threads (commit 3be5601, and 5f00516 from detailed routing on), with detailed routing on a
+fresh global route of the repaired netlist, and one whole `make signoff` at commit e782fc4 on its layout, with verdict
+SIGNOFF OPEN. It passed 24 checks: design, size, structure, bench, equiv, crossings, coverage, placement, gatesim,
+grid, parasitics, corners, power, macros, ir, routing, constrained, exceptions, sdc, lvs, rtl, mutants, drc (the kit's
+deck) and goals. Open are setup (-0.530 ns at ss, 48 of 28,806 endpoints, -7.459 ns in all), 28 antenna nets, 311
+pins over the slew limit at ss and 15 over their capacitance limit, and 3 clock pins over 150 ps at tt. Hold passes
+at every corner (+0.015 ns at ff). Of the project's own checks `scan-sim`, `xcheck`, `check-floorplan` and
+`check-copies` pass on run 69's database, and `check-clocks` fails (insertion 3.820 ns and skew 1.003 ns at ss, 0.623
+ns among the macro clock pins). The run before, run 62 (commit 9675ab9), read -3.086 ns of setup and 949 slew pins
+([record](runs/62_route_order.rst)); run 24 (commit 5bdb0a0) was the first whole `make signoff`, on a layout whose
+detailed routing was stopped after two passes with 69,643 violations ([record](runs/24_first_routing.rst)).
 
-Catmint-L2 is not signed off. The sign-off of record is run 62 (commit 9675ab9, 8 threads): the flow rebuilt from
-synthesis to the hand-off views on a new build machine and one whole `make signoff`, with verdict SIGNOFF FAIL
-([record](runs/62_route_order.rst)). It passed design, size, structure, bench, coverage, mutants, equiv, gatesim,
-crossings, rtl, placement, macros, grid, parasitics, corners, power, ir, routing, lvs, sdc, constrained, exceptions
-and goals, and the kit's DRC deck found nothing. The drc check fails only because its pending row had nothing left
-to fail, and record because `runs/signoff.csv` still holds run 24's figures. Open are setup (-3.086 ns at ss, 126
-endpoints), 7 antenna nets, 949 pins over the slew limit at ss, 22 over their capacitance limit, and 3 clock pins
-over 150 ps at tt. Hold passes at every corner. Of the project's own checks `scan-sim`, `xcheck` and
-`check-floorplan` pass, and `check-clocks` fails (insertion 3.788 ns, skew 0.961 ns and 0.682 ns among the macro
-clock pins at ss). The flight ECO stopped before routing on two faults of its own, both since fixed, and its rerun
-is described in the record. The earlier sign-off of record, run 24 (commit 5bdb0a0), ran on a layout whose detailed
-routing was stopped after two passes with 69,643 violations ([record](runs/24_first_routing.rst)).
+The flight ECO ran to the end on run 62 (run 71, [record](runs/68_fresh_antennas.rst)): its `make signoff-flight`
+passes routing, drc, lvs, hold at 60 ps and every `check-flight` item, and leaves setup at -5.789 ns, 1,498 slew pins
+and 78 antenna nets open. A macro clock balance in the closing ECO (run 70) cost the data macros' reads more than it
+gained, so it was taken out again.
 
 The cause of the routing failure is now known (design review finding C3, [runs 30 to 43](runs/30_routability.rst)).
 The global route that run 24 followed reserved only 20% of met1 to met3 and put 4.87 of its 7.16 m of wire on met1 and
@@ -152,8 +147,8 @@ What is closed:
 - mutants 90% of 30 and 90% of 20 in control, coverage 100% of lines and 99.5% of branches, both in CI;
 - full scan: every flop swapped for its scan twin, nine chains stitched by location (eight of 1,234 or 1,235 flops on
   `clk`, one of 70 on `pclk`), held by `scripts/check_floorplan.tcl`, and shifted through every chain by
-  `make scan-sim` on run 24's final netlist;
-- the four-state reset check under Icarus (`make xcheck`): no control output unknown in or after reset, on run 24's
+  `make scan-sim` on run 69's final netlist;
+- the four-state reset check under Icarus (`make xcheck`): no control output unknown in or after reset, on run 69's
   hand-off netlist (29 outputs over 320 cycles after reset);
 - constraints for `func` and `shift` that pass sdc, constrained and exceptions on the routed layout, and the floorplan
   held to its targets (utilization, outline, macro orientation, keep-outs, pin sides, chains, layers);
@@ -164,46 +159,49 @@ What is closed:
 - the supply feed points: both rails are fed only at the met5 strap ends on the west and east die edges (151 VDD and
   150 VSS points, `[power] sources`), where the chip's straps join the slice's. Run 24's layout reads 0.48% on VDD and
   0.49% on VSS at 161 mW (estimate), `signoff --only ir` on commit 6832a73;
-- routing, DRC and LVS: on run 62's layout (commit 9675ab9, whole `make signoff`) signoff's routing and lvs checks pass
-  and the kit's DRC deck finds nothing, since every legalisation keeps a free site on the right of `o21ai_0` (commit
-  ab6a313). Detailed routing converges to no violations within the router's own passes and three diode rounds;
-- hold at every corner on run 62's layout (+0.044 ns at worst), and the port registers' arrival;
+- routing, DRC and LVS: on run 69's layout (whole `make signoff` at commit e782fc4) signoff's routing and lvs checks
+  pass and the kit's DRC deck finds nothing, as on run 62's, since every legalisation keeps a free site on the right
+  of `o21ai_0` (commit ab6a313). Detailed routing converges to no violations within the router's own passes and three
+  diode rounds;
+- hold at every corner on run 69's layout (+0.015 ns at worst, at ff), and the port registers' arrival;
 - the hand-off views: GDS, LEF, Liberty for each corner (one session a corner), the netlist, SPEF for each corner
   (the kit's max, nominal and min extraction rules for ss, tt and ff) and SDC for each mode, built by `make handoff`
-  on run 62's database. The Liberty views are written without the constraints' driving cells from commit b0a5e66 on,
-  after run 62.
+  on run 69's database, the Liberty views without the constraints' driving cells (commit b0a5e66).
 
 What is open (each in `signoff/pending` with its figure):
-- setup on run 62's layout: -3.086 ns at ss (126 endpoints, -78.9 ns in all), worst into `err_addr[10]_reg`, behind
-  nets that the routing stage's incremental routes detoured. The flow now routes the repaired netlist afresh ahead of
-  detailed routing (run 67, above). The closing ECO (`make route_eco`) has not run on these layouts. Run 57 read
-  -3.98 ns and run 24 -6.57 ns;
-- electrical on run 62's layout: 949 pins over the 1.5 ns slew limit at ss (253 at tt, 85 at ff) and 22 over their
-  capacitance limit at ss, and one tag macro output (`u_tag.u_copy0/dout1[28]`) at 28.04 fF against its 27.56 fF at
-  ff;
-- antennas: 7 nets over the rule on run 62's layout after the three diode rounds (21 on run 57's);
-- the clock tree on run 62's extracted layout (`check-clocks`): insertion 3.788 ns at ss against 3.5 (the line
-  buffer's gated flops), skew 0.961 ns against 0.7, and 0.682 ns between the macro clock pins at ss (0.376 ns at tt,
-  0.223 ns at ff) against about 0.15. The macro skew comes from the tree's estimate of the data macros' branches:
-  their long nets extract at 0.13 to 0.15 fF/um against the 0.22 fF/um that the tree stage assumes, while the tag
-  macros' branches and the line buffer's tree extract close to the estimate, so the data macros arrive about 0.6 ns
-  early although the trim balanced them on the estimate. No single clock wire figure balances both, so the balance
-  needs a step on the extracted layout. signoff's clocks check finds 3
-  clock pins over 150 ps at tt (296 ps), on inner nets of the tree builder that the leaf split does not treat.
-  Earlier trees read 3.82 ns (run 57), 3.56 ns (run 53's tree stage) and 5.57 ns (run 24); the line buffer's gated
-  flops set the latest sink in every tree since run 47, because each entry copy's flops are spread over the column;
-- the S2 way select (design review finding C1): data copy 0 is mirrored from run 48 on. On run 62's layout the way
-  bit (`addr0[1]`) of every data macro misses, by 0.053 to 0.394 ns at ss (a probe with signoff's SPEF, an estimate
-  as the SRAM views are typical only), because the data macros' clocks arrive 0.67 ns before the tag macros'. The
-  macro clock balance above decides these paths;
+- setup on run 69's layout: -0.530 ns at ss (48 endpoints, -7.459 ns in all). By class, worst first: an entry's
+  voted control through the entry select into the miss controller's error address (`err_addr`, 14 endpoints,
+  -0.530 ns) and into the line buffer entries' own clock gate enables (14, -0.323 ns); the line buffer into a
+  response register (-0.427 ns); the tag macros' reads into every data macro's way bit (`addr0[1]`, 6, -0.084 to
+  -0.343 ns, design review finding C1); an AHB address into a port's ready (-0.290 ns); and the AXI write id into the
+  miss controller's write data copies (6, -0.235 ns). The closing ECO (`make route_eco`) has not yet run to the end
+  on this layout. Run 62 read -3.086 ns, run 57 -3.98 ns and run 24 -6.57 ns;
+- electrical on run 69's layout: 311 pins over the 1.5 ns slew limit at ss (worst `_4427_/A` 3.324 ns) and 23 at tt,
+  15 over their capacitance limit at ss, 6 at tt, and one tag macro output (`u_tag.u_copy1/dout1[26]`) at 28.73 fF
+  against its 27.56 fF at ff;
+- antennas: 28 nets over the rule on run 69's layout after the three diode rounds, most of them long met3 nets
+  into the response and error registers, because diodes placed on one fresh route do not carry to the next, and
+  detailed routing follows a route made after the repair (7 on run 62's);
+- the clock tree on run 69's extracted layout (`check-clocks`): insertion 3.820 ns at ss against 3.5 (the line
+  buffer's gated flops), skew 1.003 ns against 0.7 (0.957 ns inside the line buffer), and 0.623 ns between the macro
+  clock pins at ss (0.335 ns at tt, 0.189 ns at ff) against about 0.15. Each entry copy's 194 registers sit behind
+  one clock gate and lie over the whole column (about 800 by 1,800 um on run 69's placement; the control bits in
+  its east third, the low and high data halves west of them), so each gated tree takes four levels of buf_16 after
+  its gate. The macro skew comes from the tree's estimate of the data macros' branches: their long nets extract at
+  0.13 to 0.15 fF/um against the 0.22 fF/um that the tree stage assumes, so the data macros arrive about 0.6 ns
+  early. A balance of the macro pins on the extracted layout (run 70) costs the data macros' reads more than it
+  gains on their way bit. signoff's clocks check finds 3 clock pins over 150 ps at tt (299.8 ps), on inner nets of
+  the tree builder that the leaf split does not treat;
+- the S2 way select (design review finding C1): data copy 0 is mirrored from run 48 on. On run 69's layout the way
+  bit (`addr0[1]`) of every data macro misses, by 0.084 to 0.343 ns at ss (signoff, an estimate as the SRAM views are
+  typical only), from the tag reads of `u_tag.u_copy0`, because the data macros' clocks arrive about 0.6 ns before
+  the tag macros';
 - the flight-model ECO: its stage, sign-off configuration, limits and own checks exist (`eco/`, `make flight`,
-  `make signoff-flight`, `check-flight`). On run 62, its first routed base, it added 119 cells and resized 282,
-  and it stopped on four faults of its own, each fixed in turn: a placement check that held the base's own diodes to
-  the padding (commit 8772e2e), a router stop on an untouched reset pin (DRT-1231) until every wire was routed again
-  along the guides (7319e1b), diode rounds refused after the congested incremental route (DRT-0352) until they ran in
-  a session of their own (2c53ce7), and a reset pin without access point in that session's first round (DRT-1231)
-  until each round routed every net again (0732877). The last fix was being tried at this landing, so the flight model
-  has no routed layout or sign-off figure yet;
+  `make signoff-flight`, `check-flight`). On run 62, its first routed base (run 71), it ran to the end: `make
+  signoff-flight` passes routing, drc, lvs, hold at 60 ps at ss and ff, and every `check-flight` item (3.33% of the
+  cells changed, largest move 9.91 um, hold buffers 0.27% of the cell area, no clock net changed), and leaves setup
+  at -5.789 ns (base -3.086 ns), 1,498 pins over the 1.0 ns slew limit and 78 antenna nets open, since its reroute
+  detours nets and each diode round makes new antenna nets;
 - the pipeline model decides a lookup one edge earlier than the RTL and has no replay after a lookup ahead in the same
   set allocated or merged. The specification's verification section says what this leaves to the testbench.
 
@@ -245,52 +243,53 @@ The die and core figures are signoff's own (`placement` figures of run 24) and t
 
 ## Targets and results
 
-Figures name the commit and run that produced them. Run 62's figures are signoff's, from one whole `make signoff` at
-commit 9675ab9 (8 threads) on a layout that detailed routing finished with no violations. Timing rests on the SRAMs'
+Figures name the commit and run that produced them. Run 69's figures are signoff's, from one whole `make signoff` at
+commit e782fc4 on the layout that the flow built from a clean checkout of commit 3be5601 (5f00516 from detailed
+routing on, 8 threads), which detailed routing finished with no violations. Timing rests on the SRAMs'
 typical-only Liberty with a 10% derate, and power and IR drop on the specification's 6 mW a macro, so they are
 estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | setup -3.086 ns at ss, 126 endpoints (estimate): **open** | 9675ab9, run 62, `make signoff` |
-| hold at ss and ff | 40 ps uncertainty | +0.044 ns at worst (estimate) | 9675ab9, run 62, `make signoff` |
-| hit latency | at most 8 cycles | 5 | 9675ab9, run 62, `make signoff` |
-| beat interval of a hitting burst | 1 | 1 | 9675ab9, run 62, `make signoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | 9675ab9, run 62, `make signoff` |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | 9675ab9, run 62, `make signoff` |
-| cells | about 34,000 | 33,497 after synthesis at `LB_ENTRIES` = 11 | 9675ab9, run 62, `make signoff` |
-| starting utilization | 46% | 47.5% of the core after stitching (46 +- 2) | 9675ab9, run 62, `check-floorplan` |
-| outline | about 3:2 | core 3065.9 x 2042.7 um (1.501), die 3086.1 x 2064.5 um | 9675ab9, run 62, `make signoff` |
-| clock insertion | at most 3.5 ns | 3.788 ns at ss, 2.104 ns at tt, 1.376 ns at ff: **open** | 9675ab9, run 62, `check-clocks` |
-| clock skew | at most 0.7 ns | 0.961 ns at ss, 0.497 ns at tt, 0.310 ns at ff: **open** | 9675ab9, run 62, `check-clocks` |
-| skew among the 12 macro clock pins | about 0.15 ns (plan) | 0.682 ns at ss, 0.376 ns at tt, 0.223 ns at ff: **open** | 9675ab9, run 62, `check-clocks` |
-| clock-pin slew | at most 150 ps at tt | 296 ps on 3 of 9,945 pins: **open** | 9675ab9, run 62, `make signoff` |
-| max transition | 1.5 ns | 949 pins over at ss: **open** | 9675ab9, run 62, `make signoff` |
-| port budgets, uncertainty, derates | AHB 6.0, AXI 4.5, APB 16 ns; 0.3 and 0.04 ns; 5% | in the SDCs; sdc, constrained and exceptions pass | 9675ab9, run 62, `make signoff` |
-| signal layers | met1 to met4 | held by `check_floorplan`, and by signoff's routing check | 9675ab9, run 62, `make signoff` |
-| global routing overflow | none before detailed routing | 0 at every route | 9675ab9, run 62 |
-| detailed routing | clean | 0 violations in 15 passes and after each of three diode rounds, 7.82 m of wire | 9675ab9, run 62 |
-| static IR drop | under 3% per rail | 0.73% on VDD, 0.71% on VSS, fed at the met5 strap ends on the west and east edges (estimate) | 9675ab9, run 62, `make signoff` |
-| power | none given | 169 mW at tt on the bench's workload (estimate) | 9675ab9, run 62, `make signoff` |
-| DRC, LVS | clean | the kit's deck and LVS pass | 9675ab9, run 62, `make signoff` |
-| antennas | clean | 7 nets over the rule: **open** | 9675ab9, run 62, `make signoff` |
+| main clock | 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C | setup -0.530 ns at ss, 48 of 28,806 endpoints (estimate): **open** | e782fc4, run 69, `make signoff` |
+| hold at ss and ff | 40 ps uncertainty | +0.015 ns at worst, at ff (estimate) | e782fc4, run 69, `make signoff` |
+| hit latency | at most 8 cycles | 5 | e782fc4, run 69, `make signoff` |
+| beat interval of a hitting burst | 1 | 1 | e782fc4, run 69, `make signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% of 30, 90% of 20 in control; survivors listed in the specification's verification section | e782fc4, run 69, `make signoff` |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | e782fc4, run 69, `make signoff` |
+| cells | about 34,000 | 33,497 after synthesis at `LB_ENTRIES` = 11 | e782fc4, run 69, `make signoff` |
+| starting utilization | 46% | 47.5% of the core after stitching (46 +- 2) | e782fc4, run 69, `check-floorplan` |
+| outline | about 3:2 | core 3065.9 x 2042.7 um (1.501), die 3086.1 x 2064.5 um | e782fc4, run 69, `make signoff` |
+| clock insertion | at most 3.5 ns | 3.820 ns at ss, 2.118 ns at tt, 1.372 ns at ff: **open** | e782fc4, run 69, `check-clocks` |
+| clock skew | at most 0.7 ns | 1.003 ns at ss, 0.514 ns at tt, 0.306 ns at ff: **open** | e782fc4, run 69, `check-clocks` |
+| skew among the 12 macro clock pins | about 0.15 ns (plan) | 0.623 ns at ss, 0.335 ns at tt, 0.189 ns at ff: **open** | e782fc4, run 69, `check-clocks` |
+| clock-pin slew | at most 150 ps at tt | 299.8 ps on 3 of 9,945 pins: **open** | e782fc4, run 69, `make signoff` |
+| max transition | 1.5 ns | 311 pins over at ss, 23 at tt; 15 pins over their capacitance limit at ss: **open** | e782fc4, run 69, `make signoff` |
+| port budgets, uncertainty, derates | AHB 6.0, AXI 4.5, APB 16 ns; 0.3 and 0.04 ns; 5% | in the SDCs; sdc, constrained and exceptions pass | e782fc4, run 69, `make signoff` |
+| signal layers | met1 to met4 | held by `check_floorplan`, and by signoff's routing check | e782fc4, run 69, `make signoff` |
+| global routing overflow | none before detailed routing | 0 at every route | 3be5601 and 5f00516, run 69 |
+| detailed routing | clean | 0 violations in 12 passes and after each of three diode rounds, 7.69 m of wire | 3be5601 and 5f00516, run 69 |
+| static IR drop | under 3% per rail | 0.74% on VDD, 0.74% on VSS, fed at the met5 strap ends on the west and east edges (estimate) | e782fc4, run 69, `make signoff` |
+| power | none given | 168 mW at tt on the bench's workload (estimate) | e782fc4, run 69, `make signoff` |
+| DRC, LVS | clean | the kit's deck and LVS pass | e782fc4, run 69, `make signoff` |
+| antennas | clean | 28 nets over the rule: **open** | e782fc4, run 69, `make signoff` |
 
 With one flat level, flat timing is the sign-off timing itself.
 
 The flight model (`catmint_l2_flight`) is the same logic after a hold and transition ECO on the engineering model's
-routed database. Its only figures so far come from a trial on run 24's dirty layout (run 40, commits dcd9093 and
-b6bc0b2, 4 threads), whose changed nets were left without detailed routing, so they test the ECO's scripts and say
-nothing about the flight model itself.
+routed database. Its figures come from run 71, the ECO on run 62's layout (commits ec625fb and 4402b68, 6 threads,
+`make signoff-flight`), since run 62 was the best routed base when it ran.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| hold at ss and ff | 60 ps uncertainty | -0.87 ns at ss, -0.41 ns at ff on the trial output; met at repair on the ECO's estimate: **open** | run 40, `signoff --only slack` |
-| max transition | 1.0 ns on core nets | 1,034 pins over at ss: **open** | run 40, `signoff --only electrical` |
-| setup | kept (12.0 ns at ss, 0.3 ns, 5% OCV) | -5.18 ns at ss, inherited from the base: **open** | run 40, `signoff --only slack` |
-| changed cells | at most 4% of the base's instances | 2,027 of 58,723 (3.45%) | run 40, `check-flight` |
-| largest move of a base cell | at most 10 um | 27.2 um, 31 cells over, before the legalisation of commit 29c25aa: **open** | run 40, `check-flight` |
-| hold buffer area | under 8% of cell area | 1.14% (827 buffers, the base's 600 included) | run 40, `check-flight` |
-| clock tree | topology frozen, buffers may be resized | 0 of 1,293 nets changed | run 40, `check-flight`; signoff's frozen check passed |
+| hold at ss and ff | 60 ps uncertainty | passes at ss and ff (estimate) | run 71, `make signoff-flight` |
+| max transition | 1.0 ns on core nets | 1,498 pins over at ss, 38 over their capacitance limit: **open** | run 71, `make signoff-flight` |
+| setup | kept (12.0 ns at ss, 0.3 ns, 5% OCV) | -5.789 ns at ss, 160 endpoints (base -3.086 ns): **open** | run 71, `make signoff-flight` |
+| changed cells | at most 4% of the base's instances | 3.33% | run 71, `check-flight` |
+| largest move of a base cell | at most 10 um | 9.91 um | run 71, `check-flight` |
+| hold buffer area | under 8% of cell area | 0.27%, the base's hold buffers included | run 71, `check-flight` |
+| clock tree | topology frozen, buffers may be resized | no clock net changed | run 71, `check-flight` |
+| antennas, DRC, LVS | clean | routing, drc and lvs pass; 78 antenna nets: **open** | run 71, `make signoff-flight` |
 
 Cells after synthesis of the current RTL, with the line buffer kept as one module:
 
