@@ -156,3 +156,197 @@ registers (``resp_data[62]`` at ratio 1085 against 400) and met2 nets into
 the ports' write data (``net23772``, 439). They are left after the three
 diode rounds because the diodes of the routing stage's repair were placed
 for a route that detailed routing does not follow.
+
+Run 73: antenna repair on the route that the router follows
+===========================================================
+
+Run 72 had moved the antenna repair into the detailed routing session, on
+the fresh route that the router follows, and stopped in the legalisation's
+incremental route after it (``GRT-0116``). Run 73 (branch run73, commit
+c8d481a on top of e782fc4, run 69's routing stage, 8 threads) allowed
+congestion on that route (``-allow_congestion``). In one session it
+removed the routing stage's 15,272 diodes and 2 buffers left without loads,
+routed afresh, repaired (the five iterations inserted 9,048 to 311 diodes),
+legalised and routed the moved cells' nets again, which kept overflow
+(``GRT-0115``). That route read -0.532 ns of setup at ss, -5.793 ns of TNS
+and +0.069 ns of hold. The router converged to no violations in 14 passes
+(44 minutes, 7.69 m of wire), and its antenna check then found 266 nets
+over the rule, against 991 in run 69 at the same point. So the diodes now
+fit the route. The first diode round inserted 1,319 diodes, and the router
+then refused its reroute::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The guides of the repair's incremental routes kept overflow, and in the
+same session the router reads that as congested guides, as the closing
+ECO's diode round did on run 57. The session wrote no database after the
+router's passes, so the 44 minutes were lost. Run 77 (next section) splits the diode
+rounds off into a session of their own (``flow/drt_diodes.tcl``, commit
+58a60f3 on branch run73), which reads a database that the routing session
+saves first (``5_3_drt_main.odb``).
+
+Run 77: the diode rounds in a session of their own
+==================================================
+
+Run 77 (branch run73, commit 58a60f3, run 69's routing stage, 8 threads)
+repeats run 73 up to the router's passes, to the same figures (-0.532 ns
+after the repair's reroute, 0 violations in 14 passes, 266 antenna nets),
+saves ``5_3_drt_main.odb``, and runs the diode rounds in a session of their
+own (``flow/drt_diodes.tcl``). The router took every round: 1,319, 245 and
+82 diodes for 266, 41 and 17 nets, each reroute converging to no
+violations, and 3 nets were left. finish read -1.030 ns of setup at ss and
++0.025 ns of hold. The whole ``make signoff`` at 58a60f3 (8 threads, the
+project's checks run one by one with ``-o`` on run 77's databases, as for
+run 69) gave::
+
+    SIGNOFF OPEN catmint_l2 (not signed off): 24 passed; open: antenna,
+    slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (signoff, ss unless named)
+     - run 69
+     - run 77
+   * - setup
+     - -0.530 ns, 48 endpoints, -7.459 ns
+     - -1.040 ns, 51 endpoints, -9.804 ns
+   * - hold, worst corner
+     - +0.015 ns
+     - +0.023 ns
+   * - pins over the 1.5 ns slew limit
+     - 311 at ss (worst 3.324 ns), 23 at tt
+     - 171 at ss (worst ``wire25466/A`` 12.02 ns), 29 at tt, 13 at ff
+   * - pins over their capacitance limit
+     - 15 at ss, 6 at tt, 1 at ff
+     - 15 at ss, 8 at tt, 1 at ff
+   * - antenna nets
+     - 28
+     - 3
+   * - clock pins over 150 ps at tt
+     - 3 (299.8 ps)
+     - 2 (294.25 ps)
+   * - check-clocks at ss: insertion, skew, macro pins
+     - 3.820, 1.003, 0.623 ns
+     - 3.852, 1.044, 0.727 ns
+
+Only three endpoints are worse than run 69's worst: the scrub state into the
+line buffer's write copies (``u_scrub.state[2]_reg`` to
+``g_write_copy[2].u_write/q[23]_reg``, -1.040 ns), through ``_3930_``, a
+mux2_1 that drives 331.8 fF against its 108 fF limit with 4.56 ns of slew.
+The other classes read as on run 69 (``err_addr`` -0.478 ns, the way bit of
+``u_data.u_copy2_lo`` -0.431 ns, ``resp_data`` -0.384 ns). The slew
+outliers sit on nets that the repair's legalisation routed again with
+congestion allowed, which detours them. So the order of run 77 places the
+diodes for the route that the router follows (3 nets left against 28), and
+costs a few long nets that the closing ECO would have to repair. The three
+nets left are ``u_line_buffer/net15805`` (met2, ratio 771), ``net14057``
+into ``u_tag.u_copy1/web0`` (met3, 17,925 against the macro pin's
+17,058) and ``scan_en_1_16`` (met2, 456).
+
+Run 69 stays the sign-off of record, since its slack and worst slew are
+better and the closing ECO cannot yet repair without detouring (run 74).
+Branch run73 stays off the main line.
+
+Run 74: the closing ECO on run 69
+=================================
+
+``make route_eco`` (main line at e782fc4, 4 threads) ran on run 69's
+detailed route. Its extraction of the base read signoff's figures to the
+digit (-0.530 ns at ss; 57 endpoints against signoff's 48, since the flow's
+constraints leave ``scan_en`` free, so that paths such as ``scan_en`` to
+``apb_pready_reg`` count as well). The round put
+clock-pin buffers on the three pins over 0.23 ns at ss (0.453, 0.258 and
+0.264 ns, each about 0.05 ns after), repaired 212 slew and 13 capacitance
+nets, brought setup to -0.157 ns on its estimate (the way bit of
+``u_data.u_copy2_lo`` left) and hold to +0.053 ns, changed 837 nets, and
+routed every net again along the guides: 0 violations after 33 passes (the
+last 17 at one violation). On its own extraction it then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (run 69)
+     - after the round
+   * - setup at ss
+     - -0.530 ns, 57 endpoints
+     - -2.802 ns, 172 endpoints, -81.9 ns
+   * - hold at ss and ff
+     - +0.175 and +0.015 ns
+     - +0.274 and +0.045 ns
+   * - pins over 1.0 ns at ss and ff
+     - 2,379 and 60
+     - 1,238 and 60
+   * - pins over their capacitance limit at ss and ff
+     - 15 and 1
+     - 14 and 2
+   * - cells added and resized
+     -
+     - 95 and 194
+
+The new worst paths all run from ``g_entry[4].g_copy[2]``'s control into
+the response registers, through ``u_line_buffer/_17121_`` (an and2_4), which
+drove 97 fF on run 69 and 446 fF after the round, with 1.97 ns of slew. The
+round's incremental global route of the changed nets detoured 61 nets (run
+69's fresh route: 44), as the incremental routes of runs 58 and 70 did, and
+the router follows those guides. The same stage that repairs therefore
+undoes the gain on the nets that it reroutes. The fix that this points to
+is the one that detailed routing already uses: a fresh global route of the
+whole repaired netlist in place of the incremental one, since every wire is
+routed again in detail anyway; it has not been run.
+
+The stage's diode session ran on branch ecoant (commit 8c236a0), which keeps
+the wires and removes only those of the nets on cells beside each new diode,
+with a whole reroute as the fallback if the router still stops.
+
+Run 75: the flight ECO on run 69, stopped
+=========================================
+
+The flight ECO (main line at e782fc4, 3 threads) started on run 69's final
+database while runs 73 and 74 used the other cores. It added 113 cells and
+resized 239, and legalised them in two rounds, 22 new cells more than
+10 um from the repair's position (the furthest 220.1 um; the flight limit
+holds the base's cells, not new ones), and then removed every wire for its
+detailed route. After 50 minutes that route was still in its first passes
+(88,493 violations after the first). With three diode rounds each routing
+every net again, the stage would not have ended within the session, so it
+was stopped, and run 71 (on run 62) stays the flight model's only figures.
+Those diode rounds are what branch ecoant changes for the closing ECO (run
+74 below).
+
+Run 76: a second clock gate per line buffer entry copy
+======================================================
+
+Issue 9 allows a second clock gate per entry copy after the freeze if the
+tree's report shows that nothing else reaches 3.5 ns. Branch gate74 (commit
+25a3c66) gives each copy a second gate with the same enable: ``u_gate``
+clocks the control and the low four bytes of each beat with their mask bits
+(121 registers), ``u_gate_hi`` the high four bytes and theirs (72). The
+bench, coverage and mutants checks pass on it (``signoff run --only
+design,bench,coverage,mutants``, 3 threads), and synthesis gives 33,553
+cells. The flow ran from synthesis to the tree at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage at ss
+     - run 69 (33 gates)
+     - run 76 (66 gates)
+   * - latest sink
+     - 3.81 ns
+     - 4.08 ns
+   * - worst setup
+     - -0.270 ns
+     - -1.514 ns
+
+The latest sink is now ``g_entry[6].g_copy[2].u_copy/ctrl_q[8]_reg``, behind
+``u_gate``. Its gate's tree is still four levels of buf_16 (0.344, 0.480,
+0.567 and 0.454 ns), because the tree builder's depth follows the area that
+a gate's registers cover, and half of a copy's registers still cover the
+whole column. The gates' four taps also drive twice as many gates (17 on the
+worst tap, 0.575 ns against 0.519). So the second gate does not shorten the
+tree, and it stays off the main line. The insertion limit needs each gate's
+registers to lie closer together, which is a placement question (design
+review finding C3: the global placer did not keep the entries compact in
+runs 44 to 47).

@@ -33,6 +33,15 @@ passes routing, drc, lvs, hold at 60 ps and every `check-flight` item, and leave
 and 78 antenna nets open. A macro clock balance in the closing ECO (run 70) cost the data macros' reads more than it
 gained, so it was taken out again.
 
+Runs 73 to 77 ([record](runs/69_signoff.rst)) tried the next steps on run 69's layout and netlist, and none of them
+moved to the main line. Repairing antennas on the route that the router follows and running the diode rounds in a
+session of their own (run 77, branch run73) leaves 3 antenna nets against 28, but the repair's congested reroute
+costs setup (-1.040 ns at signoff, 24 checks passed). The closing ECO (run 74) repairs setup to -0.157 ns on its
+estimate, but its incremental route detours nets and it reads -2.802 ns once routed. A second clock gate per line
+buffer entry copy (run 76, branch gate74) made the tree later (4.08 ns at the tree stage against 3.81), because each
+gate's registers still cover the whole column. The flight ECO on run 69 (run 75) was stopped, since its diode rounds
+route every net again and would not have ended within the session.
+
 The cause of the routing failure is now known (design review finding C3, [runs 30 to 43](runs/30_routability.rst)).
 The global route that run 24 followed reserved only 20% of met1 to met3 and put 4.87 of its 7.16 m of wire on met1 and
 met2, where every pin also needs its access. The flow now uses one capacity model from the placement estimate to the
@@ -174,14 +183,20 @@ What is open (each in `signoff/pending` with its figure):
   -0.530 ns) and into the line buffer entries' own clock gate enables (14, -0.323 ns); the line buffer into a
   response register (-0.427 ns); the tag macros' reads into every data macro's way bit (`addr0[1]`, 6, -0.084 to
   -0.343 ns, design review finding C1); an AHB address into a port's ready (-0.290 ns); and the AXI write id into the
-  miss controller's write data copies (6, -0.235 ns). The closing ECO (`make route_eco`) has not yet run to the end
-  on this layout. Run 62 read -3.086 ns, run 57 -3.98 ns and run 24 -6.57 ns;
+  miss controller's write data copies (6, -0.235 ns). The closing ECO (`make route_eco`, run 74) repaired these to
+  -0.157 ns on its estimate, but its incremental global route of the 837 changed nets detoured 61 nets, and after
+  routing every net again it read -2.802 ns on its own extraction. A fresh global route of the whole repaired
+  netlist, as detailed routing already uses, is the next step for it. Run 62 read -3.086 ns, run 57 -3.98 ns and
+  run 24 -6.57 ns;
 - electrical on run 69's layout: 311 pins over the 1.5 ns slew limit at ss (worst `_4427_/A` 3.324 ns) and 23 at tt,
   15 over their capacitance limit at ss, 6 at tt, and one tag macro output (`u_tag.u_copy1/dout1[26]`) at 28.73 fF
   against its 27.56 fF at ff;
 - antennas: 28 nets over the rule on run 69's layout after the three diode rounds, most of them long met3 nets
   into the response and error registers, because diodes placed on one fresh route do not carry to the next, and
-  detailed routing follows a route made after the repair (7 on run 62's);
+  detailed routing follows a route made after the repair (7 on run 62's). Run 77 (branch run73) repairs on the
+  route that the router follows and runs the diode rounds in a session of their own: 3 nets are left, but the
+  repair's legalisation reroutes nets with congestion allowed, and setup reads -1.040 ns, so it stays off the main
+  line;
 - the clock tree on run 69's extracted layout (`check-clocks`): insertion 3.820 ns at ss against 3.5 (the line
   buffer's gated flops), skew 1.003 ns against 0.7 (0.957 ns inside the line buffer), and 0.623 ns between the macro
   clock pins at ss (0.335 ns at tt, 0.189 ns at ff) against about 0.15. Each entry copy's 194 registers sit behind
