@@ -298,7 +298,31 @@ routed again in detail anyway; it has not been run.
 
 The stage's diode session ran on branch ecoant (commit 8c236a0), which keeps
 the wires and removes only those of the nets on cells beside each new diode,
-with a whole reroute as the fallback if the router still stops.
+with a whole reroute as the fallback if the router still stops. Its first
+round placed 1,231 diodes and removed the wires of 7,502 nets beside them,
+and the router then started from 74,917 violations, about as many as a
+whole reroute, and was still at 38 after 19 passes (two and a quarter
+hours at 4 threads) when the session ended, so that change saves little on
+this layout and is not on the main line. The round's database was not
+finished or signed off.
+
+Run 78: a fresh global route inside the ECO round
+=================================================
+
+Branch ecofresh (commit 707aaeb, 8 threads, run 69's route) tried the fix
+named above: after the repair and the incremental route, the round routed
+the whole repaired netlist afresh in the same session and then every net
+in detail (0 violations). On its own extraction it read -7.899 ns of setup
+at ss (from ``alloc_b_ctrl[44]_reg`` into ``forward_line_eq[1]_reg``),
++0.043 ns of hold at ff and 2,102 pins over 1.0 ns at ss. The fresh route
+detoured 71 nets; the worst, ``u_line_buffer/net22268``, got 9,053 um of
+guides for a 695 um box, and ``u_line_buffer/place22270`` drove 1.338 pF on
+it. This repeats runs 63 and 66, whose fresh routes made after the repairs
+in the routing stage's own session read -3.10 and -3.43 ns, while a fresh
+route of the same netlist in a session of its own read -0.60 ns. The
+round's fresh route therefore has to run in a session of its own, as
+detailed routing's does; that has not been run. The run was stopped before
+its diode session.
 
 Run 75: the flight ECO on run 69, stopped
 =========================================

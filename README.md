@@ -33,11 +33,12 @@ passes routing, drc, lvs, hold at 60 ps and every `check-flight` item, and leave
 and 78 antenna nets open. A macro clock balance in the closing ECO (run 70) cost the data macros' reads more than it
 gained, so it was taken out again.
 
-Runs 73 to 77 ([record](runs/69_signoff.rst)) tried the next steps on run 69's layout and netlist, and none of them
+Runs 73 to 78 ([record](runs/69_signoff.rst)) tried the next steps on run 69's layout and netlist, and none of them
 moved to the main line. Repairing antennas on the route that the router follows and running the diode rounds in a
 session of their own (run 77, branch run73) leaves 3 antenna nets against 28, but the repair's congested reroute
 costs setup (-1.040 ns at signoff, 24 checks passed). The closing ECO (run 74) repairs setup to -0.157 ns on its
-estimate, but its incremental route detours nets and it reads -2.802 ns once routed. A second clock gate per line
+estimate, but its incremental route detours nets and it reads -2.802 ns once routed, and a fresh route in the same
+session (run 78) reads -7.899 ns. A second clock gate per line
 buffer entry copy (run 76, branch gate74) made the tree later (4.08 ns at the tree stage against 3.81), because each
 gate's registers still cover the whole column. The flight ECO on run 69 (run 75) was stopped, since its diode rounds
 route every net again and would not have ended within the session.
@@ -186,8 +187,9 @@ What is open (each in `signoff/pending` with its figure):
   miss controller's write data copies (6, -0.235 ns). The closing ECO (`make route_eco`, run 74) repaired these to
   -0.157 ns on its estimate, but its incremental global route of the 837 changed nets detoured 61 nets, and after
   routing every net again it read -2.802 ns on its own extraction. A fresh global route of the whole repaired
-  netlist, as detailed routing already uses, is the next step for it. Run 62 read -3.086 ns, run 57 -3.98 ns and
-  run 24 -6.57 ns;
+  netlist in the same session (run 78) read -7.899 ns, as the routing stage's same-session fresh routes did (runs 63
+  and 66), so the round's fresh route needs a session of its own, as detailed routing's has; that has not been run.
+  Run 62 read -3.086 ns, run 57 -3.98 ns and run 24 -6.57 ns;
 - electrical on run 69's layout: 311 pins over the 1.5 ns slew limit at ss (worst `_4427_/A` 3.324 ns) and 23 at tt,
   15 over their capacitance limit at ss, 6 at tt, and one tag macro output (`u_tag.u_copy1/dout1[26]`) at 28.73 fF
   against its 27.56 fF at ff;
