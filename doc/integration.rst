@@ -9,10 +9,16 @@ of 3086.14 x 2064.48 um with its own clock tree and power grid. These notes
 say what the chip must provide around a slice. The ports themselves are
 specified in the Catmint-L2 port interface.
 
-Figures marked run 24 come from run 24's layout, whose detailed routing was
-stopped with 69,643 router violations. That layout is not yet clean, so its
-figures show the kind and size of what the chip must allow for, and they
-will move with the final run.
+Figures from a layout name the run that made them. The sign-off of record
+is run 69 (commit 3be5601, and 5f00516 from detailed routing on), whose
+layout one whole ``make signoff`` at commit e782fc4 read, and the flight
+model's figures come from run 71. Figures marked run 24 come from the
+first whole sign-off (commit 5bdb0a0), on a layout whose detailed routing
+was stopped with 69,643 router violations. They are given where no later
+run has measured the same figure, and they show the kind and size of what
+the chip must allow for, not the values of the current layout. Timing
+rests on the SRAMs' typical-only Liberty, and power and IR drop on the
+specification's 6 mW a macro, so those figures are estimates.
 
 
 Address interleave
@@ -97,44 +103,43 @@ out) count from the mean clock arrival at the slice's registers. So that
 the slice's port registers are clocked together with the registers at the
 other end of the buses, the chip's tree must treat the slice's clock pin as
 a sink with that insertion delay and reach it earlier than those registers
-by the mean below. The Liberty models carry the slice's own tree in their
+by the mean arrival. The Liberty models carry the slice's own tree in their
 arcs, so the chip's timing sees the delay in any case.
 
-.. list-table:: Clock arrival inside the slice, run 24 (ns, from the pin)
+.. list-table:: Clock arrival inside the slice (ns, from the pin)
    :header-rows: 1
 
    * - corner
-     - ``clk`` mean
-     - ``clk`` earliest to latest
-     - ``clk`` skew
-     - ``pclk`` mean
-     - ``pclk`` earliest to latest
+     - ``clk`` earliest to latest, run 69
+     - ``clk`` skew, run 69
+     - ``clk`` mean, run 24
+     - ``pclk`` mean, run 24
+     - ``pclk`` earliest to latest, run 24
    * - ss_100C_1v60
+     - 2.635 to 3.820
+     - 1.003
      - 4.157
-     - 3.335 to 6.137
-     - 2.510
      - 1.001
      - 0.982 to 1.069
    * - tt_025C_1v80
+     - 1.503 to 2.118
+     - 0.514
      - 2.324
-     - 1.863 to 3.487
-     - 1.457
      - 0.568
      - 0.556 to 0.609
    * - ff_n40C_1v95
+     - 1.001 to 1.372
+     - 0.306
      - 1.512
-     - 1.234 to 2.207
-     - 0.868
      - 0.385
      - 0.377 to 0.414
 
-The specification allows 3.5 ns of insertion and 0.7 ns of skew. Run 24
-carries an older tree and misses both. The flow's current tree (run 25)
-read 3.83 ns and 0.56 ns at ss at the tree stage, so these figures will
-change. They are from ``make check-clocks`` over the
-9,893 ``clk`` sinks (the macro clock pins included, the clock gates not)
-and the 70 ``pclk`` sinks, with each corner's own SPEF, and the means equal
-those that the constraints take for the port budgets.
+All figures are from ``make check-clocks`` with each corner's own SPEF.
+The means and the ``pclk`` figures are run 24's, on an older tree whose
+latest ``clk`` sink arrived at 6.137 ns at ss. The specification allows
+3.5 ns of insertion and 0.7 ns of skew, and run 69 misses both. Its twelve
+macro clock pins also spread over 0.623 ns at ss (0.335 ns at tt,
+0.189 ns at ff) against the 0.15 ns that the specification plans.
 
 
 Resets
@@ -176,9 +181,10 @@ The slice samples ``ahbN_hready`` as the bus ready and drives
 ``ahbN_hreadyout`` for its own data phases, as AHB-Lite expects. It
 differs in one point: ``hreadyout`` is low from the assertion of
 ``rst_n`` until the tag sweep ends, about 260 cycles after the release
-(the Catmint-L2 port interface gives the window). An address phase that a core's
-bus completes during ``rst_n`` or its two-cycle synchroniser tail is lost,
-and its data phase completes after the sweep with OKAY and zero read data.
+(the Catmint-L2 port interface gives the window). An address phase that a
+core's bus completes during ``rst_n`` or at the first or second rising
+edge that samples ``rst_n`` high (its synchroniser's tail) is lost, and
+its data phase completes after the sweep with OKAY and zero read data.
 The chip must therefore either keep the cores off the slices until the
 sweep has ended, or route each slice's ``hreadyout`` to the core as its
 ``hready`` from reset on, so that the first address phase is held and
@@ -199,18 +205,15 @@ driven from the last flop of its chain, so it toggles in functional use
 too. The SRAM macros are not in the chains, and their contents are
 undefined after a scan test.
 
-.. list-table:: Chains of run 24
+.. list-table:: Chains of run 69
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
-   * - 0, 2, 4, 5, 7
+   * - 0 to 7
      - ``clk``
-     - 1,234
-   * - 1, 3, 6
-     - ``clk``
-     - 1,235
+     - 1,234 or 1,235
    * - 8
      - ``pclk``
      - 70
@@ -231,10 +234,10 @@ Power
 =====
 
 The supply nets are ``VDD`` and ``VSS``. The slice's grid has met1 rails
-under the rows, upright met4 straps at a pitch of 108.56 um for each net and met5 straps
-across the whole core, also over the macros, whose met4 supply rings join
-the met5 straps above them. The met5 straps are 1.6 um wide and alternate
-between the nets every 13.6 um:
+under the rows, upright met4 straps at a pitch of 434.24 um for each net
+and met5 straps across the whole core, also over the macros, whose met4
+supply rings join the met5 straps above them. The met5 straps are 1.6 um
+wide and alternate between the nets every 13.6 um:
 
 .. list-table:: met5 straps, run 24
    :header-rows: 1
@@ -249,19 +252,22 @@ between the nets every 13.6 um:
      - 24.48 + 27.2 k, for k = 0 to 74
      - 75
 
-Each strap runs from x 10.12 to 3076.02 um, the edges of the core, except
-the ``VDD`` strap at y 18.70, which starts at x 864.23. Met5 is the top
-layer on both sides of the boundary, so the chip's grid cannot cross the
-slice. Its met5 straps must instead end on the slice's strap ends, in line
-with them, at both the west and the east edge, and they must reach in over
-the slice's 10.12 um margin, where the slice has no met5. That gives 151
-feed points for ``VDD`` (the short strap is fed from the east only) and 150
-for ``VSS``. The abstract shows every strap at its full length as pin,
-but only the ends are reachable.
+On run 24's layout each strap runs from x 10.12 to 3076.02 um, the edges
+of the core, except the ``VDD`` strap at y 18.70, which starts at
+x 864.23. Met5 is the top layer on both sides of the boundary, so the
+chip's grid cannot cross the slice. Its met5 straps must instead end on
+the slice's strap ends, in line with them, at both the west and the east
+edge, and they must reach in over the slice's 10.12 um margin, where the
+slice has no met5. That gives 151 feed points for ``VDD`` (the short strap
+is fed from the east only) and 150 for ``VSS``. The abstract shows every
+strap at its full length as pin, but only the ends are reachable.
 
-Sign-off's IR check feeds each rail at these points and nowhere else. At the
-workload's power at tt (161 mW, with each macro at the specification's
-6 mW, so an estimate) each rail carries 89.4 mA:
+Sign-off's IR check feeds each rail at these points and nowhere else. On
+run 69 it reads a static drop of 0.74% on ``VDD`` and 0.74% on ``VSS`` at
+the workload's power at tt (168 mW, with each macro at the specification's
+6 mW, so an estimate). The drop in millivolts, its worst point and the
+current at the feed points are run 24's, at 161 mW, where each rail
+carried 89.4 mA.
 
 .. list-table:: Static drop and current at the feed points, run 24, tt
    :header-rows: 1
@@ -272,26 +278,26 @@ workload's power at tt (161 mW, with each macro at the specification's
      - west edge
      - east edge
    * - ``VDD``
-     - 8.57 mV (0.48%)
+     - 8.57 mV
      - tag macro copy 0, x 1432, y 1617
      - 42.7 mA, 0.41 to 0.69 mA a point
      - 46.8 mA, 0.25 to 3.65 mA a point
    * - ``VSS``
-     - 8.85 mV (0.49%)
+     - 8.85 mV
      - tag macro copy 0, x 1432, y 1617
      - 42.9 mA, 0.39 to 0.75 mA a point
      - 46.6 mA, 0.26 to 3.58 mA a point
 
 The specification allows 3% per rail inside the slice. The chip's own drop
 to the strap ends adds to this figure and must fit its share of the chip's
-budget. A trial on the same database with the west ends alone read 1.41% on
-``VDD`` and 1.39% on ``VSS``, worst at the easternmost data macros, so a
-chip that reached only one edge would still meet the limit. The six east points that carry more than 2 mA (y 228 to 256 and
-949 to 977) are the strap ends nearest the east supply rings of the two
+budget. On run 24's database a trial with the west ends alone read 1.41%
+on ``VDD`` and 1.39% on ``VSS``, worst at the easternmost data macros.
+The six east points that carry more than 2 mA (y 228 to 256 and 949 to
+977) are the strap ends nearest the east supply rings of the two
 easternmost data macros, which draw most of their current from that edge.
-The figures are from ``signoff run --only ir`` on run 24's database. The
-analysis follows the supply nets' own shapes, while LVS on the same layout
-still finds VDD shorted to VSS through the router's faults.
+The table and the trial are from ``signoff run --only ir`` on run 24's
+database, whose met4 straps stood at 54.28 um for each net and whose LVS
+found ``VDD`` shorted to ``VSS`` through the router's faults.
 
 
 Registers
@@ -379,9 +385,10 @@ build's ``handoff`` folder.
        clock pin inside the slice
 
 The SPEFs of run 24 hold 1,472.0, 1,337.8 and 1,185.6 pF of wire
-capacitance at ss, tt and ff. The SDCs name pins inside the slice, so they
-serve flat timing of the slice's netlist with its SPEF. The chip's own
-timing takes the Liberty models.
+capacitance at ss, tt and ff.
+The SDCs name pins inside the slice, so they serve flat timing of the
+slice's netlist with its SPEF. The chip's own timing takes the Liberty
+models.
 
 The SRAM macros have a typical-only timing view. Every timing figure that
 passes through a macro, including those in the Liberty models, is an
@@ -394,48 +401,64 @@ Known limits
 Engineering model
 -----------------
 
-The engineering model is ``catmint_l2``. Run 24's views are fit for trials
-of the chip's floorplan, pin planning, power grid and timing set-up, but
-not for the chip's sign-off:
+The engineering model is ``catmint_l2``. Its views are built on run 69's
+layout, which is fit for trials of the chip's floorplan, pin planning,
+power grid and timing set-up, but not for the chip's sign-off. The figures
+are those of the whole ``make signoff`` at commit e782fc4 and of
+``make check-clocks`` on the same layout:
 
-.. list-table:: Engineering model, run 24
+.. list-table:: Engineering model, run 69
    :header-rows: 1
 
    * - item
      - limit
-     - run 24
+     - run 69
    * - detailed routing
      - clean
-     - 69,643 router violations
-   * - DRC, LVS, antennas
+     - no violations after 12 passes and after each of three diode rounds
+   * - DRC, LVS
      - clean
-     - 12,432 markers, 857 shorts, 199 nets
+     - the kit's deck and LVS pass
+   * - antennas
+     - clean
+     - 28 nets over the rule
    * - setup slack at ss, 12.0 ns period
      - 0 or more
-     - -6.57 ns (estimate)
+     - -0.530 ns, 48 of 28,806 endpoints (estimate)
    * - hold slack at ss and ff, 40 ps uncertainty
      - 0 or more
-     - -1.21 ns and -0.48 ns (estimate)
+     - +0.015 ns at worst, at ff (estimate)
    * - transition
      - 1.5 ns
-     - 1,802 pins over at ss
+     - 311 pins over at ss, 23 at tt
+   * - capacitance
+     - each pin's limit
+     - 15 pins over at ss, 6 at tt, 1 at ff
+   * - clock-pin slew at tt
+     - 150 ps
+     - 3 pins over, 299.8 ps at worst
    * - clock insertion and skew at ss
      - 3.5 ns and 0.7 ns
-     - 6.14 ns and 2.51 ns
+     - 3.820 ns and 1.003 ns
+   * - skew among the macro clock pins at ss
+     - about 0.15 ns
+     - 0.623 ns (estimate)
    * - static drop per rail
      - 3%
-     - 0.49%
+     - 0.74% (estimate)
 
-Because setup and hold fail on run 24, the arcs of its Liberty models are
-not those of the final run, and chip timing on them is a trial.
+Because setup and the clock tree miss their limits on run 69, the arcs of
+its Liberty models are not final, and chip timing on them is a trial.
 
 These limits of the design hold for both models:
 
 * One upset in the S2 address register sends an access to the wrong word
   of all three copies, because a voter in S2 does not fit its timing.
 * The S2 way select has less wire budget than the plan gave it (design
-  review finding C1). Data copy 0 is now mirrored to shorten its address
-  wires, and the S2 paths still have to be timed on a routed layout.
+  review finding C1). Data copy 0 is mirrored to shorten its address
+  wires. On run 69's layout the way bit of every data macro misses setup
+  by 0.084 to 0.343 ns at ss (an estimate), because the data macros'
+  clocks arrive about 0.6 ns before the tag macros'.
 * Locked sequences that span two slices can deadlock, and the IDs reused
   after ``rst_n`` alone need the memory controller's help, as above.
 * Upsets were injected into the SRAM models and, outside the sign-off's
@@ -458,32 +481,42 @@ outline and grid of the engineering model, and it is made from the
 engineering model's layout by an ECO that adds hold buffers and resizes
 cells. It is timed with 60 ps of hold uncertainty in place of 40 ps and a
 transition limit of 1.0 ns in place of 1.5 ns, and it will be delivered
-under its own name with the same set of views. Its ECO has run only as a
-trial on run 24's layout, whose routing is not clean (run 40), so no
-figure of a routed flight layout exists yet.
+under its own name with the same set of views. Its figures come from
+run 71, the ECO on run 62's routed layout (commits ec625fb and 4402b68,
+``make signoff-flight`` and ``check-flight``). No flight ECO has run to
+the end on run 69's layout.
 
-.. list-table:: Flight model
+.. list-table:: Flight model, run 71
    :header-rows: 1
 
    * - item
      - limit
-     - final run
+     - run 71
    * - setup slack at ss, 12.0 ns period
      - 0 or more
-     - not measured (no routed flight layout)
+     - -5.789 ns, 160 endpoints, against -3.086 ns on its base (estimate)
    * - hold slack at ss and ff, 60 ps uncertainty
      - 0 or more
-     - not measured (no routed flight layout)
+     - passes at ss and ff (estimate)
    * - transition
      - 1.0 ns
-     - not measured (no routed flight layout)
+     - 1,498 pins over at ss, 38 over their capacitance limit
    * - clock insertion and skew at ss
      - 3.5 ns and 0.7 ns
-     - not measured (no routed flight layout)
+     - not recorded; no clock net changed from run 62's tree, for which
+       ``make check-clocks`` reads 3.788 ns and 0.961 ns
    * - cells added or resized by the ECO
      - 4% of the instances, hold buffers under 8% of cell area
-     - not measured on a routed layout; the trial changed 3.45% and left
-       hold buffers at 1.14% (run 40)
+     - 3.33% of the cells changed, hold buffers 0.27% of the cell area
+   * - largest move of a base cell
+     - 10 um
+     - 9.91 um
+   * - routing, DRC, LVS
+     - clean
+     - routing, DRC and LVS pass
+   * - antennas
+     - clean
+     - 78 nets over the rule
    * - static drop per rail
      - 3%
-     - not measured (no routed flight layout)
+     - not recorded

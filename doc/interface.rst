@@ -19,7 +19,7 @@ Ports
 =====
 
 The module is ``catmint_l2`` with one parameter, ``LB_ENTRIES`` (line
-buffer entries, default 12, 8 to 16 allowed). It bounds the outstanding
+buffer entries, default 11, 8 to 16 allowed). It bounds the outstanding
 AXI transactions and sets the range of the AXI IDs.
 
 Clocks, resets and scan
@@ -247,7 +247,7 @@ A read that hits completes at edge 5 when no other request is granted
 ahead of it. Each request granted ahead of it adds one edge. The slice
 grants its own fills, evictions and store writes ahead of the ports, and
 the ports in round robin: after port n is granted, port n+1 (modulo 4)
-comes first.
+comes first. After ``rst_n``, port 0 comes first.
 
 A read that misses completes once the line's data has arrived from
 memory, and may be served from the line buffer before the line is
@@ -284,9 +284,13 @@ high and ``hmastlock`` is low, whatever ``htrans`` and ``hsel`` are, so
 IDLE cycles with ``hmastlock`` high keep the lock. From the grant of the
 first locked transfer until the lock ends, no transfer of another port is
 granted. Those transfers wait with ``hreadyout`` low, and complete
-afterwards. The slice's own work (fills, evictions, store writes, scrub)
-goes on, and a locked transfer that misses completes. When two ports start
-locked sequences together, the one granted first runs first.
+afterwards. A transfer of another port is granted at the earliest in the
+cycle after the edge at which the lock ends. A transfer of another port
+with an unsupported size needs no grant and completes with ERROR at edge 2
+during a lock as well. The slice's own work (fills, evictions, store
+writes, scrub) goes on, and a locked transfer that misses completes. When
+two ports start locked sequences together, the one granted first runs
+first.
 
 
 AXI4 master
@@ -330,8 +334,9 @@ is a write. The slice keeps these rules, and a testbench can check them:
 * at most one transaction per line address is outstanding, and a read of
   a line is sent only after the write response of any writeback of it;
 * W beats follow the order of their AW addresses, and a transaction's two
-  beats are consecutive; whether AW or its first W beat comes first is
-  free;
+  beats are consecutive (no beat of another transaction between them;
+  ``axi_wvalid`` may fall between them); whether AW or its first W beat
+  comes first is free;
 * a valid stays high with its payload unchanged until its ready.
 
 The slice picks the entry for each AR and AW one cycle before it sends the
@@ -349,7 +354,9 @@ RRESP or BRESP of SLVERR or DECERR is an error, and OKAY or EXOKAY is
 success. A fill with an error on either beat is not installed, and every
 read that waits on it completes with ERROR. A read of the line whose
 address phase ended at least 8 cycles before the failing fill's last beat,
-on a port not kept waiting by other requests, is such a read. A read whose
+on a port not kept waiting by other requests, is such a read, except a read
+of a beat that arrived without error no later than the edge after the
+read's address phase ended, which completes with OKAY. A read whose
 address phase ends after that beat starts a new fill, and in between the
 order is free. If stores were merged into the failed fill, the slice then
 writes the line with only those bytes' strobes set. A writeback with an
@@ -371,9 +378,9 @@ there. ``apb_pready`` rises after a few wait states. It is high for one
 
 * the offset is not in the register map (a read then returns 0, and a
   write has no effect);
-* the ``clk`` domain is in the tag sweep; an access that arrives during
-  ``rst_n`` or its tail waits and then completes this way; neither reads
-  nor writes have an effect.
+* the ``clk`` domain is in the tag sweep, and neither reads nor writes
+  then have an effect; an access that arrives during ``rst_n`` or its tail
+  completes this way, at once or after the tail, and has no effect.
 
 Writes to read-only registers have no effect and no error.
 
@@ -412,11 +419,12 @@ Unlisted bits read 0, and writes to them are ignored.
      - ERR_STATUS
      - RW1C
      - [0] valid, write 1 to clear; [2:1] AXI response; [3] 1 writeback,
-       0 fill
+       0 fill; bits 3:1 and ERR_ADDR keep the last record when valid is
+       cleared
    * - 0x014
      - ERR_ADDR
      - RO
-     - [31:0] AXI address of the recorded error
+     - [31:0] AXI address of the recorded error, reset 0
    * - 0x020 + 4i, i = 0..8
      - CORR_COUNT[i]
      - RO, write clears
@@ -530,7 +538,7 @@ the latency rules above.
      - one AXI read; both get its data
    * - misses to two lines of one set
      - the second line's AXI read is sent only after the first line's
-       fill is installed; both are served
+       fill is installed or has had an error on a beat; both are served
    * - a read or store to a line under eviction
      - waits; the line's AXI read is sent after the writeback's
        response, and the data include every store
@@ -584,8 +592,9 @@ the first.
   first cycle after the sweep with OKAY, ``hrdata`` zero, and a write has
   no effect. A store that completed before the reset is lost as well,
   unless its line was written back.
-* An address phase that the bus completes during ``rst_n`` or its tail
-  (``hready`` high) is lost in the same way. One that the bus completes
+* An address phase that the bus completes (``hready`` high) during
+  ``rst_n`` or at the first or second rising edge that samples ``rst_n``
+  high (its tail) is lost in the same way. One that the bus completes
   during the sweep is registered and served once the slice is ready.
 * An address phase held on the bus, because ``hready`` follows this
   slave's ``hreadyout``, is accepted at the end of the first cycle after
@@ -594,8 +603,9 @@ the first.
   ready. Responses to transactions from before the reset are accepted and
   dropped. Write bursts cut by the reset are not finished.
 * APB accesses complete with ``apb_pslverr`` until the slice is ready, as
-  above. Every register returns to its reset value. The scrub stops and
-  ``apb_irq`` falls.
+  above. An access in progress when ``rst_n`` asserts completes, normally
+  or with ``apb_pslverr``. Every register returns to its reset value. The
+  scrub stops and ``apb_irq`` falls.
 
 ``presetn`` alone
 -----------------
@@ -614,10 +624,11 @@ An AHB transfer whose address phase is on the bus in the first cycle after
 ``rst_n`` rises is held (with ``hready`` following ``hreadyout``) and is
 accepted in the first cycle after the sweep. An APB access whose setup
 phase is in the first ``pclk`` cycle after ``presetn`` rises is held in
-its access phase and completes normally. An APB access that starts in the
-first ``pclk`` cycle after the sweep may still complete with
-``apb_pslverr``, and one that starts 3 ``pclk`` cycles after the sweep
-completes normally.
+its access phase and completes normally. An access that a master keeps on
+the bus while ``presetn`` or its tail is active is held and completes
+normally after the tail. An APB access that starts in the first ``pclk``
+cycle after the sweep may still complete with ``apb_pslverr``, and one
+that starts 3 ``pclk`` cycles after the sweep completes normally.
 
 
 Figures

@@ -292,8 +292,9 @@ Ordering rules
 The slice keeps these rules. The Murphi models of ``make model`` check
 them.
 
-1. A set has at most one fill in flight. A miss to a set whose fill has not
-   written its tag waits, and then sees the new replacement bits.
+1. A set has at most one fill in flight without an error. A miss to a set
+   whose fill has neither written its tag nor had an error waits, and then
+   sees the replacement bits that the fill left.
 2. A miss takes its fill entry and, for a dirty victim, its eviction entry
    in the same cycle or not at all.
 3. A lookup that hits a reserved victim slot, or whose line is held by an
@@ -369,11 +370,12 @@ design and found six failing cases. Each is settled by one rule.
 Cases left to this specification
 ---------------------------------
 
-**Address phase in the reset tail.** While ``rst_n`` is asserted and
-during its synchroniser's two-cycle tail the ports are in reset, hold
-``hreadyout`` low and accept nothing. During the tag sweep ``hreadyout``
-stays low. An address phase held on the bus in that time (``hready``
-low) is accepted in the first cycle after the sweep. An address phase that
+**Address phase in the reset tail.** While ``rst_n`` is asserted and at
+the first and second rising edges that sample it high (its synchroniser's
+tail), the ports are in reset, hold ``hreadyout`` low and accept nothing.
+During the tag sweep ``hreadyout`` stays low. An address phase held on the
+bus in that time (``hready`` low) is accepted in the first cycle after the
+sweep. An address phase that
 the bus completes during the sweep anyway is registered, and its request
 is passed on only after the sweep.
 
@@ -496,8 +498,9 @@ Then it grants in this order: a streamed beat 1 (always in the slot after
 its beat 0), fill writes, eviction reads, store entry writes (each class
 in round robin over the entries), the four ports in round robin (with a
 waiting scrub step as fifth member), then the scrub. After a port is
-granted, the next port in the order 0, 1, 2, 3 comes first. The internal
-requesters cannot starve a port, because the line buffer bounds their work.
+granted, the next port in the order 0, 1, 2, 3 comes first, and after
+``rst_n`` port 0 comes first. The internal requesters cannot starve a
+port, because the line buffer bounds their work.
 
 **Waiting and replay.** Every outcome of a lookup is decided in S3
 against the line buffer as it is then. A request that must wait for an
@@ -617,11 +620,12 @@ two-stage synchroniser (``l2_reset_sync``). After ``rst_n`` a sweep writes
 zero to all 256 tag words of every copy in 256 cycles. While ``rst_n``, its
 synchroniser tail or the sweep is active, no AHB port completes a
 transfer, the AXI master drives no valid, and an APB access completes
-with ``apb_pslverr`` once the ``clk`` side is out of reset. While
-``presetn`` or its tail is active, the APB port accepts nothing, and the
-cache runs on with its settings. ``presetn`` changes no setting, because
-every register lives on ``clk`` and is reset by ``rst_n`` only. A reset of
-``clk`` therefore discards the cache, dirty lines included.
+with ``apb_pslverr``. An APB access in progress when ``rst_n`` asserts
+completes, normally or with ``apb_pslverr``. While ``presetn`` or its tail
+is active, the APB port accepts nothing, and the cache runs on with its
+settings. ``presetn`` changes no setting, because every register lives on
+``clk`` and is reset by ``rst_n`` only. A reset of ``clk`` therefore
+discards the cache, dirty lines included.
 
 The modes are ``func`` and ``shift`` (scan shift, both clocks at 50 ns).
 ``scan_mode`` holds every clock gate open through the gate's test enable
