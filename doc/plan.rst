@@ -1201,7 +1201,7 @@ Power grid
      - rails, 0.48 um
      - standard cell rows (2.72 um pitch)
    * - met4
-     - vertical straps, 1.6 um, each net at 108.56 um pitch
+     - vertical straps, 1.6 um, each net at 434.24 um pitch
      - outside the macros; feed the rails, carry the grid north and south
    * - met5
      - horizontal straps, 1.6 um, each net at 27.2 um pitch
@@ -1211,9 +1211,9 @@ Power grid
 The planned 153.6 um pitch was tightened for the met5 straps when the grid
 was built. The met4 straps first stood at 54.28 um for each net. Every met4
 strap blocks about two met4 tracks and, with its via stacks down to the
-rails, about four met2 tracks, all upright, so from run 48 on they stand at
-108.56 um to give the line buffer column back upright tracks. A rail is
-still fed every 108.56 um, where it drops well under a millivolt.
+rails, about four met2 tracks, all upright, so from run 50 on they stand at
+434.24 um to give the line buffer column back upright tracks. A rail is
+still fed every 434.24 um, where it drops under a millivolt.
 
 The macros' supply pins are met4 rings on their west and east faces, and
 met3 rings along the other two. A met5 strap that crosses a macro
