@@ -374,3 +374,60 @@ tree, and it stays off the main line. The insertion limit needs each gate's
 registers to lie closer together, which is a placement question (design
 review finding C3: the global placer did not keep the entries compact in
 runs 44 to 47).
+
+Pending rows by item (run 79)
+=============================
+
+The pending rows for slack, electrical and clocks used to name the whole
+check, so they also covered hold, recovery, removal, pulse width, fanout,
+the port buffers, the tree and the port registers' arrival, which all pass
+on run 69. Each row now names the items that fail on run 69, one row per
+item with its figure. The item names are those of signoff's report: they
+were read from a probe on the new build machine, since run 69's report was
+not kept when the machine was replaced. The probe took run 79's netlist
+after the antenna session (``5_2_ant.odb``, below), routed it with one
+router pass (37,366 violations left) and ran ``signoff run --only
+slack,electrical,clocks`` on that database, first with the old rows and then
+with the narrowed ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item on the probe's layout
+     - old rows
+     - narrowed rows
+   * - setup/func/ss_100C_1v60, -0.722 ns
+     - open
+     - open (row of its own)
+   * - hold/MODE/CORNER, -0.118 ns at worst, both modes, every corner
+     - open (under ``catmint_l2:slack``)
+     - fail
+   * - port_skew/func/ss_100C_1v60/clk, 0.762 ns against 0.5
+     - open (under ``catmint_l2:clocks``)
+     - fail
+   * - slew/MODE/ff_n40C_1v95, 6 pins
+     - open (under ``catmint_l2:electrical``)
+     - fail
+   * - capacitance/MODE/ff_n40C_1v95
+     - passes
+     - fail: nothing fails under the row, which run 69 needs
+   * - verdict
+     - SIGNOFF PARTIAL, all open
+     - SIGNOFF FAIL
+
+The electrical items exist for each mode with the same pins, so those rows
+name the corner and take any mode (``slew/*/ss_100C_1v60``). The flight
+rows were narrowed to the items that run 71's record gives (setup, slew and
+capacitance at ss, clock-pin slew at tt). Run 71's report was not kept, so
+whether other items of it failed, for example slew at tt against the
+flight's 1.0 ns, is not known; the next ``make signoff-flight`` fails on
+any such item.
+
+Run 79 rebuilt the flow from a clean checkout of commit 716d293 on the new
+machine at 8 threads. It repeats run 69 wherever both were read: -2.102 ns
+and -22.37 ns of TNS at the end of the routing stage, 9,048, 3,100, 1,318,
+561 and 311 diodes in the antenna session, no router violations after the
+router's own passes, and 5,815 and then 1,337 diodes in the first two diode
+rounds. Its first diode round took 1 h 38 min (a CI run shared the machine
+for 12 minutes of it), so it was stopped in the second round at the landing
+and has no finish or signoff figure.

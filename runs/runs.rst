@@ -11,7 +11,7 @@ parasitics. Run 24 is the first with detailed routing, and its WNS, TNS and
 hold are signoff's, worst over the corners with extracted parasitics. From run 30 on, the overflow at placement is the estimate's under the capacity model of the global routes (0.6, 0.45, 0.2 and 0.15 on met1 to met4), with three congestion iterations. Cell area counts standard cells at the last stage reached,
 taps and diodes included. Runs 15 and 21 were copies of other runs stopped
 for newer scripts and are not listed.
-Runs 44 to 47 used eight threads from synthesis on (run 44 up to placement; run 47's global routing probe and its placement trials four), and runs 48 to 51 eight from the floorplan on (run 48's global routing probe four, its detailed routing probe three). Runs 52 to 54 used eight threads from the tree on, with run 51's placement (run 53's detailed routing probe eight), and runs 55 to 58 eight with run 53's placement and tree (their reserve probes three). Runs 59 and 60 used eight threads from the floorplan on, and run 61 six from the tree on with run 60's placement (the probes of their record four and six). Run 62 used eight threads from synthesis on, and runs 63 to 67 six from the routing stage on with run 62's tree (runs 64 to 66 built the same tree again at six threads, with the same figures, and run 67 took run 65's routing stage; the probes of their record two). Runs 68, 69 and 72 used eight threads (run 69 from synthesis on, runs 68 and 72 from detailed routing on with run 67's and run 69's routing stage; run 69's whole ``make signoff`` six), run 70 four and run 71 six; runs 73 and 77 eight from detailed routing on with run 69's routing stage, run 74 four, run 75 three, run 76 four and run 78 eight; the probes of their record one and two. Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
+Runs 44 to 47 used eight threads from synthesis on (run 44 up to placement; run 47's global routing probe and its placement trials four), and runs 48 to 51 eight from the floorplan on (run 48's global routing probe four, its detailed routing probe three). Runs 52 to 54 used eight threads from the tree on, with run 51's placement (run 53's detailed routing probe eight), and runs 55 to 58 eight with run 53's placement and tree (their reserve probes three). Runs 59 and 60 used eight threads from the floorplan on, and run 61 six from the tree on with run 60's placement (the probes of their record four and six). Run 62 used eight threads from synthesis on, and runs 63 to 67 six from the routing stage on with run 62's tree (runs 64 to 66 built the same tree again at six threads, with the same figures, and run 67 took run 65's routing stage; the probes of their record two). Runs 68, 69 and 72 used eight threads (run 69 from synthesis on, runs 68 and 72 from detailed routing on with run 67's and run 69's routing stage; run 69's whole ``make signoff`` six), run 70 four and run 71 six; runs 73 and 77 eight from detailed routing on with run 69's routing stage, run 74 four, run 75 three, run 76 four, run 78 eight and run 79 eight from synthesis on; the probes of their record one and two. Runs 01 to 06, 08 to 13, 16, 19, 25, 27, 28, 30 to 36, 38 and 41 to 43 used four threads, run 40 four, runs 37 and 39 four up to placement and eight from the tree on (run 37's routing probe six and twelve), runs 07, 17, 18,
 20, 22 to 24 eight, and runs 14 and 26 three. Runs 08 to 12, 14, 18 to 20, 23, 26 and 28 are
 trials on commits of their own, which the main line took up afterwards (all
 but the lane of run 14 and the repairs of runs 23, 26 and 28), and whose commits the main line's history keeps.
@@ -858,5 +858,16 @@ entries and full scan.
      - +0.043 at ff (after)
      - 0 at the fresh route; 71 detoured nets
      - 0 router violations
+     - not read
+     - `69_signoff.rst <69_signoff.rst>`_
+   * - 79
+     - 716d293
+     - rebuild of run 69 on a new machine; stopped in detailed routing's second diode round
+     - 33,497
+     - -2.102 (routing stage)
+     - -22.37 (routing stage)
+     - +0.081 (routing stage)
+     - 0
+     - 0 router violations after the router's own passes and the first diode round
      - not read
      - `69_signoff.rst <69_signoff.rst>`_

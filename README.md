@@ -42,6 +42,16 @@ session (run 78) reads -7.899 ns. A second clock gate per line
 buffer entry copy (run 76, branch gate74) made the tree later (4.08 ns at the tree stage against 3.81), because each
 gate's registers still cover the whole column. The flight ECO on run 69 (run 75) was stopped, since its diode rounds
 route every net again and would not have ended within the session.
+The branches that the run table and the records name lived only in the earlier build machine's checkout, so their commits are not in
+this repository; their records say what each one changed. Run 69's own commits (3be5601 and 5f00516) are among
+them, and run 79 repeats run 69 on the main line's flow at commit 716d293.
+
+Run 79 ([record](runs/69_signoff.rst)) rebuilt the flow from a clean checkout of commit 716d293 on a new build machine
+at 8 threads and repeats run 69 wherever both were read, through the routing stage, the antenna session, the router's
+own passes and the first diode round. It was stopped in the second diode round, so it has no sign-off figure, and run
+69 stays the sign-off of record. The pending rows for slack, electrical and clocks name the failing items of run 69
+one by one (`setup/func/ss_100C_1v60`, `slew/*/ss_100C_1v60` and so on), so a miss of any other item, such as hold
+at ff, fails the verdict.
 
 The cause of the routing failure is now known (design review finding C3, [runs 30 to 43](runs/30_routability.rst)).
 The global route that run 24 followed reserved only 20% of met1 to met3 and put 4.87 of its 7.16 m of wire on met1 and
