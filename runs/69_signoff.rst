@@ -431,3 +431,45 @@ router's own passes, and 5,815 and then 1,337 diodes in the first two diode
 rounds. Its first diode round took 1 h 38 min (a CI run shared the machine
 for 12 minutes of it), so it was stopped in the second round at the landing
 and has no finish or signoff figure.
+
+The closing ECO with its route in a session of its own (probe)
+==============================================================
+
+Branch eco79 (commit 2d3444e, kept only in this machine's checkout) splits
+the closing ECO in two sessions. The first repairs the routed layout on its
+own extraction at ss and ff, as run 74 did, legalises the new and resized
+cells, removes every signal wire and writes the repaired netlist. The
+second routes that netlist afresh, as detailed routing routes the flow's,
+and then routes in detail with the diode rounds. No routed base of the
+current flow was on the machine, so it ran on the item-name probe's layout
+above (one router pass, 37,366 violations), at 6 threads, to the end of its
+fresh global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state (ss)
+     - setup
+     - TNS
+     - detoured nets
+   * - probe layout, the ECO's extraction
+     - -0.372 ns
+     - -6.49 ns
+     - not read
+   * - after the repair (estimate; 75 cells added, 165 resized)
+     - -0.174 ns
+     - -0.44 ns
+     - not routed
+   * - fresh global route of the repaired netlist
+     - -0.808 ns
+     - -10.62 ns
+     - 51 (net27024: 8,225 um of guides for a 507 um box)
+
+Run 69's fresh route of the unrepaired netlist, in detailed routing's own
+session, read -0.554 ns and 44 detoured nets. So a fresh route in a session
+of its own also undoes this repair, which was sized on the earlier route's
+wires, and its worst path (``u_data.u_copy2_hi`` to
+``u_line_buffer/g_evict_copy[0].u_evict/q[61]_reg``, a data macro read) is
+one that the repair had not seen failing. The legalisation moved one new
+cell by 164 um. The probe's base was not a converged route, so these are
+not sign-off figures, and its detailed routing was stopped.

@@ -51,7 +51,10 @@ at 8 threads and repeats run 69 wherever both were read, through the routing sta
 own passes and the first diode round. It was stopped in the second diode round, so it has no sign-off figure, and run
 69 stays the sign-off of record. The pending rows for slack, electrical and clocks name the failing items of run 69
 one by one (`setup/func/ss_100C_1v60`, `slew/*/ss_100C_1v60` and so on), so a miss of any other item, such as hold
-at ff, fails the verdict.
+at ff, fails the verdict. A closing ECO whose repaired netlist is routed afresh in a session of its own was tried
+to the end of that fresh route on a probe layout (one router pass): the repair's -0.174 ns estimate became -0.808 ns
+with 51 detoured nets, worse than the unrepaired netlist's fresh route in run 69 (-0.554 ns), so it stays off the main
+line ([record](runs/69_signoff.rst)).
 
 The cause of the routing failure is now known (design review finding C3, [runs 30 to 43](runs/30_routability.rst)).
 The global route that run 24 followed reserved only 20% of met1 to met3 and put 4.87 of its 7.16 m of wire on met1 and
